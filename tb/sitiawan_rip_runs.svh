@@ -1,0 +1,617 @@
+// ----------------------------------------------------------------------------
+// sitiawan_rip_runs.svh : test runs of the chip testbench
+// ----------------------------------------------------------------------------
+
+  // --------------------------------------------------------------------------
+  // Sustained workload
+  // --------------------------------------------------------------------------
+  task automatic run_workload();
+    int frame;
+    int lines;
+    realtime load_start;
+    realtime load_end;
+    realtime idle_start;
+    logic [31:0] data;
+    logic [31:0] peak;
+
+    load_frame("workload", frame);
+    lines = frame_lines(frame);
+    expect_frame(frame, 0, lines);
+    host_send(frame_host[frame], frame_end(frame));
+
+    // Lines start once three bands are in the chip, then every 512 cycles
+    while (host_ptr < mark(frame, 3)) cycles(16);
+    cycles(3000);
+    start_phase = 4.1;
+    load_start = $realtime;
+    for (int i = 0; i < lines; i++) begin
+      fork
+        pulse_line_start(1'b1);
+      join_none
+      cycles(512);
+    end
+    cycles(64);
+    load_end = $realtime;
+    if (lines_done != lines)
+      fail($sformatf("workload: %0d of %0d lines reached the head", lines_done, lines));
+    if (host_ptr != host_end) fail("workload: host did not finish the frame");
+
+    expect_status(4'h0, "workload");
+    spi_read(REG_LINE_CYCLES, data);
+    $display("FIGURE line_cycles %0d", data[15:0]);
+    spi_read(REG_ACTIVE_PEAK, peak);
+    $display("FIGURE active_edges %0d", peak[9:0]);
+    if (peak[9:0] != 10'(info(frame, 11)))
+      fail($sformatf("workload: ACTIVE_PEAK %0d, model %0d", peak[9:0], info(frame, 11)));
+    if (data[15:0] < 16'(info(frame, 11)))
+      fail($sformatf("workload: LINE_CYCLES_MAX %0d below the active peak", data[15:0]));
+    expect_register(REG_LINES_SENT, 32'hFFFF, lines, "workload");
+
+    // Idle: host stopped, head stalled, no register traffic
+    cycles(100);
+    idle_start = $realtime;
+    cycles(4000);
+    $display("FIGURE load_start_ns %0d", longint'(load_start));
+    $display("FIGURE load_end_ns %0d", longint'(load_end));
+    $display("FIGURE idle_start_ns %0d", longint'(idle_start));
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Lines with one and two edges, band boundary and frame end
+  // --------------------------------------------------------------------------
+  task automatic run_lines();
+    int frame;
+    int next;
+
+    load_frame("lines", frame);
+    load_frame("lines_next", next);
+
+    // Band 1 stays open with the host mid-band while band 0 goes out
+    expect_frame(frame, 0, frame_lines(frame));
+    host_send(frame_host[frame], mark(frame, 4));
+    host_wait(4000);
+    settle();
+    request_lines(8, "band 0 while band 1 loads");
+
+    host_send(mark(frame, 4), frame_end(next));
+    host_wait(4000);
+    expect_frame(next, 0, frame_lines(next));
+    settle();
+    request_lines(frame_lines(frame) - 8 + frame_lines(next), "frame end and next frame");
+    expect_status(4'h0, "lines");
+    expect_register(REG_ACTIVE_PEAK, 32'h3FF, info(frame, 11), "lines");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Bucket order and the order bound
+  // --------------------------------------------------------------------------
+  task automatic run_order();
+    int frame;
+    int beyond;
+
+    load_frame("order", frame);
+    load_frame("order_beyond", beyond);
+
+    play_frame(frame, "order");
+    settle();
+    request_lines(frame_lines(frame), "order");
+    expect_status(frame_flags(frame), "inside the order bound");
+
+    play_frame(beyond, "order beyond");
+    settle();
+    request_lines(frame_lines(beyond), "order beyond");
+    expect_status(frame_flags(beyond), "beyond the order bound");
+    clear_status(ORDER);
+    expect_status(4'h0, "order flag cleared");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Transform: offset and skew, aperture scale, settings for the next frame
+  // --------------------------------------------------------------------------
+  task automatic run_transform();
+    int skew;
+    int scale;
+
+    load_frame("skew", skew);
+    load_frame("aperture", scale);
+
+    write_settings(skew);
+    host_send(frame_host[skew], frame_end(skew));
+    wait_settings_taken("skew");
+    expect_frame(skew, 0, frame_lines(skew));
+
+    // Next frame's settings while the skewed frame is still in the pipeline;
+    // its later bands wait behind full bitmaps until the head takes lines
+    host_wait(4000);
+    cycles(1000);
+    write_settings(scale);
+    host_send(frame_host[scale], frame_end(scale));
+    expect_frame(scale, 0, frame_lines(scale));
+    expect_register(REG_MATRIX_A, 32'h3FFFF, info(scale, 5), "pending matrix read back");
+
+    request_lines(frame_lines(skew) + frame_lines(scale), "transform");
+    if (host_ptr != host_end) fail("transform: host did not finish");
+    expect_register(REG_STATUS, 32'h1 << STATUS_PENDING, 32'h0, "settings taken");
+    expect_status(4'h0, "transform");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Bucket bank limit and a padded frame end
+  // --------------------------------------------------------------------------
+  task automatic run_bank();
+    int full;
+    int over;
+    int padded;
+
+    load_frame("bank480", full);
+    load_frame("bank481", over);
+    load_frame("padded", padded);
+
+    play_frame(full, "480 edges");
+    settle();
+    request_lines(frame_lines(full), "480 edges");
+    expect_status(frame_flags(full), "480 edges");
+
+    play_frame(over, "481 edges");
+    settle();
+    request_lines(frame_lines(over), "481 edges");
+    expect_status(frame_flags(over), "481 edges");
+    clear_status(BANK_FULL);
+    expect_status(4'h0, "bank flag cleared");
+
+    // The frame must close with host_clk stopped after its last word
+    host_send(frame_host[padded], frame_end(padded));
+    host_wait(2000);
+    stop_host_clock();
+    expect_frame(padded, 0, frame_lines(padded));
+    settle();
+    request_lines(frame_lines(padded), "padded end, host_clk stopped");
+    host_on = 1'b1;
+    cycles(20);
+    expect_status(4'h0, "padded end");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Abort at every word of a command
+  // --------------------------------------------------------------------------
+  task automatic run_abort();
+    int pre;
+    int copy;
+    int post;
+    int draw;
+    int count;
+    logic [31:0] sent_before;
+    logic [31:0] sent_after;
+
+    load_frame("abort_pre", pre);
+    load_frame("abort_pre", copy);
+    load_frame("abort_post", post);
+    draw = mark(pre, 3);
+
+    for (int position = 0; position < 12; position++) begin
+      spi_read(REG_LINES_SENT, sent_before);
+
+      // Traffic up to the cut word
+      host_fast = 1'b0;
+      host_send(frame_host[pre], draw + position);
+      host_wait(2000);
+      cycles(1500);
+
+      // A line on its way out for some positions
+      if (position % 4 == 3) begin
+        expected_lines.push_back(frame_line[pre]);
+        allow_cut = 1'b1;
+        fork
+          pulse_line_start(1'b0);
+        join_none
+        cycles(200);
+        if (!in_line) fail($sformatf("abort %0d: no line at the head before the abort", position));
+      end
+
+      // host_clk stopped through the abort for some positions
+      if (position % 5 == 2) stop_host_clock();
+
+      // Minimum abort; host_ready and head_valid must fall within 6 cycles
+      @(posedge core_clk);
+      #(2.3);
+      abort = 1'b1;
+      for (int c = 1; c <= 6; c++) begin
+        @(posedge core_clk);
+        #(2.3);
+        if (c == 3) abort = 1'b0;
+      end
+      if (host_ready !== 1'b0) fail($sformatf("abort %0d: host_ready still high", position));
+      if (head_valid !== 1'b0) fail($sformatf("abort %0d: head still sending after the abort", position));
+
+      if (!host_on) begin
+        repeat (100) begin
+          @(posedge core_clk);
+          if (host_ready !== 1'b0) fail($sformatf("abort %0d: host_ready rose with host_clk stopped", position));
+        end
+        host_on = 1'b1;
+      end else begin
+        // The host keeps sending for 32 words after ready falls
+        host_force = 32;
+        host_end   = host_ptr + 32;
+        host_wait(200);
+      end
+
+      wait_ready(400, $sformatf("abort %0d", position));
+      cycles(2);
+      allow_cut = 1'b0;
+      discard_expected();
+
+      // New frame from the first cycle that ready is high
+      host_fast = 1'b1;
+      host_send(frame_host[post], frame_end(post));
+      host_wait(2000);
+      host_fast = 1'b0;
+      expect_frame(post, 0, frame_lines(post));
+      cycles(1500);
+      // All lines when the next position needs an empty head
+      count = position % 3 == 0 || position % 4 == 2 ? frame_lines(post) : 2;
+      request_lines(count, $sformatf("after abort %0d", position));
+      spi_read(REG_LINES_SENT, sent_after);
+      if (sent_after[15:0] != 16'(sent_before[15:0] + count))
+        fail($sformatf("abort %0d: LINES_SENT %0d, before %0d", position, sent_after[15:0], sent_before[15:0]));
+    end
+
+    // The bands left in the chip are dropped by a last abort
+    abort = 1'b1;
+    #(3.0 * period);
+    abort = 1'b0;
+    wait_ready(400, "last abort");
+    discard_expected();
+    expect_status(4'h0, "abort");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // rst_n alone: mid-traffic, first access after it, core_clk stopped
+  // --------------------------------------------------------------------------
+  task automatic run_reset();
+    int pre;
+    int post;
+    int junk;
+    int count;
+    logic [31:0] data;
+
+    load_frame("reset_pre", pre);
+    load_frame("reset_post", post);
+    load_frame("reset_pre", junk);
+
+    // Mid-traffic: a line going out and the host sending
+    play_frame(pre, "before reset");
+    settle();
+    request_lines(3, "before reset");
+    allow_cut = 1'b1;
+    fork
+      pulse_line_start(1'b0);
+    join_none
+    cycles(180);
+    host_send(frame_host[junk], frame_end(junk));
+    cycles(20);
+    if (!in_line) fail("reset: no line at the head before the reset");
+    #(1.7);
+    rst_n = 1'b0;
+    #(1.0);
+    if (host_ready !== 1'b0) fail("reset: host_ready high during rst_n");
+    host_end = host_ptr;
+    cycles(1);
+    if (head_valid !== 1'b0) fail("reset: head_valid high during rst_n");
+    #(50.0 - 1.0 - period);
+    rst_n = 1'b1;
+
+    // SPI access from the first cycle after the release
+    #(1.0);
+    spi_read(REG_ID, data);
+    if (data !== ID_VALUE) fail($sformatf("reset: ID reads %08h right after the release", data));
+    spi_write(REG_IRQ_ENABLE, 32'h5);
+    expect_register(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h5, "write after reset");
+    spi_write(REG_IRQ_ENABLE, 32'hF);
+    allow_cut = 1'b0;
+    discard_expected();
+    reset_values("after rst_n");
+
+    host_fast = 1'b1;
+    play_frame(post, "after reset");
+    host_fast = 1'b0;
+    settle();
+    request_lines(frame_lines(post), "after reset");
+    expect_status(4'h0, "after reset");
+
+    // rst_n released with core_clk stopped: the host side must not take words
+    @(negedge core_clk);
+    core_on = 1'b0;
+    #(3.0 * period);
+    rst_n = 1'b0;
+    #(50.0);
+    rst_n = 1'b1;
+    host_force = frame_words(junk);
+    host_send(frame_host[junk], frame_end(junk));
+    repeat (150) begin
+      #(period);
+      if (host_ready !== 1'b0) fail("reset: host_ready high with core_clk stopped");
+    end
+    host_force = 0;
+    host_end = host_ptr;
+    #(4.0 * period);
+    core_on = 1'b1;
+    discard_expected();
+    host_fast = 1'b1;
+    wait_ready(100, "core_clk restarted");
+    play_frame(post, "after core_clk restart");
+    host_fast = 1'b0;
+    settle();
+    request_lines(frame_lines(post), "after core_clk restart");
+    expect_status(4'h0, "after core_clk restart");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets together, and in every cycle of a transfer between clocks
+  // --------------------------------------------------------------------------
+  task automatic check_recovery(input int post, input int lines, input string what);
+    discard_expected();
+    allow_cut = 1'b0;
+    wait_ready(200, what);
+    expect_register(REG_STATUS, 32'h0000_030F, 32'h0, what);
+    expect_register(REG_POLARITY, 32'hFFFF_FFFF, 32'hF, what);
+    expect_register(REG_LINES_SENT, 32'hFFFF, 32'h0, what);
+    host_fast = 1'b1;
+    host_send(frame_host[post], frame_end(post));
+    host_wait(2000);
+    host_fast = 1'b0;
+    expect_frame(post, 0, frame_lines(post));
+    cycles(1200);
+    request_lines(lines, what);
+  endtask
+
+  bit starts_on = 1'b0;
+
+  task automatic traffic_starts(input int delay);
+    cycles(delay);
+    repeat (3) begin
+      if (starts_on) begin
+        head_line_start = 1'b1;
+        #(4.0 * period);
+        head_line_start = 1'b0;
+      end
+      cycles(520);
+    end
+  endtask
+
+  task automatic run_reset_cross();
+    int pre;
+    int post;
+    int wait_cycles;
+    logic [31:0] data;
+
+    load_frame("reset_pre", pre);
+    load_frame("reset_post", post);
+    void'($urandom(seed));
+
+    // rst_n and abort together from a random point in the traffic
+    for (int trial = 0; trial < 3; trial++) begin
+      allow_cut = 1'b1;
+      host_send(frame_host[pre], frame_end(pre));
+      expect_frame(pre, 0, frame_lines(pre));
+      wait_cycles = 200 + int'($urandom_range(1800));
+      starts_on = 1'b1;
+      fork
+        traffic_starts(wait_cycles / 2);
+      join_none
+      cycles(wait_cycles);
+      starts_on = 1'b0;
+      wait (head_line_start == 1'b0);
+      #(0.1 * real'($urandom_range(99)));
+      rst_n = 1'b0;
+      abort = 1'b1;
+      host_end = host_ptr;
+      #(50.0);
+      rst_n = 1'b1;
+      abort = 1'b0;
+      cycles(10);
+      check_recovery(post, 2, $sformatf("together, trial %0d", trial));
+      host_send(0, 0);
+    end
+
+    // rst_n in each host_clk cycle after a command entry and a half entry;
+    // anything left of them would swallow or shift the next frame
+    for (int k = 0; k < 6; k++) begin
+      discard_expected();
+      host_send(mark(pre, 0) + 2, mark(pre, 0) + 5);
+      @(posedge host_clk);
+      while (host_ptr < host_end) @(posedge host_clk);
+      repeat (k) @(posedge host_clk);
+      #(1.0);
+      chip_reset(50.0);
+      check_recovery(post, 1, $sformatf("rst_n %0d host cycles after an entry", k));
+    end
+
+    // rst_n in each core_clk cycle after an SPI write and an SPI read request
+    for (int k = 0; k < 5; k++) begin
+      logic [31:0] unused;
+      fork
+        spi_transfer(1'b0, REG_POLARITY, 32'h3, 48, unused);
+        begin
+          #(79.0 * spi_half + 0.5 + real'(k) * period);
+          chip_reset(50.0);
+        end
+      join
+      #(2.0 * spi_half);
+      expect_register(REG_POLARITY, 32'hFFFF_FFFF, 32'hF, $sformatf("rst_n %0d cycles after an SPI write", k));
+      expect_register(REG_STATUS, 32'h1 << STATUS_PENDING, 32'h0, "pending after reset");
+      fork
+        spi_transfer(1'b1, REG_ID, 32'h0, 48, unused);
+        begin
+          #(15.0 * spi_half + 0.5 + real'(k) * period);
+          chip_reset(50.0);
+        end
+      join
+      #(2.0 * spi_half);
+      expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, $sformatf("rst_n %0d cycles after a read request", k));
+    end
+
+    // rst_n in each cycle after a line start
+    for (int k = 0; k < 5; k++) begin
+      int started = lines_started;
+      @(posedge core_clk);
+      fork
+        pulse_line_start(1'b0);
+        begin
+          #(start_phase + 0.5 + real'(k) * period);
+          chip_reset(50.0);
+        end
+      join
+      cycles(600);
+      if (lines_started != started) fail($sformatf("line after rst_n %0d cycles after its start", k));
+      expect_register(REG_STATUS, 32'hF, 32'h0, $sformatf("rst_n %0d cycles after a line start", k));
+    end
+    check_recovery(post, frame_lines(post), "after the transfer resets");
+    expect_status(4'h0, "reset_cross");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // SPI registers, chip select as a reset, reads of a changing field
+  // --------------------------------------------------------------------------
+  task automatic run_spi();
+    int frame;
+    int lines;
+    int low;
+    int high;
+    int last;
+    logic [31:0] data;
+    logic [31:0] unused;
+
+    load_frame("status", frame);
+    lines = frame_lines(frame);
+    reset_values("spi after reset");
+
+    // Read-write registers
+    for (int address = 2; address <= 9; address++) begin
+      logic [31:0] mask;
+      mask = address == 2 || address == 3 ? 32'hF : address <= 7 ? 32'h3FFFF : 32'hFFFFFF;
+      spi_write(7'(address), 32'hA5C3_96E1 ^ (32'h1 << address));
+      expect_register(7'(address), 32'hFFFF_FFFF, (32'hA5C3_96E1 ^ (32'h1 << address)) & mask, "read-write");
+    end
+    chip_reset(50.0);
+    cycles(4);
+    reset_values("spi after second reset");
+
+    // Chip select high cuts a write and a read; the next access starts at once
+    spi_transfer(1'b0, REG_IRQ_ENABLE, 32'h5, 20, unused);
+    spi_transfer(1'b0, REG_IRQ_ENABLE, 32'h5, 39, unused);
+    expect_register(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'hF, "write cut by chip select");
+    spi_transfer(1'b1, REG_ID, 32'h0, 30, unused);
+    spi_transfer(1'b1, REG_ID, 32'h0, 48, data);
+    if (data !== ID_VALUE) fail($sformatf("read after a cut read gives %08h", data));
+    spi_transfer(1'b0, REG_IRQ_ENABLE, 32'h6, 48, unused);
+    spi_transfer(1'b1, REG_IRQ_ENABLE, 32'h0, 48, data);
+    if (data !== 32'h6) fail($sformatf("back-to-back write and read give %08h", data));
+    spi_write(REG_IRQ_ENABLE, 32'hF);
+
+    // Frame loaded and waiting at the head
+    play_frame(frame, "status");
+    settle();
+    expect_register(REG_STATUS, 32'h1 << STATUS_BUSY, 32'h1 << STATUS_BUSY, "frame waiting at the head");
+
+    // LINES_SENT read while lines go out: each value lies between the lines
+    // done before the read and the lines started by its end
+    fork
+      for (int i = 0; i < lines; i++) begin
+        @(posedge core_clk);
+        pulse_line_start(1'b1);
+        cycles(530 + 17 * (i % 4));
+      end
+    join_none
+    last = 0;
+    while (lines_done < lines) begin
+      low = lines_done;
+      spi_transfer(1'b1, REG_LINES_SENT, 32'h0, 48, data);
+      high = lines_started;
+      if (int'(data[15:0]) < low || int'(data[15:0]) > high || int'(data[15:0]) < last)
+        fail($sformatf("LINES_SENT reads %0d with %0d lines done before and %0d started after",
+                       data[15:0], low, high));
+      last = int'(data[15:0]);
+      spi_transfer(1'b1, REG_STATUS, 32'h0, 48, data);
+      if (data[3:0] !== 4'h0 || data[STATUS_PENDING] !== 1'b0)
+        fail($sformatf("STATUS reads %08h during the lines", data));
+      #(1.0 + 3.0 * real'(lines_done % 5));
+    end
+    cycles(600);
+    cycles(HEAD_WORDS);
+    expect_register(REG_LINES_SENT, 32'hFFFF, lines, "all lines");
+    expect_register(REG_STATUS, 32'h0000_030F, 32'h0, "frame done");
+    expect_register(REG_ACTIVE_PEAK, 32'h3FF, info(frame, 11), "active peak");
+    spi_write(REG_ACTIVE_PEAK, 32'h0);
+    expect_register(REG_ACTIVE_PEAK, 32'h3FF, 32'h0, "active peak cleared");
+    spi_write(REG_LINE_CYCLES, 32'h0);
+    expect_register(REG_LINE_CYCLES, 32'hFFFF, 32'h0, "line cycles cleared");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Head: underrun, line start during a line, phases of the line start
+  // --------------------------------------------------------------------------
+  task automatic run_head();
+    int frame;
+    int count;
+
+    load_frame("head", frame);
+
+    // Underrun before any frame
+    request_underrun("no frame");
+    expect_status(UNDERRUN, "underrun");
+    irq_enable = 4'h0;
+    spi_write(REG_IRQ_ENABLE, 32'h0);
+    expect_status(UNDERRUN, "underrun masked");
+    irq_enable = 4'hF;
+    spi_write(REG_IRQ_ENABLE, 32'hF);
+    clear_status(UNDERRUN);
+    expect_status(4'h0, "underrun cleared");
+
+    // Band 0 closed, band 1 still open
+    host_send(frame_host[frame], mark(frame, 2));
+    host_wait(2000);
+    expect_frame(frame, 0, frame_lines(frame));
+    settle();
+
+    // Line starts at every phase of core_clk and of head_clk
+    for (int i = 0; i < 3; i++) begin
+      start_phase = 0.4 + 3.1 * real'(i);
+      request_line("phase");
+      cycles(i);
+    end
+
+    // Line start during a line is ignored
+    @(posedge core_clk);
+    pulse_line_start(1'b1);
+    cycles(200);
+    if (!in_line) fail("no line before the second line start");
+    pulse_line_start(1'b0);
+    count = lines_started;
+    cycles(HEAD_WORDS);
+    if (lines_started != count) fail("a line start during a line started a line");
+    expect_status(LINE_START_ERR, "line start during a line");
+    clear_status(LINE_START_ERR);
+
+    for (int i = 0; i < 4; i++) begin
+      start_phase = 9.6 - 2.9 * real'(i);
+      request_line("phase");
+      cycles(1 + i);
+    end
+
+    // Band 1 not closed: underrun, and the line stays next
+    start_phase = 5.0;
+    request_underrun("band not closed");
+    expect_status(UNDERRUN, "underrun in a frame");
+    clear_status(UNDERRUN);
+    host_send(mark(frame, 2), frame_end(frame));
+    host_wait(2000);
+    settle();
+    for (int i = 0; i < 8; i++) begin
+      start_phase = 0.2 + 1.2 * real'(i);
+      request_line("band 1");
+      cycles(i % 2);
+    end
+    expect_status(4'h0, "head");
+  endtask
