@@ -14,40 +14,43 @@ Sitiawan-RIP Interface Specification. A serious finding would have broken the
 function, a target or the floorplan, and a minor one a corner case or a
 margin.
 
-The findings are given below, each with the test or run that covers it.
+The findings are given below, each with the test or run that covers it. A
+run named in lowercase is a run of the top-level testbench, selected by its
+``+test`` plusarg (workload, lines, order, transform, bank, abort, reset,
+reset_cross, spi, head).
 
 +-----+------------------------------------+----------+----------------------------------------------+----------------------+
 | ID  | Failing case                       | Severity | Fix                                          | Covered by           |
 +=====+====================================+==========+==============================================+======================+
-| R1  | A line of 2 edges stays in the     | Serious  | The window drains fully behind a sentinel at | short-line run,      |
-|     | window, and an overlapped drain    |          | every line end, budgeted at ``WINDOW_DEPTH`` | workload run         |
+| R1  | A line of 2 edges stays in the     | Serious  | The window drains fully behind a sentinel at | runs lines and       |
+|     | window, and an overlapped drain    |          | every line end, budgeted at ``WINDOW_DEPTH`` | workload             |
 |     | costs 544 cycles a line            |          | cycles, so a line with 384 active edges      |                      |
 |     |                                    |          | takes at most 80 new ones                    |                      |
 +-----+------------------------------------+----------+----------------------------------------------+----------------------+
-| R2  | The last line of a frame, or of a  | Serious  | The same full drain at every line end        | frame-end run, band  |
-|     | band whose successor is loading,   |          |                                              | boundary run         |
+| R2  | The last line of a frame, or of a  | Serious  | The same full drain at every line end        | run lines            |
+|     | band whose successor is loading,   |          |                                              |                      |
 |     | never completes                    |          |                                              |                      |
 +-----+------------------------------------+----------+----------------------------------------------+----------------------+
-| R3  | A line-parity key bit sorts line 2 | Serious  | Lines no longer overlap in the window, so    | short-line run       |
+| R3  | A line-parity key bit sorts line 2 | Serious  | Lines no longer overlap in the window, so    | run lines            |
 |     | ahead of the tail of line 1        |          | the key has no line bit                      |                      |
 +-----+------------------------------------+----------+----------------------------------------------+----------------------+
-| R4  | A pour edge at x = 7,900 filed     | Serious  | Each line has 8 bins of 1,024 pixels read in | order run            |
+| R4  | A pour edge at x = 7,900 filed     | Serious  | Each line has 8 bins of 1,024 pixels read in | run order            |
 |     | ahead of 60 pad edges is displaced |          | x order, the host bound is stated per line   |                      |
 |     | past the window                    |          | and bin, and a breach sets ORDER             |                      |
 +-----+------------------------------------+----------+----------------------------------------------+----------------------+
-| R5  | An offset of +3 lines moves a pad  | Serious  | The host decides membership on transformed   | transform run        |
+| R5  | An offset of +3 lines moves a pad  | Serious  | The host decides membership on transformed   | run transform        |
 |     | into the next band, where it is    |          | coordinates with the chip's bit-exact        |                      |
 |     | lost                               |          | transform                                    |                      |
 +-----+------------------------------------+----------+----------------------------------------------+----------------------+
-| R6  | A 3,000-vertex pour re-sent in     | Serious  | Contours are sent as pieces whose edges      | workload run         |
+| R6  | A 3,000-vertex pour re-sent in     | Serious  | Contours are sent as pieces whose edges      | run workload         |
 |     | every band needs 6,000 of 4,096    |          | start in the band, and the host bus has a    |                      |
 |     | words                              |          | row in the budget                            |                      |
 +-----+------------------------------------+----------+----------------------------------------------+----------------------+
-| R7  | 560 new edges in one band deadlock | Serious  | 480 filed edges a band. Extra records are    | bank-full run        |
+| R7  | 560 new edges in one band deadlock | Serious  | 480 filed edges a band. Extra records are    | run bank             |
 |     | the full bank                      |          | dropped with BANK_FULL and irq, and filing   |                      |
 |     |                                    |          | goes on to the next marker                   |                      |
 +-----+------------------------------------+----------+----------------------------------------------+----------------------+
-| R8  | An abort mid-command shifts the    | Serious  | Flush request and core reset state           | abort run, reset run |
+| R8  | An abort mid-command shifts the    | Serious  | Flush request and core reset state           | runs abort, reset    |
 |     | next frame by 16 bits, and         |          | synchronised into ``host_clk``, flush        |                      |
 |     | ``rst_n`` with ``core_clk``        |          | acknowledged, ``host_ready`` low until both  |                      |
 |     | stopped lets words in              |          | sides confirm, restart with FRAME            |                      |
@@ -75,11 +78,11 @@ The findings are given below, each with the test or run that covers it.
 |     | 306 um spine                       |          | tables, filler between the tables and the    | density map          |
 |     |                                    |          | bitmaps                                      |                      |
 +-----+------------------------------------+----------+----------------------------------------------+----------------------+
-| R14 | A status field changing from 0x7   | Minor    | Request toggle at the last address bit,      | SPI run              |
+| R14 | A status field changing from 0x7   | Minor    | Request toggle at the last address bit,      | run spi              |
 |     | to 0x8 reads as 0xF over SPI       |          | holding register in ``core_clk``, one dummy  |                      |
 |     |                                    |          | byte before the data                         |                      |
 +-----+------------------------------------+----------+----------------------------------------------+----------------------+
-| R15 | An odd word count at frame end     | Minor    | Every command is a whole number of 32-bit    | frame-end run        |
+| R15 | An odd word count at frame end     | Minor    | Every command is a whole number of 32-bit    | run bank             |
 |     | stays in the pack register         |          | entries, padded with NOP                     |                      |
 +-----+------------------------------------+----------+----------------------------------------------+----------------------+
 | R16 | FIFO and aperture table do not fit | Minor    | They face each other across a 200 um channel | floorplan check      |
@@ -88,8 +91,8 @@ The findings are given below, each with the test or run that covers it.
 | R17 | The east column's macros overlap   | Minor    | Coordinates for every macro                  | floorplan check      |
 |     | by 6.6 um                          |          |                                              |                      |
 +-----+------------------------------------+----------+----------------------------------------------+----------------------+
-| R18 | 112 new edges a line over 8 lines  | Minor    | 480 filed edges a band (60 a line on         | workload run,        |
-|     | (896) overflow a 512-record bank   |          | average), at most 80 on one line at full     | bank-full run        |
+| R18 | 112 new edges a line over 8 lines  | Minor    | 480 filed edges a band (60 a line on         | runs workload and    |
+|     | (896) overflow a 512-record bank   |          | average), at most 80 on one line at full     | bank                 |
 |     |                                    |          | load                                         |                      |
 +-----+------------------------------------+----------+----------------------------------------------+----------------------+
 
@@ -103,28 +106,28 @@ Sitiawan-RIP Interface Specification.
 +-----+------------------------------------+----------------------------------------------------------+------------------+
 | ID  | Failing case                       | Resolution                                               | Covered by       |
 +=====+====================================+==========================================================+==================+
-| C1  | Flashed and drawn shapes miss the  | APERTURE transforms the vertices by the matrix, without  | transform run    |
+| C1  | Flashed and drawn shapes miss the  | APERTURE transforms the vertices by the matrix, without  | run transform    |
 |     | panel's scale and skew             | the offset, when they are loaded. The host reloads the   |                  |
 |     |                                    | apertures after every FRAME that changes the matrix      |                  |
 +-----+------------------------------------+----------------------------------------------------------+------------------+
-| C2  | Large flashes and draws            | FLASH and DRAW name a first edge and a count, so the     | workload run     |
+| C2  | Large flashes and draws            | FLASH and DRAW name a first edge and a count, so the     | run workload     |
 |     | re-expanded in every band exceed   | host sends only the run of edges that start in the band  |                  |
 |     | the expander's 4,096 steps a band  |                                                          |                  |
 +-----+------------------------------------+----------------------------------------------------------+------------------+
-| C3  | The order of equal keys in the     | Merge by key, with the active record first on equal keys | order run        |
+| C3  | The order of equal keys in the     | Merge by key, with the active record first on equal keys | run order        |
 |     | merge is undefined                 |                                                          |                  |
 +-----+------------------------------------+----------------------------------------------------------+------------------+
-| C4  | Words sent just after an abort     | ``host_ready`` is the AND of a host-side and a core-side | abort run        |
+| C4  | Words sent just after an abort     | ``host_ready`` is the AND of a host-side and a core-side | run abort        |
 |     | land in the next frame             | register and falls within a core cycle of the abort. The |                  |
 |     |                                    | host stops within 32 words and the flush discards words  |                  |
 |     |                                    | for 32 ``host_clk`` cycles                               |                  |
 +-----+------------------------------------+----------------------------------------------------------+------------------+
-| C5  | SPI writes change the transform or | Settings are written to pending registers and taken when | settings run     |
+| C5  | SPI writes change the transform or | Settings are written to pending registers and taken when | run transform    |
 |     | the polarity in mid-frame          | FRAME passes the transform. The polarity travels with    |                  |
 |     |                                    | each band, and SETTINGS_PENDING shows a set not yet      |                  |
 |     |                                    | taken                                                    |                  |
 +-----+------------------------------------+----------------------------------------------------------+------------------+
-| C6  | Word 0 of a line can fall on a     | Word 0 always goes out on a rising ``head_clk`` edge.    | line-start run   |
+| C6  | Word 0 of a line can fall on a     | Word 0 always goes out on a rising ``head_clk`` edge.    | run head         |
 |     | falling ``head_clk`` edge          | The wait of up to one cycle is included in the 8-cycle   |                  |
 |     |                                    | start latency                                            |                  |
 +-----+------------------------------------+----------------------------------------------------------+------------------+

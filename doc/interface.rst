@@ -709,7 +709,10 @@ A transaction in progress      The SPI side is reset at once and the transaction
 =============================  ==========================================================================
 
 The first word after ``host_ready`` rises is accepted. An SPI transaction
-needs core_clk running and may start 100 ns after ``rst_n`` rises. A write
+needs core_clk running and may start 100 ns after ``rst_n`` rises (counted
+from the restart of core_clk where it was stopped at the release). A
+transaction that starts earlier may be ignored as a whole, in which case a
+read returns 0 and a write has no effect; it is never applied in part. A write
 that completes while the core side is still in reset is discarded, and a read
 then returns 0.
 

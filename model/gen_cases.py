@@ -2,6 +2,7 @@
 # ----------------------------------------------------------------------------
 # gen_cases.py : writes the testbench frames and expected lines
 # ----------------------------------------------------------------------------
+import math
 import os
 import sys
 
@@ -321,6 +322,84 @@ def case_lines():
 
 
 # ----------------------------------------------------------------------------
+# Commands outside bands, empty runs and clipped indexes
+# ----------------------------------------------------------------------------
+class Stream(Frame):
+    """Entries given as the host sends them, frames and strays included."""
+
+    def __init__(self, name, entries):
+        super().__init__(name, 0)
+        self.stream = entries
+
+    def entries(self):
+        return self.stream, []
+
+
+def case_commands():
+    square = rect(16, 6)
+    bar = rect(4, 2)
+    left = [(px(x), px(y)) for x, y in [(-100, 2), (50, 2), (50, 6), (-100, 6), (-100, 2)]]
+    ignored = [(px(x), px(y)) for x, y in [(7000, 0), (7100, 0), (7100, 8), (7000, 8), (7000, 0)]]
+    capsule_a = (px(1200), px(4))
+    capsule_b = (px(1400), px(4))
+    ellipse = [(round(px(40) * math.cos(2 * math.pi * i / 48)),
+                round(px(3.5) * math.sin(2 * math.pi * i / 48))) for i in range(48)]
+
+    entries = cmd_band() + cmd_contour(0, ignored) + cmd_eof()
+    entries += cmd_aperture(8, bar)
+    entries += cmd_frame()
+    entries += cmd_aperture(0, square)
+    entries += cmd_contour(0, ignored)
+
+    # Band 0
+    entries += cmd_band()
+    entries += cmd_aperture(20, [])
+    entries += cmd_flash(0, 0, 4, 5, 4, (px(300), px(4)))
+    entries += cmd_flash(0, 0, 4, 1, 0, (px(600), px(4)))
+    entries += cmd_flash(0, 0, 2, 0, 2, (px(700), px(4)))
+    entries += cmd_flash(1, 8, 4, 0, 4, (px(900), px(3)))
+    entries += cmd_draw(0, 0, 4, 0, 2, 0, 0, capsule_a, capsule_b)
+    entries += cmd_draw(0, 0, 4, 0, 2, 12, 3, capsule_a, capsule_b)
+    entries += cmd_draw(0, 0, 4, 0, 2, 0, 10, capsule_a, capsule_b)
+    entries += cmd_draw(0, 0, 4, 0, 2, 10, 5, capsule_a, capsule_b)
+    entries += [0xB0000000]
+    entries += cmd_contour(0, left)
+    entries += cmd_aperture(64, ellipse)
+    entries += cmd_flash(1, 64, 48, 0, 48, (px(2000), px(4)))
+
+    # Starts on line 8195, far below the open band, so it is dropped
+    entries += cmd_contour(0, [(px(4000), 131123), (px(4000), 131152)])
+
+    # Band 1, closed by the next FRAME
+    entries += cmd_band()
+    entries += cmd_contour(2, [(px(x), px(y)) for x, y in [(3000, 9), (3300, 9), (3300, 15), (3000, 15), (3000, 9)]])
+
+    # Slopes beyond 2^24 - 1 saturate, which moves x on line 11 by 833 pixels
+    entries += cmd_contour(0, [(px(100), 177), (px(3100), 185), (px(100), 185), (px(100), 177)])
+    entries += cmd_contour(0, [(px(7900), 177), (px(4900), 185), (px(7900), 185), (px(7900), 177)])
+    entries += cmd_frame()
+    entries += cmd_band()
+    entries += cmd_contour(0, [(px(x), px(y)) for x, y in [(5000, 1), (5100, 1), (5100, 7), (5000, 7), (5000, 1)]])
+    entries += cmd_eof()
+
+    def expect(chip, frame, entries, markers):
+        assert len(chip.lines) == 24
+        assert all(chip.lines[line] >> 7000 == 0 for line in range(8))
+        for line in range(2, 6):
+            assert chip.lines[line] & ((1 << 50) - 1) == (1 << 50) - 1
+            assert (chip.lines[line] >> 292) & 0xFFFF == 0xFFFF
+            assert (chip.lines[line] >> 1192) & 1 and (chip.lines[line] >> 1407) & 1
+        assert all(chip.lines[line] >> 590 & 0x3FFFF == 0 for line in range(8))
+        assert chip.lines[12] >> 3000 & 1 and chip.lines[16 + 3] >> 5000 & 1
+        assert all(chip.lines[line] >> 3990 & 0xFFFFF == 0 for line in range(8))
+        assert chip.lines[4] >> 1961 & 1 and chip.lines[4] >> 2038 & 1
+        assert chip.lines[11] >> 1891 & 1 and not chip.lines[11] >> 1893 & 1
+        assert chip.lines[11] >> 6109 & 1 and not chip.lines[11] >> 6107 & 1
+
+    emit(Stream("commands", entries), expect=expect)
+
+
+# ----------------------------------------------------------------------------
 # Bucket order, merge, and the order bound
 # ----------------------------------------------------------------------------
 def case_order():
@@ -474,6 +553,13 @@ def case_control():
     frame.contour(0, [(200, 9), (300, 9), (300, 14), (200, 14)])
     emit(frame)
 
+    frame = Frame("abort_deep", 2)
+    frame.aperture(0, rect(8, 2))
+    frame.contour(0, [(1000, 1), (1200, 1), (1200, 6), (1000, 6)])
+    for i in range(40):
+        frame.flash(0, 0, (100 + 150 * i, 9))
+    emit(frame)
+
     frame = Frame("abort_post", 1)
     frame.aperture(0, rect(30, 3))
     for i in range(8):
@@ -510,6 +596,7 @@ def main():
             os.remove(os.path.join(CASES, path))
     case_workload()
     case_lines()
+    case_commands()
     case_order()
     case_transform()
     case_bank()

@@ -370,7 +370,7 @@ class Chip:
 
     def _frame(self):
         if self.band is not None:
-            raise ModelError("FRAME while a band is open")
+            self._band_marker(last=True)
         self.active = self.pending
         self.in_frame = True
         self.band_number = -1
@@ -378,7 +378,7 @@ class Chip:
 
     def _band_marker(self, last):
         if not self.in_frame:
-            raise ModelError("band marker outside a frame")
+            return
         if self.band is not None:
             self._raster_band(last)
         elif last:
@@ -394,8 +394,6 @@ class Chip:
         self.band_dropped.append(0)
 
     def _aperture(self, words):
-        if self.band is None:
-            raise ModelError("APERTURE outside an open band")
         base = field(words[0], 7, 0)
         for i, word in enumerate(words[1:]):
             vertex = transform_vertex(self.active, wrap(word & 0xFFFF, 16), wrap(word >> 16, 16))
@@ -406,7 +404,7 @@ class Chip:
 
     def _shape(self, base, size):
         if size < 3:
-            raise ModelError("aperture size below 3")
+            return None
         return [self.apertures[(base + i) % 256] for i in range(size)]
 
     def _item(self, opcode, words):
@@ -419,12 +417,16 @@ class Chip:
             segments = [(points[i], points[i + 1]) for i in range(count)]
         elif opcode == OP_FLASH:
             vertices = self._shape(field(head, 25, 18), field(head, 17, 12))
+            if vertices is None:
+                return
             first = field(head, 11, 6)
             count = field(head, 5, 0)
             point = self._point(words[1], words[2])
             segments = flash_segments(vertices, point, range(first, first + count))
         else:
             vertices = self._shape(field(head, 25, 18), field(head, 17, 12))
+            if vertices is None:
+                return
             lo = field(head, 11, 6) % len(vertices)
             hi = field(head, 5, 0) % len(vertices)
             first = field(words[1], 15, 8)

@@ -93,12 +93,12 @@ module head_out (
   // ==========================================================================
   // Word 0 is launched only at a rising edge that is followed by a rising
   // head_clk edge. The divider output is read half a cycle after it toggles.
-  // A start seen in the last LATE_CYCLES cycles of a line is held and starts
-  // the next line straight after it, so starts 512 cycles apart keep up.
-  localparam logic [8:0] LATE_CYCLES = 9'd4;
+  // A start seen in the last four cycles of a line is held and starts the
+  // next line straight after it, so starts 512 cycles apart keep up.
+  localparam logic [8:0] LATE_FIRST = 9'd508;
 
   assign start_edge   = line_start_sync && !start_seen_q;
-  assign late_start   = start_edge && sending_q && !start_pending_q && cycle_q >= 9'd512 - LATE_CYCLES;
+  assign late_start   = start_edge && sending_q && !start_pending_q && cycle_q >= LATE_FIRST;
   assign follow_ready = (next_line_q == 3'd7) ? ready_q[!next_sel_q] : 1'b1;
   assign launch       = (start_pending_q || (start_edge && !sending_q && ready_q[next_sel_q]))
                      && (!sending_q || line_end)

@@ -138,6 +138,7 @@ module rip_core
     .core_clk             (core_clk),
     .rst_n                (core_rst_n),
     .spi_rst_n            (spi_rst_n),
+    .test_mode            (test_mode),
     .set_a                (set_a),
     .set_b                (set_b),
     .set_c                (set_c),

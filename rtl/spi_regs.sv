@@ -11,6 +11,7 @@ module spi_regs (
   input  logic        core_clk,
   input  logic        rst_n,
   input  logic        spi_rst_n,
+  input  logic        test_mode,
 
   output logic [17:0] set_a,
   output logic [17:0] set_b,
@@ -76,6 +77,8 @@ module spi_regs (
   // is armed. Before that the edge count is held at its end, so a transfer
   // made while the core is in reset is ignored. Arming with spi_cs_n high
   // also clears the transaction state when spi_sck has not run since reset.
+  // Scan takes this reset from the pad alone, because arm_q shifts in the
+  // chain.
   logic        transaction_rst_n;
   logic [5:0]  edge_q;
   logic        is_read_q;
@@ -86,7 +89,7 @@ module spi_regs (
   logic        armed;
 
   assign armed             = arm_q[2];
-  assign transaction_rst_n = spi_rst_n && !(spi_cs_n && armed);
+  assign transaction_rst_n = test_mode ? spi_rst_n : (spi_rst_n && !(spi_cs_n && armed));
   assign miso_index        = 5'(EDGE_MISO_LAST - edge_q);
   assign miso_window       = is_read_q && (edge_q >= EDGE_MISO_FIRST) && (edge_q <= EDGE_MISO_LAST);
 

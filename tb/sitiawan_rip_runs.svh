@@ -63,9 +63,11 @@
   task automatic run_lines();
     int frame;
     int next;
+    int stream;
 
     load_frame("lines", frame);
     load_frame("lines_next", next);
+    load_frame("commands", stream);
 
     // Band 1 stays open with the host mid-band while band 0 goes out
     expect_frame(frame, 0, frame_lines(frame));
@@ -81,6 +83,13 @@
     request_lines(frame_lines(frame) - 8 + frame_lines(next), "frame end and next frame");
     expect_status(4'h0, "lines");
     expect_register(REG_ACTIVE_PEAK, 32'h3FF, info(frame, 11), "lines");
+
+    // Strays outside frames and bands, empty and clipped runs, FRAME closing a band
+    play_frame(stream, "commands");
+    settle();
+    request_lines(frame_lines(stream), "commands");
+    expect_status(frame_flags(stream), "commands");
+    expect_register(REG_STATUS, 32'h1 << STATUS_BUSY, 32'h0, "commands sent");
   endtask
 
   // --------------------------------------------------------------------------
@@ -179,6 +188,7 @@
     int pre;
     int copy;
     int post;
+    int deep;
     int draw;
     int count;
     logic [31:0] sent_before;
@@ -187,6 +197,7 @@
     load_frame("abort_pre", pre);
     load_frame("abort_pre", copy);
     load_frame("abort_post", post);
+    load_frame("abort_deep", deep);
     draw = mark(pre, 3);
 
     for (int position = 0; position < 12; position++) begin
@@ -257,13 +268,39 @@
         fail($sformatf("abort %0d: LINES_SENT %0d, before %0d", position, sent_after[15:0], sent_before[15:0]));
     end
 
-    // The bands left in the chip are dropped by a last abort
-    abort = 1'b1;
-    #(3.0 * period);
-    abort = 1'b0;
+    // Band 1 of the deep frame stalls on line 8 behind the unsent lines, with
+    // the window full; the last abort drops it and falls in an SPI write,
+    // which is applied and stays pending
+    host_send(frame_host[deep], frame_end(deep));
+    host_wait(4000);
+    cycles(1500);
+    fork
+      spi_write(REG_OFFSET_X, 32'h0012_3456);
+      begin
+        #(61.0 * spi_half);
+        abort = 1'b1;
+        #(3.0 * period);
+        abort = 1'b0;
+      end
+    join
     wait_ready(400, "last abort");
     discard_expected();
+    expect_register(REG_OFFSET_X, 32'hFFFF_FFFF, 32'h0012_3456, "SPI write through an abort");
+    expect_register(REG_STATUS, 32'h1 << STATUS_PENDING, 32'h1 << STATUS_PENDING, "pending through an abort");
     expect_status(4'h0, "abort");
+
+    // Nothing of the stalled band may reach the next frame, which takes the
+    // pending offset once it is back at zero
+    spi_write(REG_OFFSET_X, 32'h0);
+    host_fast = 1'b1;
+    host_send(frame_host[post], frame_end(post));
+    host_wait(2000);
+    host_fast = 1'b0;
+    expect_frame(post, 0, frame_lines(post));
+    cycles(1500);
+    request_lines(frame_lines(post), "after the deep abort");
+    expect_register(REG_STATUS, 32'h1 << STATUS_PENDING, 32'h0, "pending taken after the deep abort");
+    expect_status(4'h0, "after the deep abort");
   endtask
 
   // --------------------------------------------------------------------------
@@ -274,6 +311,7 @@
     int post;
     int junk;
     int count;
+    bit stopped_done;
     logic [31:0] data;
 
     load_frame("reset_pre", pre);
@@ -300,10 +338,10 @@
     cycles(1);
     if (head_valid !== 1'b0) fail("reset: head_valid high during rst_n");
     #(50.0 - 1.0 - period);
-    rst_n = 1'b1;
+    release_reset();
 
-    // SPI access from the first cycle after the release
-    #(1.0);
+    // SPI access from the first moment after the release
+    spi_window();
     spi_read(REG_ID, data);
     if (data !== ID_VALUE) fail($sformatf("reset: ID reads %08h right after the release", data));
     spi_write(REG_IRQ_ENABLE, 32'h5);
@@ -326,22 +364,52 @@
     #(3.0 * period);
     rst_n = 1'b0;
     #(50.0);
-    rst_n = 1'b1;
+    release_reset();
     host_force = frame_words(junk);
     host_send(frame_host[junk], frame_end(junk));
-    repeat (150) begin
-      #(period);
-      if (host_ready !== 1'b0) fail("reset: host_ready high with core_clk stopped");
-    end
-    host_force = 0;
-    host_end = host_ptr;
+    stopped_done = 1'b0;
+    fork
+      begin
+        count = 0;
+        while (!stopped_done || count < 150) begin
+          #(period);
+          count++;
+          if (count == 150) begin
+            host_force = 0;
+            host_end = host_ptr;
+          end
+          if (host_ready !== 1'b0) fail("reset: host_ready high with core_clk stopped");
+        end
+      end
+      // With the core still in reset a write is discarded and a read gives 0
+      begin
+        spi_window();
+        spi_in_reset = 1'b1;
+        spi_write(REG_IRQ_ENABLE, 32'h5);
+        spi_read(REG_ID, data);
+        spi_in_reset = 1'b0;
+        stopped_done = 1'b1;
+        if (data !== 32'h0) fail($sformatf("reset: ID reads %08h with the core in reset", data));
+      end
+    join
     #(4.0 * period);
     core_on = 1'b1;
+
+    // The core leaves reset only now, so the window counts from here
+    spi_allowed = $realtime + SPI_AFTER_RESET;
     discard_expected();
-    host_fast = 1'b1;
-    wait_ready(100, "core_clk restarted");
-    play_frame(post, "after core_clk restart");
-    host_fast = 1'b0;
+    fork
+      begin
+        spi_window();
+        expect_register(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'hF, "write with the core in reset");
+      end
+      begin
+        host_fast = 1'b1;
+        wait_ready(100, "core_clk restarted");
+        play_frame(post, "after core_clk restart");
+        host_fast = 1'b0;
+      end
+    join
     settle();
     request_lines(frame_lines(post), "after core_clk restart");
     expect_status(4'h0, "after core_clk restart");
@@ -350,17 +418,26 @@
   // --------------------------------------------------------------------------
   // Resets together, and in every cycle of a transfer between clocks
   // --------------------------------------------------------------------------
+  // First SPI access and first host word at the first moment each is allowed;
+  // BUSY is left out because the frame is already on its way in
   task automatic check_recovery(input int post, input int lines, input string what);
     discard_expected();
     allow_cut = 1'b0;
-    wait_ready(200, what);
-    expect_register(REG_STATUS, 32'h0000_030F, 32'h0, what);
-    expect_register(REG_POLARITY, 32'hFFFF_FFFF, 32'hF, what);
-    expect_register(REG_LINES_SENT, 32'hFFFF, 32'h0, what);
-    host_fast = 1'b1;
-    host_send(frame_host[post], frame_end(post));
-    host_wait(2000);
-    host_fast = 1'b0;
+    fork
+      begin
+        spi_window();
+        expect_register(REG_POLARITY, 32'hFFFF_FFFF, 32'hF, what);
+        expect_register(REG_LINES_SENT, 32'hFFFF, 32'h0, what);
+        expect_register(REG_STATUS, 32'h0000_010F, 32'h0, what);
+      end
+      begin
+        host_fast = 1'b1;
+        wait_ready(200, what);
+        host_send(frame_host[post], frame_end(post));
+        host_wait(2000);
+        host_fast = 1'b0;
+      end
+    join
     expect_frame(post, 0, frame_lines(post));
     cycles(1200);
     request_lines(lines, what);
@@ -408,9 +485,8 @@
       abort = 1'b1;
       host_end = host_ptr;
       #(50.0);
-      rst_n = 1'b1;
+      release_reset();
       abort = 1'b0;
-      cycles(10);
       check_recovery(post, 2, $sformatf("together, trial %0d", trial));
       host_send(0, 0);
     end
@@ -438,7 +514,7 @@
           chip_reset(50.0);
         end
       join
-      #(2.0 * spi_half);
+      spi_window();
       expect_register(REG_POLARITY, 32'hFFFF_FFFF, 32'hF, $sformatf("rst_n %0d cycles after an SPI write", k));
       expect_register(REG_STATUS, 32'h1 << STATUS_PENDING, 32'h0, "pending after reset");
       fork
@@ -448,7 +524,7 @@
           chip_reset(50.0);
         end
       join
-      #(2.0 * spi_half);
+      spi_window();
       expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, $sformatf("rst_n %0d cycles after a read request", k));
     end
 
@@ -463,7 +539,13 @@
           chip_reset(50.0);
         end
       join
-      cycles(600);
+      fork
+        begin
+          spi_window();
+          expect_register(REG_STATUS, 32'hF, 32'h0, $sformatf("rst_n %0d cycles after a line start", k));
+        end
+        cycles(600);
+      join
       if (lines_started != started) fail($sformatf("line after rst_n %0d cycles after its start", k));
       expect_register(REG_STATUS, 32'hF, 32'h0, $sformatf("rst_n %0d cycles after a line start", k));
     end
@@ -485,6 +567,7 @@
 
     load_frame("status", frame);
     lines = frame_lines(frame);
+    spi_window();
     reset_values("spi after reset");
 
     // Read-write registers
@@ -494,8 +577,18 @@
       spi_write(7'(address), 32'hA5C3_96E1 ^ (32'h1 << address));
       expect_register(7'(address), 32'hFFFF_FFFF, (32'hA5C3_96E1 ^ (32'h1 << address)) & mask, "read-write");
     end
+
+    // Unused addresses read 0; writes to them and to read-only registers are ignored
+    for (int address = 13; address < 128; address += 19) begin
+      spi_write(7'(address), 32'hFFFF_FFFF);
+      expect_register(7'(address), 32'hFFFF_FFFF, 32'h0, "unused address");
+    end
+    spi_write(REG_ID, 32'h0);
+    spi_write(REG_LINES_SENT, 32'hFFFF);
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "write to ID");
+    expect_register(REG_LINES_SENT, 32'hFFFF_FFFF, 32'h0, "write to LINES_SENT");
     chip_reset(50.0);
-    cycles(4);
+    spi_window();
     reset_values("spi after second reset");
 
     // Chip select high cuts a write and a read; the next access starts at once

@@ -20,6 +20,7 @@ module sitiawan_rip_tb;
   localparam logic [6:0] REG_IRQ_ENABLE  = 7'h02;
   localparam logic [6:0] REG_POLARITY    = 7'h03;
   localparam logic [6:0] REG_MATRIX_A    = 7'h04;
+  localparam logic [6:0] REG_OFFSET_X    = 7'h08;
   localparam logic [6:0] REG_OFFSET_Y    = 7'h09;
   localparam logic [6:0] REG_LINES_SENT  = 7'h0A;
   localparam logic [6:0] REG_LINE_CYCLES = 7'h0B;
@@ -266,17 +267,33 @@ module sitiawan_rip_tb;
   // --------------------------------------------------------------------------
   // SPI master, mode 0
   // --------------------------------------------------------------------------
+  localparam real SPI_AFTER_RESET = 100.0;
+
+  realtime spi_allowed  = 0;
+  bit      spi_in_reset = 1'b0;
+
+  // First moment a transaction may start after a reset release
+  task automatic spi_window();
+    if ($realtime < spi_allowed) #(spi_allowed - $realtime);
+  endtask
+
+  // The master shares the board reset, so rst_n low ends its transaction
+  // and spi_cs_n is high again before rst_n rises.
   task automatic spi_transfer(input bit read, input logic [6:0] address, input logic [31:0] data,
                               input int edges_max, output logic [31:0] result);
     logic [47:0] shift;
     int edges;
+    if (!spi_in_reset && (rst_n !== 1'b1 || !core_on || $realtime < spi_allowed))
+      fail("bench: SPI transaction started in reset or less than 100 ns after the release");
     edges  = read ? 48 : 40;
     shift  = {read, address, read ? 40'h0 : {data, 8'h00}};
     result = 32'h0;
     spi_cs_n = 1'b0;
     for (int e = 0; e < edges && e < edges_max; e++) begin
+      if (rst_n !== 1'b1) break;
       spi_mosi = shift[47 - e];
       #(spi_half);
+      if (rst_n !== 1'b1) break;
       if (read && e >= 16) result = {result[30:0], spi_miso};
       spi_sck = 1'b1;
       #(spi_half);
@@ -473,10 +490,15 @@ module sitiawan_rip_tb;
   // --------------------------------------------------------------------------
   // Resets
   // --------------------------------------------------------------------------
+  task automatic release_reset();
+    rst_n = 1'b1;
+    spi_allowed = $realtime + SPI_AFTER_RESET;
+  endtask
+
   task automatic chip_reset(input real low_ns);
     rst_n = 1'b0;
     #(low_ns);
-    rst_n = 1'b1;
+    release_reset();
   endtask
 
   task automatic wait_ready(input int limit, input string what);
@@ -497,7 +519,7 @@ module sitiawan_rip_tb;
     expect_register(7'h05,           32'hFFFF_FFFF, 32'h0,         what);
     expect_register(7'h06,           32'hFFFF_FFFF, 32'h0,         what);
     expect_register(7'h07,           32'hFFFF_FFFF, 32'h1_0000,    what);
-    expect_register(7'h08,           32'hFFFF_FFFF, 32'h0,         what);
+    expect_register(REG_OFFSET_X,    32'hFFFF_FFFF, 32'h0,         what);
     expect_register(REG_OFFSET_Y,    32'hFFFF_FFFF, 32'h0,         what);
     expect_register(REG_LINES_SENT,  32'hFFFF_FFFF, 32'h0,         what);
     expect_register(REG_LINE_CYCLES, 32'hFFFF_FFFF, 32'h0,         what);
@@ -542,9 +564,10 @@ module sitiawan_rip_tb;
     head_line_start = 1'b0;
     #1;
     #(10.0 * period);
-    rst_n = 1'b1;
+    release_reset();
     cycles(8);
     checking = 1'b1;
+    spi_window();
 
     case (test_name)
       "workload":    run_workload();
