@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module sort_window #(
-  parameter int WINDOW_DEPTH = 32
+  parameter int WINDOW_DEPTH = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,
