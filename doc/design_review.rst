@@ -96,6 +96,11 @@ reset_cross, spi, head).
 |     |                                    |          | load                                         |                      |
 +-----+------------------------------------+----------+----------------------------------------------+----------------------+
 
+The budgets of R1 and R18 were worked at a window depth of 32. The first
+synthesis set the depth to 16 (Sitiawan-RIP Specification, section 2.3),
+which leaves 96 new edges a line at 384 active edges and narrows the host's
+order bound to 15 places.
+
 2. Review of the revised plan
 =============================
 

@@ -401,7 +401,7 @@ The two streams are merged by taking the head of A if A is not empty and
 either N is empty or key(A head) <= key(N head), and the head of N otherwise.
 
 The merged records pass through a window of D = ``WINDOW_DEPTH`` records,
-which is 32 until the first synthesis sets it (16 to 48). The window is kept
+which is 16 in this design (the parameter allows 16 to 48). The window is kept
 sorted by key and is stable, so a record goes after held records of equal key.
 When a record arrives and the window holds D records, the window emits the
 smallest of the D+1, which is the arriving record if its key is below every

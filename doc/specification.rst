@@ -31,12 +31,12 @@ Band                           8 scanlines
 Layers                         4, composited in order (layer 3 on top)
 Line period                    512 core cycles at least
 Active edges                   384 per line at the full line rate
-New edges                      80 per line at 384 active edges
+New edges                      96 per line at 384 active edges
 Filed edges                    480 per band
 Head output                    16 DDR lanes at 50 MHz, 1.6 Gpixel/s
 Host input                     16-bit words at 100 MHz
-Insertion window depth         ``WINDOW_DEPTH`` = 32 (see section 2.3)
-Standard cells                 about 32,000 (estimate)
+Insertion window depth         ``WINDOW_DEPTH`` = 16 (see section 2.3)
+Standard cells                 42,757 logic cells (run 002)
 SRAM macros                    8
 Pads                           72 (48 signal, 24 supply)
 Die                            2,620 um square
@@ -114,14 +114,13 @@ cross between adjacent lines.
 ----------------
 
 ``WINDOW_DEPTH`` is the sizing parameter of ``sort_window`` and
-``crossing_engine``. It is 32 until the first synthesis sets it, and it may
-take any value from 16 to 48. It is chosen once, at the first synthesis, so
-that the chip comes nearest to 32,000 cells as counted by the sign-off
-figure ``logic_cells`` (buffers and tie cells left out). The chosen value,
-the order bound and the drain time that follow from it (section 4) and the
-slack of the insert path are recorded together. If the count is still far from
-32,000 at either end of the range, the planned cell count is corrected.
-Nothing is padded or removed to reach a size.
+``crossing_engine``, allowed from 16 to 48. It was set once, at the first
+synthesis, so that the chip comes nearest to 32,000 cells as counted by the
+sign-off figure ``logic_cells`` (buffers and tie cells left out). The first
+synthesis gave 51,598 cells at depth 32 and 42,757 at depth 16 (run 002), so
+the depth is 16 and the planned cell count is corrected to 42,757. The order
+bound (15 places) and the drain time (16 cycles) follow from it (section 4).
+Nothing was padded or removed to reach a size.
 
 The cost of one window entry is derived below.
 
@@ -129,13 +128,13 @@ The cost of one window entry is derived below.
 Item                                       Value
 =========================================  ===================================
 Flops per entry                            65 (64-bit record and a valid bit)
-Cells per entry                            about 200 (65 scan flops, 65 hold
-                                           and shift multiplexers, about 70
-                                           cells of 14-bit key comparator)
+Cells per entry                            553 in the synthesised netlist (79
+                                           flops with a hold and a shift
+                                           multiplexer each, 14-bit comparator)
 Flop area per entry                        65 x 63.5 um2 (``sg13g2_sdfrbpq_1``)
                                            = 4,128 um2
-Flop area at depth 32                      0.132 mm2
-Cell change over the range 16 to 48        16 x 200 = 3,200 cells either way
+Flop area at depth 16                      0.066 mm2
+Cell change over the range 16 to 48        32 x 553 = 17,700 cells
 =========================================  ===================================
 
 
@@ -205,10 +204,10 @@ edges. The work of each stage for one line is given below.
 =================  =================================================  ================================
 Stage              Work per line                                      Cycles per line
 =================  =================================================  ================================
-Crossing engine    Reads 384 active and up to 80 new records, one     384 + 80 + 32 + 16 = 512
-                   a cycle, drains the window (32) and spends 16
+Crossing engine    Reads 384 active and up to 96 new records, one     384 + 96 + 16 + 16 = 512
+                   a cycle, drains the window (16) and spends 16
                    cycles of fixed overhead
-Insertion window   Drains completely behind a sentinel at the end     ``WINDOW_DEPTH`` (32)
+Insertion window   Drains completely behind a sentinel at the end     ``WINDOW_DEPTH`` (16)
                    of every line, while the table port writes the
                    last records
 Span filler        One crossing a cycle, then 128 words through a     max(384, 128) plus overhead
@@ -220,10 +219,9 @@ Output stage       128 reads of 64 bits, one every 4 cycles, 16       8,192 / 16
 The crossing engine sets the line rate. Its 16 cycles of fixed overhead cover
 the four header reads of the line and the read and write pipeline of the
 tables. With depth D the engine takes 384 + new + D + 16 cycles a line at
-most, so a line may hold up to 512 - 16 - D = 464 active and new records in
-total at the full rate when D = 32. At 384 active edges this leaves 80 new
-edges a line. If the first synthesis sets another depth, the number of new
-edges a line moves by the same amount in the opposite direction.
+most, so a line may hold up to 512 - 16 - D = 480 active and new records in
+total at the full rate with D = 16. At 384 active edges this leaves 96 new
+edges a line.
 
 The window emits a record once it holds ``WINDOW_DEPTH`` records, and at the
 end of every line it drains behind a sentinel key above every x. A short line,
@@ -249,7 +247,7 @@ Bucket bank        480 records and 32 header words                    480 + 32 =
 A band has 8 lines and 8 bins, so 64 lists. Two list headers fit in one
 64-bit word, so the headers take 32 words at the top of the bank and leave
 480 records. That is 60 filed edges a line on average, and any one line may
-take up to the 80 new edges of the line budget. The host splits edges longer
+take up to the 96 new edges of the line budget. The host splits edges longer
 than 512 lines. The slope keeps 12 fraction bits, so the drift over 512 lines
 is at most 512 x 2^-12 = 1/8 pixel.
 
@@ -496,8 +494,8 @@ Longest pad row (23 pads)                              23 x 80 + 2 x 180 + 2 x 1
 =====================================================  ================================
 
 The longest pad row needs 2,480 um, less than the 2,620 um die, so the die is
-set by the core. The window's flops alone take 0.13 mm2 of the cell area at a
-depth of 32. The outline is fixed from the first synthesis at RTL freeze.
+set by the core. The window's flops take 0.066 mm2 of the cell area at depth
+16. The outline is fixed at RTL freeze.
 
 8.2 Macro placement
 -------------------
