@@ -1,0 +1,67 @@
+# ----------------------------------------------------------------------------
+# Makefile : build, check and sign off Sitiawan-RIP
+# ----------------------------------------------------------------------------
+SHELL   := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+THREADS ?= 8
+CONFIG  := signoff/sitiawan_rip.toml
+SIGNOFF := signoff run $(CONFIG)
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT  ?= /opt/pdk
+
+.PHONY: all ci flow-ci lint cases check-cases model-test function early reset-x tm2-spacing signoff clean
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Reference model and generated vectors
+# ----------------------------------------------------------------------------
+cases:
+	python3 model/gen_cases.py --out tests/cases
+
+check-cases:
+	rm -rf build/cases_check && mkdir -p build/cases_check
+	python3 model/gen_cases.py --out build/cases_check
+	diff -r -q tests/cases build/cases_check
+
+model-test:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+# ----------------------------------------------------------------------------
+# RTL lint
+# ----------------------------------------------------------------------------
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	    --top-module sitiawan_rip -f rtl/files.f -y build/lint_models 2>&1 | tee build/lint.log
+
+# ----------------------------------------------------------------------------
+# Sign-off groups and own checks
+# ----------------------------------------------------------------------------
+function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
+
+early: build/flow/place/sitiawan_rip.odb
+	$(SIGNOFF) --early build/flow/place/sitiawan_rip.odb --out build/signoff/early
+
+reset-x:
+	bash scripts/reset_x.sh
+
+tm2-spacing: build/flow/place/sitiawan_rip.odb
+	openroad -python -exit scripts/check_tm2_spacing.py build/flow/place/sitiawan_rip.odb
+
+-include flow/Makefile
+
+# ----------------------------------------------------------------------------
+# Continuous integration: the function checks run beside the flow
+# ----------------------------------------------------------------------------
+flow-ci: place early check-floorplan tm2-spacing
+
+ci: model-test check-cases reset-x
+	$(MAKE) --no-print-directory -j2 --output-sync=target function flow-ci
+
+signoff:
+	$(SIGNOFF)
+
+clean:
+	rm -rf build/*
