@@ -1,0 +1,72 @@
+.. ---------------------------------------------------------------------------
+.. 003_placement.rst : first placement on the designed floorplan
+.. ---------------------------------------------------------------------------
+
+=============================================
+Run 003: first placement on the floorplan
+=============================================
+
+``make place`` was run on the RTL of commit a61e70a (depth 16, two-multiplier
+transform) with the flow of commit 967b879: synthesis, the floorplan with the
+72-pad ring, the eight macros at the plan's coordinates and orientations, scan
+flops swapped in before the grid, the power grid, and timing-driven global
+and detailed placement at the slow and fast corners with the functional SDC.
+Clocks are ideal, since no tree is built yet.
+
+The floorplan figures are given below (``scripts/check_floorplan.tcl``, which
+passes).
+
+===========================  =======================================
+Item                         Value
+===========================  =======================================
+Die                          2,620 x 2,620 um
+Core                         1,910.4 x 1,912.68 um at (355.2, 355.32)
+Utilization at the start     54.1% (target 52, held to within 3)
+Utilization after placement  55.2%
+Macros                       8, all R0 or MX, pins toward the logic
+Pads                         72 in the board order, I/O filler between
+===========================  =======================================
+
+The timing after placement is given below (``build/flow/place/timing.rpt``).
+
+====================  ===========  ==========  ============
+Clock                 Setup WNS    Setup TNS   Hold WNS
+                      slow (ns)    slow (ns)   fast (ns)
+====================  ===========  ==========  ============
+core_clk              +0.062       0           -0.224
+host_clk              +3.270       0           -0.265
+spi_sck               +6.366       0           +0.228
+bounded crossings     +3.284       0           -
+head_clk (17 ports)   -4.126       -67.52      +6.440
+====================  ===========  ==========  ============
+
+The worst core_clk path starts at the read data of bucket bank 0 (6.76 ns
+clock to output at the slow corner), passes the bank select of the bucket
+manager and ends at the crossing engine's new-record queue, with 0.06 ns to
+spare. The plan schedules each SRAM clock up to 0.3 ns early against its
+unit's registers, which the clock tree stage adds to this path.
+
+The head_clk figure comes from timing the forwarded clock as ideal. The edge
+at the ``head_clk`` port then leaves out the divider register, the delay cell
+and the 30 mA output pad, whose delay the lane data do pay, so the 17 lane
+outputs read about 4.1 ns short. On a scratch netlist with every clock
+propagated through its cells the same paths read -0.67 ns. The figure is
+judged again on the clock tree, where the delay after the divider is sized.
+
+Hold was not repaired in this run. The placed core_clk and host_clk hold
+misses at the fast corner (264 and 37 endpoints) are left to the repair after
+the clock tree.
+
+The check of the placed database (``make check-place``) passes in both modes
+for the SDC's names, macros, legal cells and supply pins. The scan enable and
+scan inputs of the 6,060 scan flops are not driven until the chains are
+stitched, so ``check_setup`` lists 12,120 scan pins as unconstrained and the
+chain targets are not yet checked.
+
+The bench's mutant run on this RTL (``make function``) caught 26 of 30 and 15
+of 20 mutants. The survivors are a stuck bit in the transform's rounding
+preset (rtl/xform.sv:287), a stuck condition in the underrun flag of a line
+start seen during a line (rtl/head_out.sv:121), one in the window's shift
+select (rtl/sort_window.sv:53), three in the slope divider and expander
+control, a never-reset header register of the engine and the scan-out select,
+which only shift mode shows. Each still needs a test that shows it.
