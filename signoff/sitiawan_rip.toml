@@ -56,3 +56,67 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings and asynchronous inputs
+# ----------------------------------------------------------------------------
+# Shift mode bypasses the reset synchronisers, so rst_n reaches the flops
+# directly; the tester holds it high while it shifts.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test mode bypasses the reset synchronisers; rst_n is held high during shift"
+
+# The SPI side has no clock of its own during reset, so the pad resets it
+# directly.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_core.u_spi_regs.*"]
+modes  = ["func"]
+reason = "the SPI registers on spi_sck are reset by the pad; the specification keeps spi_cs_n high and spi_sck still when rst_n rises, so the release meets no spi_sck edge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asserted at once, released through sync_2ff into core_clk and host_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["head_line_start", "abort"]
+reason = "outside pins, each through sync_2ff into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_host_if.wr_gray_q", "u_core.u_host_if.wr_bin_q[8]",
+          "u_core.u_host_if.rd_gray_q", "u_core.u_host_if.rd_bin_q[8]",
+          "u_core.u_host_if.flush_ack_q", "u_core.u_clk_rst.flush_req",
+          "u_core.u_clk_rst.core_ready",
+          "u_core.u_spi_regs.write_toggle_q", "u_core.u_spi_regs.read_toggle_q"]
+reason = "FIFO Gray pointers (the top bit is shared with the binary count), flush handshake levels and the SPI request toggles, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_spi_regs.address_q", "u_core.u_spi_regs.write_data_q"]
+reason = "held in spi_sck registers until the next write; the core takes them when the synchronised write toggle changes"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_core.u_spi_regs.read_hold_q"]
+reason = "the core fills the holding register within the dummy byte, eight spi_sck cycles before the first data bit is shifted out, and holds it to the end of the transaction"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_core.u_spi_regs.arm_q[2]"]
+reason = "the arming level rises once, three core cycles after the core reset ends, when the specification allows no SPI transaction, and is constant afterwards"
+
+# ----------------------------------------------------------------------------
+# Scan, added by the flow
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = []
+stage  = "layout"
+reason = "the flow swaps in scan flops before the grid and stitches four chains after placement; the scan-out multiplexers stand in the RTL with their scan input tied low"
