@@ -497,6 +497,26 @@ def case_transform():
 
     emit(frame, expect=expect)
 
+    # Queued flashes whose x' lies just below a rounding step, with every
+    # vertical edge on a key step, so a rounding error of 1/512 unit moves
+    # each shape by one pixel.
+    rounding = Settings(a=q16(1.0), b=455, c=0, d=q16(1.0), tx=0, ty=0, polarity=0xF)
+    frame = Frame("rounding", 1, rounding)
+    frame.aperture(0, rect(8, 8))
+    for i in range(60):
+        frame.flash(0, 0, (40.5 + 130 * i, 4.5))
+
+    def expect_rounding(chip, frame, entries, markers):
+        for item in frame.items:
+            x, y = item[3]
+            low = (rounding.a * x + rounding.b * y) & 0xFFFF
+            assert 0x7F80 <= low <= 0x7FFF, "flash point not below a rounding step"
+            assert transform_point(rounding, x, y)[0] % 16 == 8
+        assert all(transform_vertex(rounding, vx, vy)[0] % 16 == 0 for vx, vy in rect(8, 8))
+        assert all(chip.lines[line] >> 35 & 0x3FF == 0x1FE for line in range(8))
+
+    emit(frame, expect=expect_rounding)
+
 
 # ----------------------------------------------------------------------------
 # Bucket bank limit and a padded frame end

@@ -121,9 +121,11 @@
   task automatic run_transform();
     int skew;
     int scale;
+    int rounding;
 
     load_frame("skew", skew);
     load_frame("aperture", scale);
+    load_frame("rounding", rounding);
 
     write_settings(skew);
     host_send(frame_host[skew], frame_end(skew));
@@ -143,6 +145,13 @@
     if (host_ptr != host_end) fail("transform: host did not finish");
     expect_register(REG_STATUS, 32'h1 << STATUS_PENDING, 32'h0, "settings taken");
     expect_status(4'h0, "transform");
+
+    // Flash points held in the transform behind a busy expander, each within
+    // 1/512 unit below a rounding step of x'
+    play_frame(rounding, "rounding");
+    settle();
+    request_lines(frame_lines(rounding), "rounding");
+    expect_status(4'h0, "rounding");
   endtask
 
   // --------------------------------------------------------------------------
@@ -645,9 +654,45 @@
   // --------------------------------------------------------------------------
   // Head: underrun, line start during a line, phases of the line start
   // --------------------------------------------------------------------------
+  // A second start 200 cycles into the line is ignored and sets LINE_START_ERR alone
+  task automatic line_with_early_start(input string what);
+    int count;
+    @(posedge core_clk);
+    pulse_line_start(1'b1);
+    cycles(200);
+    if (!in_line) fail({what, ": no line before the second line start"});
+    pulse_line_start(1'b0);
+    count = lines_started;
+    cycles(HEAD_WORDS);
+    if (lines_started != count) fail({what, ": a line start during a line started a line"});
+    expect_status(LINE_START_ERR, what);
+    clear_status(LINE_START_ERR);
+  endtask
+
+  // A second start 512 cycles after the first falls in the last words of the
+  // line; with the following line not ready it is an underrun and sends nothing
+  task automatic line_with_late_underrun(input string what);
+    int started;
+    int target = lines_done + 1;
+    @(posedge core_clk);
+    fork
+      pulse_line_start(1'b1);
+    join_none
+    cycles(512);
+    if (!in_line || word_index >= HEAD_WORDS) fail({what, ": line over before the late start"});
+    started = lines_started;
+    fork
+      pulse_line_start(1'b0);
+    join_none
+    cycles(HEAD_WORDS + 64);
+    if (lines_done != target) fail({what, ": line before the late start not sent in full"});
+    if (lines_started != started) fail({what, ": data at the head after a late start"});
+    expect_status(UNDERRUN, what);
+    clear_status(UNDERRUN);
+  endtask
+
   task automatic run_head();
     int frame;
-    int count;
 
     load_frame("head", frame);
 
@@ -675,23 +720,18 @@
       cycles(i);
     end
 
-    // Line start during a line is ignored
-    @(posedge core_clk);
-    pulse_line_start(1'b1);
-    cycles(200);
-    if (!in_line) fail("no line before the second line start");
-    pulse_line_start(1'b0);
-    count = lines_started;
-    cycles(HEAD_WORDS);
-    if (lines_started != count) fail("a line start during a line started a line");
-    expect_status(LINE_START_ERR, "line start during a line");
-    clear_status(LINE_START_ERR);
+    // Line start during a line with the next line ready
+    line_with_early_start("line start during a line");
 
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 3; i++) begin
       start_phase = 9.6 - 2.9 * real'(i);
       request_line("phase");
       cycles(1 + i);
     end
+
+    // Late start on the last line of band 0 while band 1 is still open
+    start_phase = 0.9;
+    line_with_late_underrun("late start, band 1 open");
 
     // Band 1 not closed: underrun, and the line stays next
     start_phase = 5.0;
@@ -701,10 +741,14 @@
     host_send(mark(frame, 2), frame_end(frame));
     host_wait(2000);
     settle();
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 7; i++) begin
       start_phase = 0.2 + 1.2 * real'(i);
       request_line("band 1");
       cycles(i % 2);
     end
+
+    // Line start during the last line of the frame, with no line after it
+    start_phase = 8.6;
+    line_with_early_start("line start during the last line");
     expect_status(4'h0, "head");
   endtask
