@@ -63,10 +63,28 @@ scan inputs of the 6,060 scan flops are not driven until the chains are
 stitched, so ``check_setup`` lists 12,120 scan pins as unconstrained and the
 chain targets are not yet checked.
 
-The bench's mutant run on this RTL (``make function``) caught 26 of 30 and 15
-of 20 mutants. The survivors are a stuck bit in the transform's rounding
-preset (rtl/xform.sv:287), a stuck condition in the underrun flag of a line
-start seen during a line (rtl/head_out.sv:121), one in the window's shift
-select (rtl/sort_window.sv:53), three in the slope divider and expander
-control, a never-reset header register of the engine and the scan-out select,
-which only shift mode shows. Each still needs a test that shows it.
+The bench's mutant run on this RTL (``make function``) first caught 26 of 30
+and 15 of 20 mutants. A frame whose transformed points sit on the rounding
+boundary of the transform (bench run transform) then caught the stuck bit in
+the rounding preset (rtl/xform.sv:287), which gave 27 of 30 and 15 of 20 at
+commit adad48e. The other survivors were read against the RTL, and no input
+in functional mode shows them at the ports, for the reasons below.
+
+=====================================  ===============================================
+Survivor                               Why no port shows it
+=====================================  ===============================================
+rtl/head_out.sv:121, underrun term     the band of the line being sent is always
+                                       ready, so the term with ``!sending_q`` stuck at
+                                       1 is never true
+rtl/sort_window.sv:53, entry 7         a drain step carries the sentinel key, and a
+                                       real insert at entry 7 finds entry 8 occupied
+rtl/slope_divider.sv:112, saturation   inside the specified coordinate range the
+                                       unsaturated quotient already reads 0xFFFFFF
+rtl/slope_divider.sv:158, activity     only keeps the unit's clock request high
+rtl/expander.sv:256 and 127            every FLASH and DRAW header reloads the run
+                                       state, and the offset term is redundant
+rtl/crossing_engine.sv:310, no reset   the header register is loaded before each
+                                       list walk
+rtl/sitiawan_rip.sv:152, scan select   shows only in scan mode, which the scan shift
+                                       simulation covers
+=====================================  ===============================================

@@ -35,9 +35,9 @@ Each figure names the run and the commit it comes from. Runs are recorded in
 | Start latency | at most 8 core cycles | `start_latency_cycles` 4 in every run | bench, a61e70a |
 | Cell count | about 32,000 (plan) | 42,757 logic cells at `WINDOW_DEPTH` 16 | 002, a61e70a |
 | Starting utilization | 52% | 54.1% at the floorplan, 55.2% placed | 003, 967b879 |
-| Testbench | every run passes | 10 of 10 runs pass | signoff function, a61e70a |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.1% branches | signoff coverage, a61e70a |
-| Mutants | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 (survivors in `runs/003`) | signoff mutants, a61e70a |
+| Testbench | every run passes | 10 of 10 runs pass | signoff function, adad48e |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.1% branches | signoff coverage, adad48e |
+| Mutants | 85% of 30, 70% of 20 | 27 of 30, 15 of 20 (survivors in `runs/003`) | signoff mutants, adad48e |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no pair breaks it | scripts/check_tm2_spacing.py, 003 |
 | Reset to known outputs | no X at any output | none | scripts/reset_x.sh, cb75376 |
 | Clock insertion and skew | 3.5 ns, 0.6 ns | not measured: no clock tree yet | |
