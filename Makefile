@@ -10,7 +10,7 @@ SIGNOFF := signoff run $(CONFIG)
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
-.PHONY: all ci flow-ci lint cases check-cases model-test function early reset-x tm2-spacing signoff clean
+.PHONY: all ci flow-ci check-chains scan-shift lint cases check-cases model-test function early reset-x tm2-spacing signoff clean
 
 all: place
 
@@ -52,10 +52,16 @@ tm2-spacing: build/flow/place/sitiawan_rip.odb
 
 -include flow/Makefile
 
+check-chains: build/flow/scan/sitiawan_rip.odb
+	PLACE_DB=build/flow/scan/sitiawan_rip.odb FLOW_BUILD=build/flow openroad -no_init -exit scripts/check_floorplan.tcl
+
+scan-shift: build/flow/scan/sitiawan_rip.odb
+	bash scripts/scan_shift.sh
+
 # ----------------------------------------------------------------------------
 # Continuous integration: the function checks run beside the flow
 # ----------------------------------------------------------------------------
-flow-ci: place early check-floorplan tm2-spacing
+flow-ci: place early check-floorplan tm2-spacing scan check-chains scan-shift
 
 ci: model-test check-cases reset-x
 	$(MAKE) --no-print-directory -j2 --output-sync=target function flow-ci

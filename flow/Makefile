@@ -13,16 +13,18 @@ RTL_FILES := $(shell sed -e 's/\#.*//' -e 's|//.*||' $(RTL_FILELIST) 2>/dev/null
 SYNTH_DB     := $(FLOW_BUILD)/synth/sitiawan_rip.odb
 FLOORPLAN_DB := $(FLOW_BUILD)/floorplan/sitiawan_rip.odb
 PLACE_DB     := $(FLOW_BUILD)/place/sitiawan_rip.odb
+SCAN_DB      := $(FLOW_BUILD)/scan/sitiawan_rip.odb
 ORFS_WORK    := $(FLOW_BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/sitiawan_rip/base
 
 SDC_FILES    := constraints/sitiawan_rip_func.sdc constraints/sitiawan_rip_shift.sdc
 
-.PHONY: synth floorplan place check-place check-floorplan clean-flow FORCE
+.PHONY: synth floorplan place scan check-place check-floorplan clean-flow FORCE
 
 synth:     $(SYNTH_DB)
 floorplan: $(FLOORPLAN_DB)
 place:     $(PLACE_DB) check-place
+scan:      $(SCAN_DB)
 
 # ============================================================================
 # Content stamps
@@ -45,6 +47,9 @@ $(FLOW_BUILD)/floorplan/inputs.sha256: $(SYNTH_DB) FORCE
 
 $(FLOW_BUILD)/place/inputs.sha256: $(FLOORPLAN_DB) FORCE
 	$(call content_stamp,$(FLOORPLAN_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/place.tcl $(SDC_FILES))
+
+$(FLOW_BUILD)/scan/inputs.sha256: $(PLACE_DB) FORCE
+	$(call content_stamp,$(PLACE_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/scan.tcl)
 
 # ============================================================================
 # Synthesis (ORFS)
@@ -80,6 +85,15 @@ $(PLACE_DB): $(FLOW_BUILD)/place/inputs.sha256
 	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD) $(FLOW_DIR)/place.tcl \
 	    > $(FLOW_BUILD)/place/place.log 2>&1 || { tail -40 $(FLOW_BUILD)/place/place.log; exit 1; }
 	cat $(FLOW_BUILD)/place/timing.rpt
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+$(SCAN_DB): $(FLOW_BUILD)/scan/inputs.sha256
+	FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD) $(FLOW_DIR)/scan.tcl > $(FLOW_BUILD)/scan/scan.log 2>&1 \
+	    || { tail -40 $(FLOW_BUILD)/scan/scan.log; exit 1; }
+	cat $(FLOW_BUILD)/scan/chains.rpt
 
 # ============================================================================
 # Checks

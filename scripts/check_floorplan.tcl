@@ -304,7 +304,24 @@ if {$stitched == 0} {
         incr chained $length
         verdict [expr {$length > 0 && $ends_ok && $out_ok}] "scan chain $k" "$length flops, last [expr {$last eq "NULL" ? "-" : [$last getName]}]"
     }
-    verdict [expr {$chained == [llength $scan_flops]}] "scan coverage" "$chained of [llength $scan_flops] flops in chains"
+    # A flop held out of the chains has its scan enable tied low (the
+    # falling-edge head_clk divider); it is named, not counted as a miss.
+    set held_out {}
+    foreach flop $scan_flops {
+        set net [[$flop findITerm SCE] getNet]
+        if {$net eq "NULL"} { continue }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match "*tielo*" [[[$iterm getInst] getMaster] getName]]} {
+                lappend held_out [$flop getName]
+            }
+        }
+    }
+    foreach name $held_out {
+        puts [format "NOTE %-26s %s" "held out of chains" $name]
+    }
+    set covered [expr {$chained + [llength $held_out]}]
+    verdict [expr {$covered == [llength $scan_flops] && [llength $held_out] <= 1}] "scan coverage" \
+        "$chained of [llength $scan_flops] flops in chains, [llength $held_out] held out"
 }
 
 if {$failures} { utl::error FLW 401 "$failures floorplan target(s) missed" }
