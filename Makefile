@@ -10,7 +10,7 @@ SIGNOFF := signoff run $(CONFIG)
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
-.PHONY: all ci flow-ci check-chains scan-shift lint cases check-cases model-test function early reset-x tm2-spacing signoff clean
+.PHONY: all ci flow-ci check-chains scan-shift density-map lint cases check-cases model-test function early reset-x tm2-spacing signoff clean
 
 all: place
 
@@ -54,6 +54,9 @@ tm2-spacing: build/flow/place/sitiawan_rip.odb
 
 check-chains: build/flow/scan/sitiawan_rip.odb
 	PLACE_DB=build/flow/scan/sitiawan_rip.odb FLOW_BUILD=build/flow openroad -no_init -exit scripts/check_floorplan.tcl
+
+density-map: build/flow/scan/sitiawan_rip.odb
+	openroad -python -exit scripts/density_map.py build/flow/scan/sitiawan_rip.odb
 
 scan-shift: build/flow/scan/sitiawan_rip.odb
 	bash scripts/scan_shift.sh

@@ -57,6 +57,25 @@ Hold was not repaired in this run. The placed core_clk and host_clk hold
 misses at the fast corner (264 and 37 endpoints) are left to the repair after
 the clock tree.
 
+The density map of the placed and stitched database (``make density-map``,
+bins of 191 um, cell area over the area that macros leave free, north row
+first, M for a bin that is mostly macro) is given below. No bin is over 51%,
+the spine and the band of logic south of the FIFO carry the most, and the
+macro channels stay near half that under their 50% soft blockages.
+
+::
+
+       M    M    M    M   14   10    M    M    M    M
+       1    4   13   18   45   43   19   16    3    2
+       0    0    2    5   42   41   20   19   20   14
+       1   12   30   42   47   42   37   38   38   36
+       9   21   23   36   47   44   45   44   44   36
+      21   40   45   50   45   42   39   35   37   11
+      33   47   49   48   47   45    M    M    M    M
+      20   46   45   51   48   43   20   18   18   19
+       2   35   44   43   44   43   17   11   11   11
+       0    0   24   39   41   36    M    M    M    M
+
 The check of the placed database (``make check-place``) passes in both modes
 for the SDC's names, macros, legal cells and supply pins. The scan enable and
 scan inputs of the 6,060 scan flops are not driven until the chains are
