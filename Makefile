@@ -41,8 +41,8 @@ lint:
 function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/function
 
-early: build/flow/place/sitiawan_rip.odb
-	$(SIGNOFF) --early build/flow/place/sitiawan_rip.odb --out build/signoff/early
+early: build/flow/scan/sitiawan_rip.odb
+	$(SIGNOFF) --early build/flow/scan/sitiawan_rip.odb --out build/signoff/early
 
 reset-x:
 	bash scripts/reset_x.sh
@@ -64,7 +64,7 @@ scan-shift: build/flow/scan/sitiawan_rip.odb
 # ----------------------------------------------------------------------------
 # Continuous integration: the function checks run beside the flow
 # ----------------------------------------------------------------------------
-flow-ci: place early check-floorplan tm2-spacing scan check-chains scan-shift
+flow-ci: place check-floorplan tm2-spacing scan check-chains early scan-shift
 
 ci: model-test check-cases reset-x
 	$(MAKE) --no-print-directory -j2 --output-sync=target function flow-ci

@@ -72,10 +72,11 @@ library alone.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, vectors against the model, four-state reset simulation, `signoff` lock, design, bench, coverage and mutants, the flow through placement with its checks, `signoff --early` on the placed database, the floorplan and TopMetal2 checks |
+| `make ci` | the test command: model tests, vectors against the model, four-state reset simulation, `signoff` lock, design, bench, coverage and mutants, the flow through placement with its checks, scan stitching, `signoff --early` on the stitched placed database, the floorplan, chain and TopMetal2 checks and the scan shift simulation |
 | `make function` | `signoff` lock, design, bench, coverage and mutants |
 | `make synth`, `make floorplan`, `make place` | the flow's stages, each rerun when its inputs' content changes |
-| `make early` | `signoff --early` on the placed database |
+| `make early` | `signoff --early` on the stitched placed database |
+| `make scan`, `make check-chains`, `make scan-shift` | scan stitching, the chain targets, the shift simulation through every chain |
 | `make check-floorplan` | placed design against the floorplan targets |
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make signoff` | the whole sign-off run |
