@@ -10,7 +10,7 @@ SIGNOFF := signoff run $(CONFIG)
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
-.PHONY: all ci flow-ci check-chains scan-shift density-map lint cases check-cases model-test function early reset-x tm2-spacing signoff clean
+.PHONY: all ci flow-ci check-chains scan-shift density-map final-checks lint cases check-cases model-test function early reset-x tm2-spacing signoff clean
 
 all: place
 
@@ -51,6 +51,7 @@ tm2-spacing: build/flow/place/sitiawan_rip.odb
 	openroad -python -exit scripts/check_tm2_spacing.py build/flow/place/sitiawan_rip.odb
 
 -include flow/Makefile
+-include flow/back.mk
 
 check-chains: build/flow/scan/sitiawan_rip.odb
 	PLACE_DB=build/flow/scan/sitiawan_rip.odb FLOW_BUILD=build/flow openroad -no_init -exit scripts/check_floorplan.tcl
@@ -69,8 +70,17 @@ flow-ci: place check-floorplan tm2-spacing scan check-chains early scan-shift
 ci: model-test check-cases reset-x
 	$(MAKE) --no-print-directory -j2 --output-sync=target function flow-ci
 
-signoff:
-	$(SIGNOFF)
+# ----------------------------------------------------------------------------
+# Sign-off: the whole flow, the command and the project's own scripts
+# ----------------------------------------------------------------------------
+final-checks: build/flow/final/sitiawan_rip.odb
+	openroad -python -exit scripts/check_tm2_spacing.py build/flow/final/sitiawan_rip.odb
+	openroad -python -exit scripts/check_em.py
+
+signoff: gds
+	status=0; $(SIGNOFF) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k reset-x scan-shift check-chains check-clocks final-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*
