@@ -1,0 +1,542 @@
+# ----------------------------------------------------------------------------
+# cts.tcl : clock trees, macro and divider branches, timing repair
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count 6
+
+# ============================================================================
+# Scan shift hold
+# ============================================================================
+
+# The functional constraints hold scan_en at 0, so the scan paths are
+# repaired for hold in a session of their own, on the shift constraints.
+if {[info exists ::env(CTS_STEP)] && $::env(CTS_STEP) eq "shift"} {
+    load_stage [stage_db cts]
+    set ::clock_tree_built 1
+    read_sdc $sdc_shift
+    source $kit_root/setRC.tcl
+    set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+    estimate_parasitics -placement
+    repair_timing -hold -hold_margin 0.08 -verbose
+    detailed_placement
+    check_placement -verbose
+    estimate_parasitics -placement
+    report_worst_slack -min > $build_dir/cts/shift_hold.rpt
+    report_checks -path_delay min -group_path_count 5 -format end >> $build_dir/cts/shift_hold.rpt
+    write_db [stage_db cts]
+    exit
+}
+
+# ============================================================================
+# Forwarded clock, one corner at a time
+# ============================================================================
+
+# With several corners in one session the head_clk latency mixes them (the
+# slow lane data against the fast strobe), so the head lanes are judged in a
+# session for each corner after the main one: the slow session sizes the
+# delay after the divider for setup, the fast one checks hold.
+if {[info exists ::env(CTS_STEP)] && $::env(CTS_STEP) in {slow fast}} {
+    set corner $::env(CTS_STEP)
+    foreach file [corner_libs $corner] { read_liberty $file }
+    read_db [stage_db cts]
+    set ::clock_tree_built 1
+    read_sdc $sdc_func
+    source $kit_root/setRC.tcl
+    estimate_parasitics -placement
+
+    set block      [ord::get_db_block]
+    set head_ports [get_ports {head_data[*] head_valid}]
+    set setup_goal 0.5
+    set hold_goal  1.0
+    proc head_slack {side} {
+        set path [lindex [find_timing_paths -path_delay $side -to $::head_ports] 0]
+        return [sta::time_sta_ui [$path slack]]
+    }
+
+    # The pad's own net leaves the last delay cell; more cells go in there.
+    foreach iterm [[[$block findBTerm head_clk] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} { set pad_input [$inst findITerm c2p] }
+    }
+    set added 0
+    if {$corner eq "slow"} {
+        while {[head_slack max] < $setup_goal && [head_slack min] > $hold_goal + 0.8 && $added < 3} {
+            set pad_net [$pad_input getNet]
+            $pad_net setDoNotTouch 0
+            set buffer [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [$pad_net getName] \
+                -buffer_name head_clk_delay_extra_[incr added]]
+            set buffer [$block findInst [get_full_name $buffer]]
+            foreach iterm [$buffer getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                    [$iterm getNet] setDoNotTouch 1
+                }
+            }
+            estimate_parasitics -placement
+        }
+        if {$added} {
+            detailed_placement
+            estimate_parasitics -placement
+            write_db [stage_db cts]
+        }
+    }
+    set setup [head_slack max]
+    set hold  [head_slack min]
+    set report [open $build_dir/cts/forwarded_$corner.rpt w]
+    puts $report [format "Head lanes at %s: setup %.3f ns, hold %.3f ns, delay cells added %d" $corner $setup $hold $added]
+    close $report
+    report_checks -path_delay max -to $head_ports -format full_clock_expanded >> $build_dir/cts/forwarded_$corner.rpt
+    report_checks -path_delay min -to $head_ports -format full_clock_expanded >> $build_dir/cts/forwarded_$corner.rpt
+    puts [format "Head lanes at %s: setup %.3f ns, hold %.3f ns, delay cells added %d" $corner $setup $hold $added]
+    if {$setup < 0.0 || $hold < 0.0} { utl::error FLW 310 "Head lanes miss timing at $corner" }
+    exit
+}
+
+# ============================================================================
+# Design
+# ============================================================================
+
+load_stage [stage_db scan]
+read_sdc $sdc_func
+source $kit_root/setRC.tcl
+
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set report_dir $build_dir/cts
+file mkdir $report_dir
+
+# Tree settings. The kit's Liberty allows a fanout of 8, on clock nets too.
+set cts_cluster_size     8
+set cts_cluster_diameter 60
+set cts_buffer_distance  100
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# SRAM clock pins are scheduled this far ahead of their unit's registers,
+# inside the window of 0 to 0.3 ns that the SRAM data-input hold allows.
+set sram_lead_target 0.15
+set sram_lead_max    0.30
+
+# ============================================================================
+# Netlist queries
+# ============================================================================
+
+proc um {value} { return [expr {round($value * $::dbu)}] }
+
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc iterm_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc is_repeater {inst} {
+    return [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+# The signal pin of a pad that faces the core, on the net of a port.
+proc pad_core_iterm {port} {
+    foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
+        foreach name {p2c c2p} {
+            set pad_iterm [$inst findITerm $name]
+            if {$pad_iterm ne "NULL" && [$pad_iterm getNet] ne "NULL"} { return $pad_iterm }
+        }
+    }
+    utl::error FLW 301 "No pad found on port $port"
+}
+
+# The register that drives an output pad, through repeaters and the scan-out
+# multiplexers (lane data on A0).
+proc register_behind {net} {
+    while {1} {
+        set inst [[driver_iterm $net] getInst]
+        if {[[$inst getMaster] isSequential]} { return $inst }
+        if {[string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm A0] getNet]
+        } elseif {[is_repeater $inst] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            utl::error FLW 302 "Unexpected cell [$inst getName] on an output path"
+        }
+    }
+}
+
+# Every net of a clock tree below a root net, through repeaters only.
+proc tree_nets {root} {
+    set nets [list $root]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![is_repeater $inst]} continue
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+            }
+        }
+    }
+    return $nets
+}
+
+# Clock pins of the registers on a tree, by instance name prefix.
+proc tree_register_pins {root prefix} {
+    set pins {}
+    foreach net [tree_nets $root] {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+            if {[string match $prefix* [$inst getName]]} { lappend pins [pin_name $iterm] }
+        }
+    }
+    return $pins
+}
+
+# Late clock latency at a pin, less the time of the clock edge it follows.
+proc latency {pin offset} {
+    return [expr {[get_property [get_pins $pin] arrival_max_rise] - $offset}]
+}
+
+proc mean_latency {pins} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [latency $pin 0.0]}] }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# ============================================================================
+# Root clock gates
+# ============================================================================
+
+# The five unit gates are moved to the root of the tree, just inside the
+# core above the core_clk pad, so that an idle chip stops its whole tree.
+set root_iterm [pad_core_iterm core_clk]
+set root_net   [$root_iterm getNet]
+lassign [iterm_center $root_iterm] root_x root_y
+set gate_y [um [expr {[lindex $core_origin 1] + 6.0}]]
+
+set gates {}
+foreach iterm [$root_net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} { lappend gates [$iterm getInst] }
+}
+set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
+if {[llength $gates] != 5} { utl::error FLW 303 "Expected 5 root clock gates, found [llength $gates]" }
+foreach gate $gates offset {-2 -1 0 1 2} {
+    $gate setLocation [expr {$root_x + $offset * [um 14.0]}] $gate_y
+    $gate setPlacementStatus PLACED
+    puts [format "Root gate %-44s at %.1f %.1f" [$gate getName] \
+        [expr {($root_x + $offset * [um 14.0]) / double($dbu)}] [expr {$gate_y / double($dbu)}]]
+}
+
+# ============================================================================
+# Scan enable and scan fanout
+# ============================================================================
+
+# Both modes hold scan_en constant, so placement left its 6,000 loads on one
+# net. Its case analysis is lifted in this session until the SDC is read
+# again after the tree, so that repair_design buffers the net, and with it
+# the flop outputs that the scan connections took over the fanout limit.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# ============================================================================
+# Sinks held off the tree builder
+# ============================================================================
+
+# The tree builder puts every SRAM on one macro tree of its own, with no
+# relation to the registers of its unit, and it cannot see that the divider
+# follows the slower falling edge of the pad. These sinks are taken off their
+# nets here and hung back on the built tree at a chosen depth below.
+# Each entry: pin to reconnect, pin to time, root net, edge offset, registers
+# to schedule against, lead.
+set held {}
+
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {A_CLK B_CLK}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set unit [join [lrange [split [$inst getName] /] 0 1] /]/
+        lappend held [dict create pin [pin_name $iterm] timed [pin_name $iterm] root [$net getName] \
+            offset 0.0 unit $unit lead $sram_lead_target]
+        $iterm disconnect
+    }
+}
+
+# The divider is found from the head_clk pad, behind its delay cells. Its
+# clock comes from an inverter on the ungated root net.
+set divider [register_behind [[pad_core_iterm head_clk] getNet]]
+set divider_clock [$divider findITerm CLK]
+set divider_driver [driver_iterm [$divider_clock getNet]]
+set half_period [expr {[get_property [get_clocks core_clk] period] / 2.0}]
+if {[is_repeater [$divider_driver getInst]]} {
+    set divider_hung [[$divider_driver getInst] findITerm A]
+} else {
+    set divider_hung $divider_clock
+}
+set lane_registers {}
+foreach port [concat [lmap bit [lsearch -all [lrepeat 16 x] x] {string cat head_data\[$bit\]}] head_valid] {
+    lappend lane_registers "[[register_behind [[pad_core_iterm $port] getNet]] getName]/CLK"
+}
+lappend held [dict create pin [pin_name $divider_hung] timed [pin_name $divider_clock] \
+    root [[$divider_hung getNet] getName] offset $half_period lanes $lane_registers lead 0.0]
+$divider_hung disconnect
+
+puts "Sinks held off the tree: [llength $held]"
+foreach entry $held { puts "  [dict get $entry pin] on [dict get $entry root]" }
+
+# ============================================================================
+# Clock tree synthesis
+# ============================================================================
+
+# Non-default rules are left off: repair_timing stops with ODB-0445 on nets
+# that carry them.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance \
+    -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] \
+    -apply_ndr none -repair_clock_nets
+
+set ::clock_tree_built 1
+read_sdc $sdc_func
+estimate_parasitics -placement
+
+# ============================================================================
+# Latency balance between the trees
+# ============================================================================
+
+# The tree builder balances the ungated registers and the five gated trees
+# only coarsely (1.9 to 2.8 ns at the slow corner on the first run). Each
+# early tree gets a chain of buffers at its root, sized from the measured
+# difference to the latest tree.
+proc tree_mean {root} {
+    set sum 0.0
+    set count 0
+    foreach net [tree_nets $root] {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {![$master isSequential] || [$master isBlock]} continue
+            set sum [expr {$sum + [latency [pin_name $iterm] 0.0]}]
+            incr count
+        }
+    }
+    return [expr {$count ? $sum / $count : ""}]
+}
+
+set balance_roots {}
+set register_root [$block findNet [$root_net getName]_regs]
+if {$register_root ne "NULL"} { lappend balance_roots [$register_root getName] }
+foreach gate $gates { lappend balance_roots [[[$gate findITerm GCLK] getNet] getName] }
+
+set balance_buffer sg13g2_buf_8
+set balance_step   0.12
+set balance_count  0
+for {set pass 0} {$pass < 3} {incr pass} {
+    set means {}
+    foreach name $balance_roots { dict set means $name [tree_mean [$block findNet $name]] }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set inserted 0
+    dict for {name mean} $means {
+        set stages [expr {int(floor(($latest - $mean) / $balance_step + 0.5))}]
+        puts [format "Balance pass %d %-28s mean %.3f, %d stages" $pass $name $mean $stages]
+        lassign [iterm_center [driver_iterm [$block findNet $name]]] x y
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            insert_buffer -buffer_cell $balance_buffer -net $name \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name clkbalance_[incr balance_count] -net_name clkbalance_net_$balance_count
+            incr inserted
+        }
+    }
+    if {!$inserted} break
+    estimate_parasitics -placement
+}
+
+# ============================================================================
+# Held sinks hung back on the tree
+# ============================================================================
+
+# Each held sink gets a buffer of its own, driven from the tree net and of
+# the size whose latency lands nearest the target. A few trials are timed in
+# place, and each corrects the delay assumed for its cell in the next.
+set branch_delay {
+    sg13g2_buf_1          0.22
+    sg13g2_buf_2          0.18
+    sg13g2_buf_4          0.15
+    sg13g2_buf_8          0.14
+    sg13g2_dlygate4sd1_1  0.38
+    sg13g2_dlygate4sd2_1  0.55
+    sg13g2_dlygate4sd3_1  0.75
+}
+set branch_count   0
+
+proc sink_iterm {pin} {
+    return [[$::block findInst [file dirname $pin]] findITerm [file tail $pin]]
+}
+
+proc connect_branch {net master_name pin location} {
+    global block branch_count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] clkbranch_[incr branch_count]]
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clkbranch_net_$branch_count]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    [sink_iterm $pin] connect $output
+    return $buffer
+}
+
+proc remove_branch {buffer pin} {
+    set output [[$buffer findITerm X] getNet]
+    set sink [sink_iterm $pin]
+    if {[$sink getNet] eq $output} { $sink disconnect }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+
+# A place for the branch buffer beside the sink, outside the macro and its halo.
+proc branch_location {pin} {
+    set inst [$::block findInst [file dirname $pin]]
+    lassign [iterm_center [$inst findITerm [file tail $pin]]] x y
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set gap [um [expr {$::macro_halo + 2.0}]]
+        if {$y - [$box yMin] < [$box yMax] - $y} {
+            set y [expr {[$box yMin] - $gap}]
+        } else {
+            set y [expr {[$box yMax] + $gap}]
+        }
+    }
+    return [list $x $y]
+}
+
+proc distance_to_net {net location} {
+    lassign $location x y
+    set best 1e12
+    foreach iterm [$net getITerms] {
+        lassign [iterm_center $iterm] px py
+        set best [expr {min($best, abs($px - $x) + abs($py - $y))}]
+    }
+    return $best
+}
+
+set branch_table {}
+foreach entry $held {
+    set pin    [dict get $entry pin]
+    set timed  [dict get $entry timed]
+    set offset [dict get $entry offset]
+    set root   [$block findNet [dict get $entry root]]
+    if {[dict exists $entry lanes]} {
+        set target [mean_latency [dict get $entry lanes]]
+    } else {
+        set registers [tree_register_pins $root [dict get $entry unit]]
+        if {![llength $registers]} { utl::error FLW 304 "No registers of [dict get $entry unit] on [$root getName]" }
+        set target [expr {[mean_latency $registers] - [dict get $entry lead]}]
+    }
+    set location [branch_location $pin]
+
+    # Every tree net and buffer size, with a predicted latency
+    set options {}
+    foreach net [tree_nets $root] {
+        set driver [driver_iterm $net]
+        if {$driver eq "" || [string match clkbranch_* [[$driver getInst] getName]]} continue
+        set arrival  [latency [pin_name $driver] 0.0]
+        set distance [expr {[distance_to_net $net $location] / double($dbu)}]
+        if {$distance > 600.0} continue
+        foreach master [dict keys $branch_delay] {
+            lappend options [list $net $master [expr {$arrival + 0.0004 * $distance}]]
+        }
+    }
+    set best ""
+    set tried {}
+    for {set trial 0} {$trial < 6} {incr trial} {
+        set ranked [lsort -real -index 0 [lmap option $options {
+            lassign $option net master base
+            if {[list $net $master] in $tried} continue
+            list [expr {abs($base + [dict get $branch_delay $master] - $target)}] $net $master $base
+        }]]
+        if {![llength $ranked]} break
+        lassign [lindex $ranked 0] score net master base
+        lappend tried [list $net $master]
+        set buffer [connect_branch $net $master $pin $location]
+        estimate_parasitics -placement
+        set reached [latency $timed $offset]
+        dict set branch_delay $master [expr {$reached - $base}]
+        set error [expr {$reached - $target}]
+        puts [format "  %-50s trial %d %-13s on %-40s latency %.3f target %.3f" $pin $trial $master \
+            [$net getName] $reached $target]
+        if {$best eq "" || abs($error) < abs([lindex $best 1])} {
+            if {$best ne ""} { remove_branch [lindex $best 0] $pin }
+            set best [list $buffer $error [$net getName] $reached $master]
+        } else {
+            remove_branch $buffer $pin
+            [sink_iterm $pin] connect [[[lindex $best 0] findITerm X] getNet]
+        }
+        if {abs([lindex $best 1]) < 0.03} break
+    }
+    if {$best eq ""} { utl::error FLW 305 "No tree net within reach of $pin" }
+    lassign $best buffer error net reached master
+    lappend branch_table [list $pin $net $master $target $reached]
+}
+estimate_parasitics -placement
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+detailed_placement
+estimate_parasitics -placement
+repair_design
+
+# The head lanes are left out of this repair: here their capture clock would
+# be timed at the fast corner against slow data. They are judged one corner
+# at a time above, and this exception lives only in this session.
+set_false_path -to [get_ports {head_data[*] head_valid}]
+repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.08 -repair_tns 100 -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db [stage_db cts]
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+set summary [open $report_dir/clock_branches.rpt w]
+puts $summary "Held sinks after the tree, slow corner, placement parasitics"
+puts $summary [format "%-52s %-40s %-13s %8s %8s" sink "tree net" buffer target latency]
+foreach row $branch_table {
+    lassign $row pin net master target reached
+    puts $summary [format "%-52s %-40s %-13s %8.3f %8.3f" $pin $net $master $target $reached]
+}
+close $summary
+
+report_cts -out_file $report_dir/cts.rpt
+report_clock_skew > $report_dir/skew.rpt
+report_worst_slack -max > $report_dir/slack.rpt
+report_worst_slack -min >> $report_dir/slack.rpt
+report_tns >> $report_dir/slack.rpt
+report_checks -scenes slow -path_delay max -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap fanout} > $report_dir/setup_slow.rpt
+report_checks -scenes fast -path_delay min -group_path_count 3 -format full_clock_expanded \
+    > $report_dir/hold_fast.rpt
+report_checks -scenes slow -path_delay min -group_path_count 3 -format full_clock_expanded \
+    > $report_dir/hold_slow.rpt
