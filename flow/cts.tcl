@@ -114,10 +114,10 @@ set cts_cluster_diameter 60
 set cts_buffer_distance  100
 set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
-# SRAM clock pins are scheduled this far ahead of their unit's registers,
-# inside the window of 0 to 0.3 ns that the SRAM data-input hold allows.
-set sram_lead_target 0.15
-set sram_lead_max    0.30
+# SRAM clock pins are scheduled this far ahead of their unit's registers at
+# the slow corner, inside the window of 0 to 0.3 ns. The lead shrinks at the
+# fast corner (to 0.0 to 0.08 ns from 0.15), so it is aimed above the middle.
+set sram_lead_target 0.20
 
 # ============================================================================
 # Netlist queries
@@ -366,6 +366,42 @@ for {set pass 0} {$pass < 3} {incr pass} {
     estimate_parasitics -placement
 }
 
+# In the shift mode the test multiplexers put the host_clk and spi_sck trees
+# on core_clk, behind their short trees of the functional mode. Each
+# multiplexer's core_clk input gets a chain of its own, sized so that these
+# trees land on the core_clk trees in shift; the functional mode does not
+# see it.
+set latest [tcl::mathfunc::max {*}[lmap name $balance_roots {tree_mean [$block findNet $name]}]]
+set test_muxes {}
+foreach net [tree_nets $root_net] {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "A1" && [string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {
+            lappend test_muxes [$iterm getInst]
+        }
+    }
+}
+set shift_buffer sg13g2_buf_2
+for {set pass 0} {$pass < 3} {incr pass} {
+    set inserted 0
+    foreach mux $test_muxes {
+        set name [$mux getName]
+        set tree [tree_mean [[$mux findITerm X] getNet]]
+        if {$tree eq ""} continue
+        set shifted [expr {[latency $name/A1 0.0] + $tree - [latency $name/A0 0.0]}]
+        set stages [expr {int(floor(($latest - $shifted) / $balance_step + 0.5))}]
+        puts [format "Shift pass %d %-40s latency %.3f, %d stages" $pass $name $shifted $stages]
+        lassign [$mux getLocation] x y
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            insert_buffer -buffer_cell $shift_buffer -load_pins [get_pins $name/A1] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name clkshift_[incr balance_count]
+            incr inserted
+        }
+    }
+    if {!$inserted} break
+    estimate_parasitics -placement
+}
+
 # ============================================================================
 # Held sinks hung back on the tree
 # ============================================================================
@@ -457,7 +493,13 @@ foreach entry $held {
     foreach net [tree_nets $root] {
         set driver [driver_iterm $net]
         if {$driver eq "" || [string match clkbranch_* [[$driver getInst] getName]]} continue
-        set arrival  [latency [pin_name $driver] 0.0]
+        # The divider follows the falling edge, so its branch starts from
+        # the falling arrival on the tree.
+        if {$offset > 0.0} {
+            set arrival [expr {[get_property [get_pins [pin_name $driver]] arrival_max_fall] - $offset}]
+        } else {
+            set arrival [latency [pin_name $driver] 0.0]
+        }
         set distance [expr {[distance_to_net $net $location] / double($dbu)}]
         if {$distance > 600.0} continue
         foreach master [dict keys $branch_delay] {
