@@ -10,13 +10,16 @@ Each run of the flow is listed below with the furthest stage it reached.
 Timing is setup at the slow corner in the functional mode (WNS and TNS over
 every clock, with core_clk also given alone) and hold at the fast corner.
 Area is the placed or synthesised standard-cell area. A dash marks a figure
-that the stage does not give.
+that the stage does not give. The DRC column holds the router's own count.
 
-===  =======  ===========  =====================  ========  ========  ========  =====  =============  ==========================
-Run  Commit   Stage        WNS (ns)               TNS (ns)  Hold      Overflow  DRC    Area (um2)     Record
-===  =======  ===========  =====================  ========  ========  ========  =====  =============  ==========================
-001  ccda482  trial count  -                      -         -         -         -      760,000        001_trial_count.rst
-002  cb75376  synthesis    -                      -         -         -         -      736,227        002_first_synthesis.rst
-002  a61e70a  synthesis    core_clk +1.45         0         -         -         -      613,835        002_first_synthesis.rst
-003  967b879  placement    -4.13 (core +0.062)    -67.5     -0.265    -         -      1,001,391      003_placement.rst
-===  =======  ===========  =====================  ========  ========  ========  =====  =============  ==========================
+===  =======  ==============  =======================  ========  =========  ========  =====  ==========  ========================
+Run  Commit   Stage           WNS (ns)                 TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)  Record
+===  =======  ==============  =======================  ========  =========  ========  =====  ==========  ========================
+001  ccda482  trial count     -                        -         -          -         -      760,000     001_trial_count.rst
+002  cb75376  synthesis       -                        -         -          -         -      736,227     002_first_synthesis.rst
+002  a61e70a  synthesis       core_clk +1.45           0         -          -         -      613,835     002_first_synthesis.rst
+003  967b879  placement       -4.13 (core_clk +0.062)  -67.5     -0.265     -         -      1,001,391   003_placement.rst
+004  3e5f01f  clock tree      +0.63                    0         +0.08      -         -      831,670     004_clock_tree_route.rst
+004  3e5f01f  global route    +0.095 after repair      0         +0.054     0         -      -           004_clock_tree_route.rst
+004  3e5f01f  detailed route  stopped in pass 3        -         -          -         1,771  -           004_clock_tree_route.rst
+===  =======  ==============  =======================  ========  =========  ========  =====  ==========  ========================

@@ -15,9 +15,10 @@ The picture shows the placed chip of run 003 (commit 967b879): the pad ring,
 the bucket banks, aperture table and FIFO on the west side, the active tables
 and band bitmaps on the east side, and the standard cells between them.
 
-The design is **not signed off**. The flow stops at placement; scan
-stitching, the clock tree, routing and the GDS are the next stages, and the
-open items stand in `signoff/pending` and in the table below.
+The design is **not signed off**. The flow has run through scan stitching,
+the clock tree and global routing (run 004); detailed routing, the GDS and
+the sign-off run are the next steps, and the open items stand in
+`signoff/pending` and in the table below.
 
 ## Targets and results
 
@@ -28,8 +29,8 @@ Each figure names the run and the commit it comes from. Runs are recorded in
 |---|---|---|---|
 | Core clock | 100 MHz, 0.3 ns setup and 0.05 ns hold uncertainty | SDC at 10.0 ns with both uncertainties and 5% derate | sdc of run 003, 967b879 |
 | Placed setup, slow, func | WNS no worse than -0.5 ns | core_clk +0.062 ns, host_clk +3.27 ns, spi_sck +6.37 ns | 003, 967b879 |
-| Head lanes, placed | setup met | -4.13 ns with ideal clocks (the forwarded clock's pad and divider delays are left out until the tree exists) | 003, 967b879 |
-| Hold at fast, placed | met after repair | -0.265 ns before any hold repair | 003, 967b879 |
+| Head lanes | setup and hold met at slow and fast | placed: -4.13 ns with ideal clocks; after the clock tree: setup +1.07 / +0.75 ns, hold +1.42 / +3.04 ns (slow / fast) | 003, 967b879; 004, 3e5f01f |
+| Setup and hold after the clock tree | met | setup +0.63 ns (slow), hold +0.08 ns; after global route +0.095 / +0.054 ns | 004, 3e5f01f |
 | Sustained line rate | at most 512 cycles a line | `line_cycles` 485 | bench run workload, a61e70a |
 | Active edges | at least 384 on a line | `active_edges` 464 | bench run workload, a61e70a |
 | Start latency | at most 8 core cycles | `start_latency_cycles` 4 in every run | bench, a61e70a |
@@ -40,10 +41,12 @@ Each figure names the run and the commit it comes from. Runs are recorded in
 | Mutants | 85% of 30, 70% of 20 | 27 of 30, 15 of 20 (survivors in `runs/003`) | signoff mutants, adad48e |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no pair breaks it | scripts/check_tm2_spacing.py, 003 |
 | Reset to known outputs | no X at any output | none | scripts/reset_x.sh, cb75376 |
-| Clock insertion and skew | 3.5 ns, 0.6 ns | not measured: no clock tree yet | |
+| Clock insertion and skew | 3.5 ns, 0.6 ns | func: 3.02 ns, 0.53 ns (slow); shift: skew 1.30 ns, a miss, fixed in 1105142 but not yet rebuilt | scripts/check_clocks.tcl on 004 (placement parasitics) |
+| Hold buffers | under 8% of cell area | 0.98% | 004, 3e5f01f |
 | Idle power | at most 15% of full load | not measured | |
 | Static IR drop | at most 3% per rail | not measured | |
-| Scan | four chains, host_data[3:0] to head_data[3:0] | scan flops in place, chains not stitched | 003 |
+| Routing | no overflow, no DRC | global route: no overflow; detailed route not finished | 004 |
+| Scan | four chains, host_data[3:0] to head_data[3:0] | 1,515 / 1,515 / 1,514 / 1,515 flops; the shift simulation passes on every chain | make scan, scan-shift, 5cf9612 |
 
 ## Layout of the repository
 
