@@ -96,6 +96,13 @@ reset_cross, spi, head).
 |     |                                    |          | load                                         |                      |
 +-----+------------------------------------+----------+----------------------------------------------+----------------------+
 
+The runs of R9 to R13 are recorded in the run records: the head and host port
+timing of the placed chip in run 003 and after the clock tree in run 004
+(head lanes +1.07 ns setup at slow and +3.04 ns hold at fast; host ports met
+after hold repair), the SRAM and divider scheduling in the clock tree stage
+and the clock check of run 004, the first synthesis count in run 002 and the
+placed density map in run 003.
+
 The budgets of R1 and R18 were worked at a window depth of 32. The first
 synthesis set the depth to 16 (Sitiawan-RIP Specification, section 2.3),
 which leaves 96 new edges a line at 384 active edges and narrows the host's
