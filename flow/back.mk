@@ -2,7 +2,7 @@
 # back.mk : clock tree, routing and GDS stages of the flow
 # ----------------------------------------------------------------------------
 
-BACK_THREADS  := 6
+BACK_THREADS  := 10
 BACK_OPENROAD := openroad -no_init -threads $(BACK_THREADS) -exit
 
 SCAN_DB   ?= $(FLOW_BUILD)/scan/sitiawan_rip.odb

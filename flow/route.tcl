@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
-set_thread_count 6
+set_thread_count 10
 load_stage [stage_db cts]
 set ::clock_tree_built 1
 read_sdc $sdc_func
