@@ -77,9 +77,20 @@ final-checks: build/flow/final/sitiawan_rip.odb
 	openroad -python -exit scripts/check_tm2_spacing.py build/flow/final/sitiawan_rip.odb
 	openroad -python -exit scripts/check_em.py
 
-signoff: gds
+scan-shift-final: build/flow/final/sitiawan_rip.odb
+	bash scripts/scan_shift.sh build/flow/final/sitiawan_rip.odb
+
+power-windows: build/flow/final/sitiawan_rip.odb
+	bash scripts/power_windows.sh
+
+check-chains-final: build/flow/final/sitiawan_rip.odb
+	PLACE_DB=build/flow/final/sitiawan_rip.odb FLOW_BUILD=build/flow openroad -no_init -exit scripts/check_floorplan.tcl
+
+# The command first, since the current density check reads its IR results.
+signoff: gds views
 	status=0; $(SIGNOFF) -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory -k reset-x scan-shift check-chains check-clocks final-checks || status=1; \
+	$(MAKE) --no-print-directory -k reset-x check-floorplan scan-shift-final check-chains-final \
+	    check-clocks final-checks power-windows || status=1; \
 	exit $$status
 
 clean:

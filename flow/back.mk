@@ -8,13 +8,15 @@ BACK_OPENROAD := openroad -no_init -threads $(BACK_THREADS) -exit
 SCAN_DB   ?= $(FLOW_BUILD)/scan/sitiawan_rip.odb
 CTS_DB    := $(FLOW_BUILD)/cts/sitiawan_rip.odb
 ROUTE_DB  := $(FLOW_BUILD)/route/sitiawan_rip.odb
+ECO_DB    := $(FLOW_BUILD)/eco/sitiawan_rip.odb
 FINAL_DB  := $(FLOW_BUILD)/final/sitiawan_rip.odb
 FINAL_GDS := $(FLOW_BUILD)/final/sitiawan_rip.gds
 
-.PHONY: cts route gds check-clocks
+.PHONY: cts route eco gds check-clocks
 
 cts:   $(CTS_DB)
 route: $(ROUTE_DB)
+eco:   $(ECO_DB)
 gds:   $(FINAL_GDS)
 
 # ============================================================================
@@ -27,8 +29,11 @@ $(FLOW_BUILD)/cts/inputs.sha256: $(SCAN_DB) FORCE
 $(FLOW_BUILD)/route/inputs.sha256: $(CTS_DB) FORCE
 	$(call content_stamp,$(CTS_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/route.tcl $(SDC_FILES))
 
-$(FLOW_BUILD)/final/inputs.sha256: $(ROUTE_DB) FORCE
-	$(call content_stamp,$(ROUTE_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/finish.tcl)
+$(FLOW_BUILD)/eco/inputs.sha256: $(ROUTE_DB) FORCE
+	$(call content_stamp,$(ROUTE_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/eco.tcl $(SDC_FILES))
+
+$(FLOW_BUILD)/final/inputs.sha256: $(ECO_DB) FORCE
+	$(call content_stamp,$(ECO_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/finish.tcl)
 
 # ============================================================================
 # Clock tree and timing repair
@@ -59,6 +64,28 @@ $(ROUTE_DB): $(FLOW_BUILD)/route/inputs.sha256
 	cat $(FLOW_BUILD)/route/summary.rpt
 
 # ============================================================================
+# Hold and setup repair on the routed database
+# ============================================================================
+
+# Each database is extracted in a session of its own and judged in every
+# mode at both corners. The clock step moves stray leaf buffers of the tree
+# on the routed database, the repair step mends hold and setup on that, and
+# each reroutes what it touched.
+ECO_STEPS := extract:route judge:route clock:route extract:eco_clock repair:eco_clock \
+             extract:eco judge:eco
+
+$(ECO_DB): $(FLOW_BUILD)/eco/inputs.sha256
+	rm -f $@
+	for entry in $(ECO_STEPS); do \
+	    step=$${entry%%:*}; stage=$${entry##*:}; \
+	    FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=$$step ECO_STAGE=$$stage $(BACK_OPENROAD) $(FLOW_DIR)/eco.tcl \
+	        > $(FLOW_BUILD)/eco/$${step}_$$stage.log 2>&1 \
+	        || { tail -40 $(FLOW_BUILD)/eco/$${step}_$$stage.log; rm -f $@; exit 1; }; \
+	done
+	cat $(FLOW_BUILD)/eco/summary_clock.rpt $(FLOW_BUILD)/eco/summary_repair.rpt \
+	    $(FLOW_BUILD)/eco/judge_route.rpt $(FLOW_BUILD)/eco/judge_eco.rpt
+
+# ============================================================================
 # Filler cells, seal ring and GDS
 # ============================================================================
 
@@ -74,3 +101,40 @@ $(FINAL_DB) $(FINAL_GDS) &: $(FLOW_BUILD)/final/inputs.sha256
 # writes the clock plan beside the final database.
 check-clocks: $(FINAL_DB)
 	FLOW_BUILD=$(FLOW_BUILD) openroad -no_init -exit scripts/check_clocks.tcl
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+VIEWS_THREADS  ?= 2
+VIEWS_OPENROAD := openroad -no_init -threads $(VIEWS_THREADS) -exit
+VIEWS_DIR      ?= $(FLOW_BUILD)/views
+VIEWS_CORNERS  := slow typ fast
+
+VIEWS := $(addprefix $(VIEWS_DIR)/sitiawan_rip, .lef .v _physical.v _func.sdc _shift.sdc \
+    $(foreach corner,$(VIEWS_CORNERS),_$(corner).spef _$(corner).lib))
+
+.PHONY: views
+
+views: $(FINAL_GDS) $(VIEWS)
+
+$(VIEWS_DIR)/inputs.sha256: $(FINAL_DB) FORCE
+	$(call content_stamp,$(FINAL_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/views.tcl $(SDC_FILES))
+
+# The first session writes the LEF, netlists, SPEF and mode constraints, then
+# one session for each corner writes its timing model from that SPEF. A
+# failed session, or a view missing or empty, removes every view, so make
+# runs again.
+$(VIEWS) &: $(VIEWS_DIR)/inputs.sha256
+	rm -f $(VIEWS)
+	FLOW_BUILD=$(FLOW_BUILD) FINAL_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_OPENROAD) $(FLOW_DIR)/views.tcl \
+	    > $(VIEWS_DIR)/views.log 2>&1 || { tail -40 $(VIEWS_DIR)/views.log; rm -f $(VIEWS); exit 1; }
+	for corner in $(VIEWS_CORNERS); do \
+	    FLOW_BUILD=$(FLOW_BUILD) FINAL_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner \
+	        $(VIEWS_OPENROAD) $(FLOW_DIR)/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
+	        || { tail -40 $(VIEWS_DIR)/views_$$corner.log; rm -f $(VIEWS); exit 1; }; \
+	done
+	for view in $(VIEWS); do \
+	    [ -s $$view ] || { echo "Missing or empty view: $$view"; rm -f $(VIEWS); exit 1; }; \
+	done
+	ls -l $(VIEWS)

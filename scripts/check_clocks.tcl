@@ -171,9 +171,15 @@ set routed 0
 foreach net [$block getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { set routed 1; break }
 }
+# The SPEF is written and read back: timing on the extractor's own
+# annotation read the clock nets about 0.5 ns faster on this design.
 if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $kit_root/rcx_patterns.rules
+    set spef_file $out_dir/clock_check/${corner}_$mode.spef
+    write_spef $spef_file
+    read_spef $spef_file
+    file delete $spef_file
     set parasitics "extracted from the routed wires"
 } else {
     estimate_parasitics -placement

@@ -63,13 +63,13 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 # The output pads' Liberty caps their pad pins at 0.5 to 2.6 pF, below the
 # 8 pF board load, while their delay tables reach 10 to 30 pF.
 [[timing.macro_pin]]
-name   = ["u_pad_host_ready/u_cell/PAD", "u_pad_irq/u_cell/PAD", "u_pad_spi_miso/u_cell/PAD",
-          "u_pad_head_clk/u_cell/PAD", "u_pad_head_valid/u_cell/PAD", "u_pad_head_data_0/u_cell/PAD",
-          "u_pad_head_data_1/u_cell/PAD", "u_pad_head_data_2/u_cell/PAD", "u_pad_head_data_3/u_cell/PAD",
-          "u_pad_head_data_4/u_cell/PAD", "u_pad_head_data_5/u_cell/PAD", "u_pad_head_data_6/u_cell/PAD",
-          "u_pad_head_data_7/u_cell/PAD", "u_pad_head_data_8/u_cell/PAD", "u_pad_head_data_9/u_cell/PAD",
-          "u_pad_head_data_10/u_cell/PAD", "u_pad_head_data_11/u_cell/PAD", "u_pad_head_data_12/u_cell/PAD",
-          "u_pad_head_data_13/u_cell/PAD", "u_pad_head_data_14/u_cell/PAD", "u_pad_head_data_15/u_cell/PAD"]
+name   = ["u_pad_host_ready/u_cell/pad", "u_pad_irq/u_cell/pad", "u_pad_spi_miso/u_cell/pad",
+          "u_pad_head_clk/u_cell/pad", "u_pad_head_valid/u_cell/pad", "u_pad_head_data_0/u_cell/pad",
+          "u_pad_head_data_1/u_cell/pad", "u_pad_head_data_2/u_cell/pad", "u_pad_head_data_3/u_cell/pad",
+          "u_pad_head_data_4/u_cell/pad", "u_pad_head_data_5/u_cell/pad", "u_pad_head_data_6/u_cell/pad",
+          "u_pad_head_data_7/u_cell/pad", "u_pad_head_data_8/u_cell/pad", "u_pad_head_data_9/u_cell/pad",
+          "u_pad_head_data_10/u_cell/pad", "u_pad_head_data_11/u_cell/pad", "u_pad_head_data_12/u_cell/pad",
+          "u_pad_head_data_13/u_cell/pad", "u_pad_head_data_14/u_cell/pad", "u_pad_head_data_15/u_cell/pad"]
 reason = "the board load of 8 pF is over the pad's max_capacitance; the pad's delay tables cover it"
 
 # ----------------------------------------------------------------------------

@@ -48,6 +48,7 @@
     expect_register(REG_LINES_SENT, 32'hFFFF, lines, "workload");
 
     // Idle: host stopped, head stalled, no register traffic
+    stop_host_clock();
     cycles(100);
     idle_start = $realtime;
     cycles(4000);

@@ -1,0 +1,244 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : hold and setup repair on the routed database
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count 10
+
+set report_dir $build_dir/eco
+file mkdir $report_dir
+
+# ============================================================================
+# Extraction
+# ============================================================================
+
+# The estimates that judged the earlier stages met hold at the SRAM inputs
+# and setup everywhere, which the extracted wires miss by up to 0.15 ns and
+# 0.23 ns, so timing is judged again on extracted parasitics. The SPEF is
+# written and read back, since timing on the extractor's own annotation read
+# clock nets about 0.5 ns faster on this design.
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "extract"}]
+
+# ============================================================================
+# Extraction, and judgement of every mode at both corners
+# ============================================================================
+
+# The extract step writes the SPEF of a stage; the judge step times it in
+# every mode at both corners, one scene each. Timing repair in a session of
+# scenes stops in the global-route estimator (an assertion in
+# makeRouteParasitics), so the repair below runs in the functional mode
+# alone, and the shift mode is judged here before and after.
+if {$step in {extract judge}} {
+    set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "route"}]
+    # The kit's extraction rules are nominal, so the slow corner takes their
+    # capacitance 12% up and the fast corner 12% down, as sign-off does.
+    if {$step eq "extract"} {
+        foreach file [corner_libs slow] { read_liberty $file }
+        read_db [stage_db $stage]
+        source $kit_root/setRC.tcl
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $kit_root/rcx_patterns.rules
+        adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+        write_spef $report_dir/${stage}_slow.spef
+        adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+        write_spef $report_dir/${stage}_fast.spef
+        exit
+    }
+
+    foreach corner [dict keys $corners] {
+        foreach file [corner_libs $corner] { read_liberty $file }
+    }
+    read_db [stage_db $stage]
+    set ::clock_tree_built 1
+    read_sdc -mode func $sdc_func
+    set_mode func
+    set_false_path -to [get_ports {head_data[*] head_valid}]
+    read_sdc -mode shift $sdc_shift
+    foreach corner [dict keys $corners] {
+        read_spef -name $corner [file normalize $report_dir/${stage}_$corner.spef]
+    }
+    set judgement [open $report_dir/judge_$stage.rpt w]
+    foreach mode {func shift} {
+        foreach corner [dict keys $corners] {
+            define_scene ${mode}_$corner -mode $mode -liberty [corner_libs $corner] -spef $corner
+        }
+    }
+    foreach mode {func shift} {
+        foreach corner [dict keys $corners] {
+            set line [format "%-8s %-11s" $stage ${mode}_$corner]
+            foreach side {max min} {
+                set paths [find_timing_paths -scenes ${mode}_$corner -path_delay $side -group_path_count 100000 \
+                    -endpoint_path_count 1 -sort_by_slack]
+                set failing [llength [lsearch -all -exact [lmap path $paths {expr {[$path slack] < 0.0}}] 1]]
+                set worst [expr {[llength $paths] ? [format %7.3f [sta::time_sta_ui [[lindex $paths 0] slack]]] : "no path"}]
+                append line [format "  %s %7s (%d)" [expr {$side eq "max" ? "setup" : "hold"}] $worst $failing]
+            }
+            puts $judgement $line
+            puts $line
+        }
+    }
+    close $judgement
+    exit
+}
+
+# ============================================================================
+# Design
+# ============================================================================
+
+# The clock step works on the routed database and the repair step on the
+# clock step's. The head lanes are judged one corner at a time (cts.tcl):
+# with both corners loaded their strobe is timed at the fast corner, so the
+# lanes are left out of these sessions.
+set source_stage [dict get {clock route repair eco_clock} $step]
+set target_stage [dict get {clock eco_clock repair eco} $step]
+load_stage [stage_db $source_stage]
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_false_path -to [get_ports {head_data[*] head_valid}]
+source $kit_root/setRC.tcl
+foreach corner [dict keys $corners] { read_spef -corner $corner $report_dir/${source_stage}_$corner.spef }
+
+set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc worst {scene side} {
+    set path [lindex [find_timing_paths -scenes $scene -path_delay $side -sort_by_slack] 0]
+    return [sta::time_sta_ui [$path slack]]
+}
+proc violators {scene side} {
+    return [llength [find_timing_paths -scenes $scene -path_delay $side -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0.0]]
+}
+proc timing_line {label} {
+    return [format "%-26s setup slow %7.3f  hold slow %7.3f (%d)  hold fast %7.3f (%d)" $label \
+        [worst slow max] [worst slow min] [violators slow min] [worst fast min] [violators fast min]]
+}
+
+set summary [open $report_dir/summary_$step.rpt w]
+puts $summary [timing_line "$source_stage, func"]
+flush $summary
+
+# Cells that exist now are locked through legalisation, so that only moved,
+# new and resized cells move.
+set existing {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master_before($name)   [[$inst getMaster] getName]
+    set location_before($name) [$inst getLocation]
+    if {[$inst getPlacementStatus] eq "PLACED"} { lappend existing $inst }
+}
+global_route -start_incremental
+
+# ============================================================================
+# Clock step: leaf buffers beside their registers
+# ============================================================================
+
+# The tree builder left the last level of the output stage's gated tree
+# (clk_output) at the branch points of its H-tree, 400 to 600 um from the
+# five or six registers that each buffer drives, so their clock pins saw
+# up to 204 ps of slew at the typical corner. Each such buffer is moved to
+# the centre of its registers; the long wire then lies on the buffer's
+# input, where the slew is not judged.
+set leaf_distance 100.0
+set moved {}
+if {$step eq "clock"} {
+    foreach net [$block getNets] {
+        set driver ""
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$master isSequential] && ![$master isBlock]} {
+                lappend sinks [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![llength $sinks] || ![string match clkbuf_* [$driver getName]]} continue
+        set x 0
+        set y 0
+        foreach sink $sinks {
+            lassign [$sink getLocation] sink_x sink_y
+            incr x $sink_x
+            incr y $sink_y
+        }
+        set x [expr {$x / [llength $sinks]}]
+        set y [expr {$y / [llength $sinks]}]
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+        if {$distance <= $leaf_distance} continue
+        puts [format "Leaf buffer %-36s %3d registers, moved %.1f um" [$driver getName] [llength $sinks] $distance]
+        $driver setLocation $x $y
+        lappend moved $driver
+    }
+    puts $summary "leaf buffers moved          [llength $moved]"
+}
+
+# ============================================================================
+# Repair step: hold and setup in the functional mode
+# ============================================================================
+
+set hold_margin  0.10
+set setup_margin 0.05
+if {$step eq "repair"} {
+    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+    puts $summary [timing_line "repaired, func"]
+    flush $summary
+}
+
+# ============================================================================
+# Legalisation and incremental routing
+# ============================================================================
+
+foreach inst $existing {
+    if {[lsearch -exact $moved $inst] < 0} { $inst setPlacementStatus LOCKED }
+}
+detailed_placement
+foreach inst $existing { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Nets whose pins moved lose their wires, so the router takes them afresh.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists master_before($name)] || $master_before($name) ne [[$inst getMaster] getName]
+        || $location_before($name) ne [$inst getLocation]} {
+        lappend changed $inst
+    }
+}
+set rerouted 0
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "Cells added, resized or moved: [llength $changed]"
+puts "Nets rerouted: $rerouted"
+global_route -end_incremental -congestion_report_file $report_dir/congestion_$step.rpt
+
+set diode_master sg13g2_antennanp
+set route_args [list -output_drc $report_dir/drc_$step.rpt -droute_end_iter 40 -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 2} {incr round} {
+    if {![repair_antennas $diode_master -iterations 1 -ratio_margin 10]} break
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $report_dir/antenna_$step.rpt
+
+file mkdir [file dirname [stage_db $target_stage]]
+write_db [stage_db $target_stage]
+
+set violations 0
+if {[file exists $report_dir/drc_$step.rpt]} {
+    set channel [open $report_dir/drc_$step.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+}
+puts $summary "detailed route             router violations $violations, nets rerouted $rerouted"
+close $summary
+report_design_area
