@@ -33,7 +33,7 @@ $(FLOW_BUILD)/eco/inputs.sha256: $(ROUTE_DB) FORCE
 	$(call content_stamp,$(ROUTE_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/eco.tcl $(SDC_FILES))
 
 $(FLOW_BUILD)/final/inputs.sha256: $(ECO_DB) FORCE
-	$(call content_stamp,$(ECO_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/finish.tcl)
+	$(call content_stamp,$(ECO_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/fill.py)
 
 # ============================================================================
 # Clock tree and timing repair
