@@ -138,42 +138,102 @@ global_route -start_incremental
 
 # The tree builder left the last level of the output stage's gated tree
 # (clk_output) at the branch points of its H-tree, 400 to 600 um from the
-# five or six registers that each buffer drives, so their clock pins saw
-# up to 204 ps of slew at the typical corner. Each such buffer is moved to
-# the centre of its registers; the long wire then lies on the buffer's
-# input, where the slew is not judged.
+# five or six registers that each buffer drives, so their clock pins saw up
+# to 204 ps of slew at the typical corner. Each leaf buffer goes to the
+# centre of its registers, and where they lie in two groups apart, to the
+# larger group, with a new buffer beside the other. The long wire then lies
+# on a buffer's input, where the slew is not judged.
 set leaf_distance 100.0
+proc distance {a b} {
+    return [expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / double($::dbu)}]
+}
+proc pin_of {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc centre {points} {
+    set x 0
+    set y 0
+    foreach point $points {
+        incr x [lindex $point 0]
+        incr y [lindex $point 1]
+    }
+    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# Two groups by k-means from the two registers farthest apart
+proc split_groups {points} {
+    set seeds [lrange $points 0 1]
+    set best -1
+    foreach a $points {
+        foreach b $points {
+            if {[distance $a $b] > $best} {
+                set best [distance $a $b]
+                set seeds [list $a $b]
+            }
+        }
+    }
+    for {set pass 0} {$pass < 5} {incr pass} {
+        set groups {{} {}}
+        foreach point $points {
+            set side [expr {[distance $point [lindex $seeds 0]] <= [distance $point [lindex $seeds 1]] ? 0 : 1}]
+            lset groups $side [concat [lindex $groups $side] [list $point]]
+        }
+        set seeds [list [centre [lindex $groups 0]] [centre [lindex $groups 1]]]
+    }
+    return $groups
+}
+
 set moved {}
+set split 0
 if {$step eq "clock"} {
+    set plans {}
     foreach net [$block getNets] {
         set driver ""
         set sinks {}
+        set leaf 1
         foreach iterm [$net getITerms] {
-            set master [[$iterm getInst] getMaster]
+            set inst   [$iterm getInst]
+            set master [$inst getMaster]
             if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
+                set driver $inst
             } elseif {[$master isSequential] && ![$master isBlock]} {
-                lappend sinks [$iterm getInst]
+                lappend sinks [concat [$inst getLocation] [list [pin_of $iterm]]]
+            } elseif {![string match clkload* [$inst getName]] && [$master getName] ne "sg13g2_antennanp"} {
+                set leaf 0
             }
         }
-        if {$driver eq "" || ![llength $sinks] || ![string match clkbuf_* [$driver getName]]} continue
-        set x 0
-        set y 0
-        foreach sink $sinks {
-            lassign [$sink getLocation] sink_x sink_y
-            incr x $sink_x
-            incr y $sink_y
+        if {!$leaf || $driver eq "" || ![llength $sinks] || ![string match clkbuf_* [$driver getName]]} continue
+        set middle [centre $sinks]
+        set spread [tcl::mathfunc::max {*}[lmap sink $sinks {distance $sink $middle}]]
+        set main $sinks
+        set other {}
+        if {$spread > $leaf_distance && [llength $sinks] > 1} {
+            lassign [split_groups $sinks] main other
+            if {[llength $other] > [llength $main]} { lassign [list $other $main] main other }
+            set middle [centre $main]
         }
-        set x [expr {$x / [llength $sinks]}]
-        set y [expr {$y / [llength $sinks]}]
-        lassign [$driver getLocation] driver_x driver_y
-        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
-        if {$distance <= $leaf_distance} continue
-        puts [format "Leaf buffer %-36s %3d registers, moved %.1f um" [$driver getName] [llength $sinks] $distance]
-        $driver setLocation $x $y
-        lappend moved $driver
+        if {[distance [$driver getLocation] $middle] > $leaf_distance} {
+            lappend plans [list move $driver $middle [llength $main]]
+        }
+        if {[llength $other]} {
+            lappend plans [list split $net [centre $other] [lmap sink $other {lindex $sink 2}]]
+        }
+    }
+    foreach plan $plans {
+        lassign $plan action object place detail
+        if {$action eq "move"} {
+            puts [format "Leaf buffer %-40s %3d registers, moved %.1f um" [$object getName] $detail \
+                [distance [$object getLocation] $place]]
+            $object setLocation {*}$place
+            lappend moved $object
+        } else {
+            insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $detail] \
+                -location [lmap value $place {expr {$value / double($dbu)}}] -buffer_name clkleaf_[incr split]
+            puts [format "Leaf net %-40s %d registers apart on clkleaf_%d" [$object getName] [llength $detail] $split]
+        }
     }
     puts $summary "leaf buffers moved          [llength $moved]"
+    puts $summary "leaf buffers added          $split"
 }
 
 # ============================================================================
@@ -212,7 +272,7 @@ set rerouted 0
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
         odb::dbWire_destroy [$net getWire]
         incr rerouted
     }

@@ -8,10 +8,14 @@ patience = 4
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
+# A copy of the final views can be judged with -D final=DIR
+[vars]
+final = "build/flow/final"
+
 [files]
 synth = "build/flow/synth/sitiawan_rip.v"
-odb   = "build/flow/final/sitiawan_rip.odb"
-gds   = "build/flow/final/sitiawan_rip.gds"
+odb   = "$final/sitiawan_rip.odb"
+gds   = "$final/sitiawan_rip.gds"
 
 # ----------------------------------------------------------------------------
 # Corners: the kit's, with the I/O library for the pad ring
