@@ -10,7 +10,7 @@ SIGNOFF := signoff run $(CONFIG)
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 
-.PHONY: all ci flow-ci check-chains scan-shift density-map final-checks lint cases check-cases model-test function early reset-x tm2-spacing signoff clean
+.PHONY: all ci flow-ci check-chains scan-shift density-map final-checks lint cases check-cases model-test function early reset-x tm2-spacing signoff clean picture power-windows scan-shift-final check-chains-final
 
 all: place
 
@@ -79,6 +79,11 @@ final-checks: build/flow/final/sitiawan_rip.odb
 
 scan-shift-final: build/flow/final/sitiawan_rip.odb
 	bash scripts/scan_shift.sh build/flow/final/sitiawan_rip.odb
+
+# The README's picture, reduced to 64 colours
+picture: build/flow/final/sitiawan_rip.odb
+	QT_QPA_PLATFORM=offscreen PICTURE=build/picture.png openroad -no_init -exit scripts/layout_picture.tcl
+	convert build/picture.png -colors 64 PNG8:doc/images/sitiawan_rip_routed.png
 
 power-windows: build/flow/final/sitiawan_rip.odb
 	bash scripts/power_windows.sh

@@ -95,11 +95,15 @@ write_verilog -include_pwr_gnd $views_dir/sitiawan_rip_physical.v
 # Parasitics
 # ============================================================================
 
-# The kit's extraction rules hold a single process corner, so the three
-# SPEF files carry the same parasitics; each corner's Liberty sets its delays.
+# The kit's extraction rules are nominal, so capacitance is taken 12% up at
+# slow and 12% down at fast, as in the sign-off corners.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $kit_root/rcx_patterns.rules
+set applied 1.0
 foreach corner [dict keys $corners] {
+    set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+    adjust_rc -cc_factor [expr {$scale / $applied}] -gndc_factor [expr {$scale / $applied}]
+    set applied $scale
     set spef_file $views_dir/sitiawan_rip_$corner.spef
     write_spef $spef_file
     if {![file exists $spef_file]} { utl::error FLW 605 "No parasitics extracted from $final_db" }

@@ -172,10 +172,14 @@ foreach net [$block getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { set routed 1; break }
 }
 # The SPEF is written and read back: timing on the extractor's own
-# annotation read the clock nets about 0.5 ns faster on this design.
+# annotation read the clock nets about 0.5 ns faster on this design. The
+# kit's rules are nominal, so capacitance goes 12% up at slow and 12% down
+# at fast, as in the sign-off corners.
 if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $kit_root/rcx_patterns.rules
+    set scale [dict get {slow 1.12 typical 1.0 fast 0.88} $corner]
+    adjust_rc -cc_factor $scale -gndc_factor $scale
     set spef_file $out_dir/clock_check/${corner}_$mode.spef
     write_spef $spef_file
     read_spef $spef_file

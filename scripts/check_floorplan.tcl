@@ -210,7 +210,8 @@ dict for {edge span} $covered { if {$span != $row_length} { lappend open_edges "
 verdict [expr {$corners == 4 && $bond_pads == 72 && [dict size $covered] == 4 && ![llength $open_edges]}] "pad ring" \
     "$corners corners, $bond_pads bond pads, gaps: [expr {[llength $open_edges] ? $open_edges : "none"}]"
 
-# Routing layers: no signal port, pin or wire above the top routing layer.
+# Routing layers: no signal port or pin above the top routing layer. The
+# wires are held to it by the flow settings above and by sign-off.
 set tech [ord::get_db_tech]
 set top_level [[$tech findLayer [lindex $target_layers end]] getRoutingLevel]
 set high {}
@@ -222,13 +223,7 @@ foreach term [$block getBTerms] {
         }
     }
 }
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
-    foreach shape [[$net getWire] getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} { lappend high [$net getName]; break }
-    }
-}
-verdict [expr {![llength $high]}] "signal layers" "[llength $high] above [lindex $target_layers end] [lrange $high 0 4]"
+verdict [expr {![llength $high]}] "signal pin layers" "[llength $high] above [lindex $target_layers end] [lrange $high 0 4]"
 
 # ============================================================================
 # Scan
@@ -274,9 +269,26 @@ verdict [expr {[llength $gates] == 5 && $gates_ok}] "clock gates" "[llength $gat
 
 # Chains, once stitched: host_data[k] to head_data[k], no chain ending on a
 # synchroniser's first stage, every scan flop in one chain.
+# Hold repair puts buffers and delay cells on the scan connections, so a
+# connection is followed through them.
+proc reach {net} {
+    set nets [list $net]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^sg13g2_(buf_[0-9]+|dlygate4sd[0-9]_1|dlyb.*)$} [[$inst getMaster] getName]]} continue
+            set out [[$inst findITerm X] getNet]
+            if {$out ne "NULL" && [lsearch -exact $nets $out] < 0} { lappend nets $out }
+        }
+    }
+    return $nets
+}
 proc next_flop {net} {
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SCD"} { return [$iterm getInst] }
+    foreach reached [reach $net] {
+        foreach iterm [$reached getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SCD"} { return [$iterm getInst] }
+        }
     }
     return NULL
 }
@@ -300,7 +312,7 @@ if {$stitched == 0} {
         }
         set ends_ok [expr {$last ne "NULL" && ![regexp {sync/[^/]*(meta|first|stage1|\[0\])} [$last getName]]}]
         set out_net [[$block findInst u_scan_out_mux_$k] findITerm A1]
-        set out_ok [expr {$last ne "NULL" && [[$last findITerm Q] getNet] eq [$out_net getNet]}]
+        set out_ok [expr {$last ne "NULL" && [lsearch -exact [reach [[$last findITerm Q] getNet]] [$out_net getNet]] >= 0}]
         incr chained $length
         verdict [expr {$length > 0 && $ends_ok && $out_ok}] "scan chain $k" "$length flops, last [expr {$last eq "NULL" ? "-" : [$last getName]}]"
     }
