@@ -22,4 +22,10 @@ Run  Commit   Stage           WNS (ns)                 TNS (ns)  Hold (ns)  Over
 004  3e5f01f  clock tree      +0.63                    0         +0.08      -         -      831,670     004_clock_tree_route.rst
 004  3e5f01f  global route    +0.095 after repair      0         +0.054     0         -      -           004_clock_tree_route.rst
 004  3e5f01f  detailed route  stopped in pass 3        -         -          -         1,771  -           004_clock_tree_route.rst
+005  78c6b5b  clock tree      +0.61                    0         +0.08      -         -      830,297     005_route_signoff_probe.rst
+005  dc2b55e  global route    +0.113 after repair      0         +0.050     0         -      -           005_route_signoff_probe.rst
+005  dc2b55e  detailed route  -                        -         -          -         0      831,685     005_route_signoff_probe.rst
+005  dc2b55e  sign-off probe  -0.225                   -0.225    -0.048     -         8 rules  839,340     005_route_signoff_probe.rst
+006  3113a02  ECO             +0.198                   0         +0.073     -         0      834,323     006_eco_signoff.rst
+006  3113a02  sign-off        +0.1975                  0         +0.0747    -         DRC_CELL  839,340     006_eco_signoff.rst
 ===  =======  ==============  =======================  ========  =========  ========  =====  ==========  ========================

@@ -316,9 +316,14 @@ def main():
     database_path = arguments.odb
     if database_path is None:
         with open(CONFIG, "rb") as stream:
-            database_path = tomllib.load(stream).get("files", {}).get("odb")
+            config = tomllib.load(stream)
+        database_path = config.get("files", {}).get("odb")
         if database_path is None:
             fail(f"{CONFIG} names no odb")
+        for name, value in config.get("vars", {}).items():
+            database_path = database_path.replace(f"${name}", value)
+        if "$" in database_path:
+            fail(f"{CONFIG}: odb path {database_path} holds an unknown variable")
         database_path = os.path.join(ROOT, database_path)
     if not os.path.isfile(database_path):
         fail(f"database {database_path} not found")

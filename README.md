@@ -9,44 +9,57 @@ edge table kept in x order by an insertion window, fills spans by nonzero
 winding per layer and sends each 8,192-pixel scanline to the exposure head on
 16 DDR lanes with a forwarded clock. It holds eight SRAMs and a 72-pad ring.
 
-![Placed chip](doc/images/sitiawan_rip_placed.png)
+![Routed chip](doc/images/sitiawan_rip_routed.png)
 
-The picture shows the placed chip of run 003 (commit 967b879): the pad ring,
+The picture shows the routed chip of run 006 (commit 3113a02, `make
+picture`), with Metal2 to Metal5 and without the supply grid: the pad ring,
 the bucket banks, aperture table and FIFO on the west side, the active tables
 and band bitmaps on the east side, and the standard cells between them.
 
-The design is **not signed off**. The flow has run through scan stitching,
-the clock tree and global routing (run 004); detailed routing, the GDS and
-the sign-off run are the next steps, and the open items stand in
-`signoff/pending` and in the table below.
+The design is **not signed off**. Run 006 took the chip from the stitched
+placed database through the clock tree, routing, the routed-database ECO,
+fill, seal ring and GDS, and ran `signoff` on it in both modes at every
+corner. The misses stand in `signoff/pending` and in the table below. The
+RTL is frozen at commit a61e70a (see below).
 
 ## Targets and results
 
 Each figure names the run and the commit it comes from. Runs are recorded in
-`runs/`.
+`runs/`. Run 006 is the flow at commit 3113a02 on the RTL of a61e70a.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 100 MHz, 0.3 ns setup and 0.05 ns hold uncertainty | SDC at 10.0 ns with both uncertainties and 5% derate | sdc of run 003, 967b879 |
-| Placed setup, slow, func | WNS no worse than -0.5 ns | core_clk +0.062 ns, host_clk +3.27 ns, spi_sck +6.37 ns | 003, 967b879 |
-| Head lanes | setup and hold met at slow and fast | placed: -4.13 ns with ideal clocks; after the clock tree: setup +1.07 / +0.75 ns, hold +1.42 / +3.04 ns (slow / fast) | 003, 967b879; 004, 3e5f01f |
-| Setup and hold after the clock tree | met | setup +0.63 ns (slow), hold +0.08 ns; after global route +0.095 / +0.054 ns | 004, 3e5f01f |
-| Sustained line rate | at most 512 cycles a line | `line_cycles` 485 | bench run workload, a61e70a |
-| Active edges | at least 384 on a line | `active_edges` 464 | bench run workload, a61e70a |
-| Start latency | at most 8 core cycles | `start_latency_cycles` 4 in every run | bench, a61e70a |
+| Core clock | 100 MHz, 0.3 ns setup and 0.05 ns hold uncertainty | SDC at 10.0 ns with both uncertainties and 5% derate; `signoff` sdc passes | 006, 3113a02 |
+| Setup, slow, both modes | met after extraction | +0.1975 ns (func, slow); shift +5.56 ns | `signoff` slack, 006 |
+| Hold, slow and fast, both modes | met after extraction | +0.2716 ns (slow), +0.0747 ns (fast), same in both modes | `signoff` slack, 006 |
+| Head lanes (DDR, 4.0 ns, 8 pF) | setup and hold met at slow and fast | met within the slack above; `signoff` port budgets pass | 006 |
+| Sustained line rate | at most 512 cycles a line | `line_cycles` 485 | bench run workload, 006 |
+| Active edges | at least 384 on a line | `active_edges` 464 | bench run workload, 006 |
+| Start latency | at most 8 core cycles | `start_latency_cycles` 4 in every run | bench, 006 |
 | Cell count | about 32,000 (plan) | 42,757 logic cells at `WINDOW_DEPTH` 16 | 002, a61e70a |
-| Starting utilization | 52% | 54.1% at the floorplan, 55.2% placed | 003, 967b879 |
-| Testbench | every run passes | 10 of 10 runs pass | signoff function, adad48e |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.1% branches | signoff coverage, adad48e |
-| Mutants | 85% of 30, 70% of 20 | 27 of 30, 15 of 20 (survivors in `runs/003`) | signoff mutants, adad48e |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no pair breaks it | scripts/check_tm2_spacing.py, 003 |
-| Reset to known outputs | no X at any output | none | scripts/reset_x.sh, cb75376 |
-| Clock insertion and skew | 3.5 ns, 0.6 ns | func: 3.02 ns, 0.53 ns (slow); shift: skew 1.30 ns, a miss, fixed in 1105142 but not yet rebuilt | scripts/check_clocks.tcl on 004 (placement parasitics) |
-| Hold buffers | under 8% of cell area | 0.98% | 004, 3e5f01f |
-| Idle power | at most 15% of full load | not measured | |
-| Static IR drop | at most 3% per rail | not measured | |
-| Routing | no overflow, no DRC | global route: no overflow; detailed route not finished | 004 |
-| Scan | four chains, host_data[3:0] to head_data[3:0] | 1,515 / 1,515 / 1,514 / 1,515 flops; the shift simulation passes on every chain | make scan, scan-shift, 5cf9612 |
+| Starting utilization | 52% | 54.1% at the floorplan (pending) | scripts/check_floorplan.tcl, 003 and 006 |
+| Testbench, RTL and netlists | every run passes | 10 of 10 runs on RTL, synthesised and final netlists | `signoff` bench, gatesim, 006 |
+| Coverage | 90% of lines and branches | COVERAGE_FIGURE | `signoff` coverage, 006 |
+| Mutants | 85% of 30, 70% of 20 | 27 of 30, 15 of 20 (survivors analysed in `runs/003`) | `signoff` mutants, 006 |
+| Clock insertion | at most 3.5 ns, every flop and SRAM pin | 2.770 ns (slow), 1.794 ns (typical), 1.246 ns (fast) | scripts/check_clocks.tcl, 006 |
+| Clock skew | at most 0.6 ns | func 0.588 / 0.409 / 0.311 ns; shift 0.632 ns at slow, a miss (pending) | scripts/check_clocks.tcl, 006 |
+| Clock-pin slew | 150 ps at typical | met | `signoff` clocks, 006 |
+| Hold buffers | under 8% of cell area | 1.26% (642 cells, 10,484 of 834,323 um2) | scripts/check_clocks.tcl, 006 |
+| Idle power | at most 15% of full load | 13.26% (3.953 of 29.815 mW, typical) | scripts/power_windows.sh, 006 |
+| Static IR drop | at most 3% per rail, fed at the pads | VDD 4.35 mV (0.36%), VSS 4.22 mV (0.35%) | `signoff` ir, 006 |
+| Electromigration | DC current density within the LEF limits | worst 32% of the limit (VDD, Metal3 and Metal5) | scripts/check_em.py, 006 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no pair breaks it | scripts/check_tm2_spacing.py, 006 |
+| Reset to known outputs | no X at any control output | none | scripts/reset_x.sh, 006 |
+| Routing | Metal1 to Metal5, no overflow, no DRC | no overflow, 0 router violations, antennas clean | 005 and 006 |
+| Layout DRC and LVS | clean, no waiver | DRC_FIGURE | `signoff` drc, lvs, 006 |
+| Scan | four chains, host_data[3:0] to head_data[3:0] | 1,515 / 1,515 / 1,514 / 1,515 flops; the shift simulation passes on every chain of the final netlist | scripts/check_floorplan.tcl, scan_shift.sh, 006 |
+
+## RTL freeze
+
+The RTL is frozen at commit a61e70a, the RTL of every layout run since run
+003 (recorded in `runs/runs.rst`). After the freeze an RTL change needs a
+reason from a report, a review or a failing test. None of the misses of run
+006 calls for one: each is mended in the flow (see `signoff/pending`).
 
 ## Layout of the repository
 
@@ -82,6 +95,10 @@ library alone.
 | `make scan`, `make check-chains`, `make scan-shift` | scan stitching, the chain targets, the shift simulation through every chain |
 | `make check-floorplan` | placed design against the floorplan targets |
 | `make cases` | regenerate `tests/cases/` from the model |
-| `make signoff` | the whole sign-off run |
+| `make cts`, `make route`, `make eco`, `make gds` | clock tree, routing, the routed-database ECO (clock leaves, hold and setup on extracted parasitics), fill, seal ring and GDS |
+| `make views` | hand-off LEF, netlists, SPEF and Liberty of each corner, and the mode SDCs |
+| `make check-clocks`, `make power-windows`, `make final-checks` | clock insertion, skew and hold buffers with the clock plan; idle against full-load power; TopMetal2 spacing and current density |
+| `make picture` | the routed picture of this README (needs ImageMagick) |
+| `make signoff` | the whole flow to GDS and the views, `signoff run`, then the project's own scripts on the final database |
 
 `.ci/run` calls `make ci`.
