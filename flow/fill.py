@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# fill.py : Activ, GatPoly and Metal1 fill of the chip GDS
+# fill.py : Activ, GatPoly and Metal1 to Metal5 fill of the chip GDS
 # ----------------------------------------------------------------------------
 import argparse
+import multiprocessing
 import os
 import sys
 import time
@@ -70,6 +71,24 @@ METAL1_SPACE = {
     (160, 0): 0.0,   # NoMetFiller
 }
 
+# Metal(n) fill in the free space of the whole chip, after the Metal1 bars of
+# the filler cells: the GDS layer, whether its tracks run horizontally, and
+# the space between bars. MFil.b is 0.42 um in the layout rules but 0.6 um in
+# the kit's rule values; these bars keep the larger. Metal4 and Metal5 bars
+# stand further apart: at 0.6 um their global density passes the 60% of Mn.k.
+METAL_LAYERS = {
+    "Metal1": (8,  True,  0.6),
+    "Metal2": (10, False, 0.6),
+    "Metal3": (30, True,  0.6),
+    "Metal4": (50, False, 1.0),
+    "Metal5": (67, True,  1.2),
+}
+METAL_SPACE_TO_METAL  = 0.42  # MFil.c
+METAL_SPACE_TO_TRANS  = 1.0   # MFil.d
+METAL_NOFILL          = ((23, "nofill"), (24, "slit"))
+NO_METAL_FILLER       = (160, 0)
+TRANS                 = (26, 0)
+
 # ============================================================================
 # Fill cells (um)
 # ============================================================================
@@ -90,6 +109,16 @@ FEOL_INSET     = 0.4
 METAL1_HEIGHT  = 2.5
 METAL1_LENGTHS = (4.5, 2.0, 1.0)
 METAL1_INSET   = 0.21
+
+# Metal(n) bars: MFil.a1 wide, along the tracks, at most MFil.a2 long. Four
+# free tracks leave room for one bar.
+METAL_WIDTH    = 1.0
+METAL_LENGTHS  = (5.0, 2.0, 1.0)
+
+# Metal fill runs per tile in worker processes. Tiles keep their fill half
+# MFil.b inside their edges, so neighbours need no seam check.
+METAL_TILE     = 200.0
+METAL_WORKERS  = 3
 
 
 # ============================================================================
@@ -156,11 +185,84 @@ def report(layout, name, placed, shapes, die_area):
 
 
 # ============================================================================
+# Metal(n) fill per tile
+# ============================================================================
+
+# Set before the workers fork, which share them
+source = {}
+
+
+def metal_tile(task):
+    name, x, y = task
+    layout, top = source["layout"], source["top"]
+    number, horizontal, space_to_fill = METAL_LAYERS[name]
+    half = space_to_fill / 2
+    tile = kdb.DBox(x, y, x + METAL_TILE, y + METAL_TILE).to_itype(layout.dbu)
+    search = tile.enlarged(to_dbu(layout, 2.0), to_dbu(layout, 2.0))
+
+    spaces = {(number, 0): METAL_SPACE_TO_METAL, (number, 22): space_to_fill, TRANS: METAL_SPACE_TO_TRANS}
+    area = source["inside"] & kdb.Region(tile)
+    for layer, space in spaces.items():
+        area -= flat(layout, top, layer, search).sized(to_dbu(layout, space - half))
+    for datatype, _ in METAL_NOFILL:
+        area -= flat(layout, top, (number, datatype), search)
+    area -= flat(layout, top, NO_METAL_FILLER, search)
+
+    # Fill cells of this task only; the parent places the same positions
+    placed = []
+    for length in METAL_LENGTHS:
+        if area.is_empty():
+            break
+        width, height = (length, METAL_WIDTH) if horizontal else (METAL_WIDTH, length)
+        cell = layout.create_cell(f"tile_{name}_{x:g}_{y:g}_{length:g}")
+        cell.shapes(layout.layer(number, 22)).insert(to_box(layout, (0.0, 0.0, width, height)))
+        _, area = place(top, area, cell, to_box(layout, (-half, -half, width + half, height + half)))
+        for parent in cell.each_parent_inst():
+            array = parent.child_inst().cell_inst
+            placed.append((length, array.trans.disp.x, array.trans.disp.y,
+                           array.a.x, array.a.y, array.b.x, array.b.y, array.na, array.nb))
+        layout.delete_cell(cell.cell_index())
+    return name, placed
+
+
+def metal_fill(layout, top, inside, die_area):
+    # Tiles from the die origin, as the density windows
+    box = top.dbbox()
+    tasks = []
+    for name in METAL_LAYERS:
+        x = box.left
+        while x < box.right:
+            y = box.bottom
+            while y < box.top:
+                tasks.append((name, x, y))
+                y += METAL_TILE
+            x += METAL_TILE
+    source.update(layout=layout, top=top, inside=inside)
+    with multiprocessing.get_context("fork").Pool(METAL_WORKERS) as pool:
+        results = pool.map(metal_tile, tasks, chunksize=1)
+
+    cells = {}
+    counts = {}
+    for name, placed in results:
+        number, horizontal, _ = METAL_LAYERS[name]
+        for length, x, y, ax, ay, bx, by, na, nb in placed:
+            if (name, length) not in cells:
+                width, height = (length, METAL_WIDTH) if horizontal else (METAL_WIDTH, length)
+                shapes = [((number, 22), (0.0, 0.0, width, height))]
+                cells[(name, length)] = (make_cell(layout, f"sitiawan_fill_{name.lower()}_bar_{length:g}", shapes), shapes)
+            top.insert(kdb.CellInstArray(cells[(name, length)][0].cell_index(), kdb.Trans(kdb.Vector(x, y)),
+                                         kdb.Vector(ax, ay), kdb.Vector(bx, by), na, nb))
+            counts[(name, length)] = counts.get((name, length), 0) + na * nb
+    for (name, length), (cell, shapes) in sorted(cells.items()):
+        report(layout, name.lower(), counts[(name, length)], shapes, die_area)
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
 def main():
-    parser = argparse.ArgumentParser(description="Activ, GatPoly and Metal1 fill of a chip GDS")
+    parser = argparse.ArgumentParser(description="Activ, GatPoly and Metal1 to Metal5 fill of a chip GDS")
     parser.add_argument("input", help="GDS with the seal ring, unfilled or metal-filled")
     parser.add_argument("output", help="filled GDS")
     parser.add_argument("--filler", default="sg13g2_fill_", help="name prefix of the row filler cells")
@@ -228,6 +330,9 @@ def main():
         frame = (-METAL1_INSET, -METAL1_INSET, length + METAL1_INSET, METAL1_HEIGHT + METAL1_INSET)
         placed, area = place(top, area, cell, to_box(layout, frame))
         report(layout, "metal1", placed, shapes, die_area)
+
+    # Metal1 to Metal5 over the chip
+    metal_fill(layout, top, inside.sized(-to_dbu(layout, SEAL_SPACE)), die_area)
 
     layout.write(arguments.output)
     print(f"fill: wrote {arguments.output} in {time.time() - start:.0f} s")

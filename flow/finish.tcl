@@ -60,15 +60,15 @@ exec klayout -zz -rd design_name=sitiawan_rip -rd in_def=$final_dir/sitiawan_rip
     -rd layer_map=$kit_root/sg13g2.map -r $::env(FLOW_HOME)/util/def2stream.py \
     > $final_dir/stream.log 2>@1
 
-# Activ, GatPoly and Metal1 fill from the project's own script, then the
-# kit's metal fill around it. The kit's Activ and poly fill is left out: on
-# this die size it runs for well over half an hour and needs about 14 GB.
-# The Metal1 bars go in first so that the kit's squares do not split the
-# free track between the rails of the filler cells.
+# Activ, GatPoly and Metal1 to Metal5 fill from the project's own script,
+# then the kit's TopMetal fill. The kit's Activ and poly fill is left out: on
+# this die size it runs for well over half an hour and needs about 14 GB. Its
+# Metal1 to Metal5 squares are left out too: at their fixed 1.5 and 2.0 um
+# spacing they fit few gaps between routed tracks and fail MFil.h.
 exec $::env(PYTHON_EXE) $project_root/flow/fill.py $final_dir/sitiawan_rip_unfilled.gds \
     $final_dir/sitiawan_rip_feol.gds > $final_dir/fill.log 2>@1
 exec klayout -n sg13g2 -zz -r $klayout_dir/tech/scripts/filler.py -rd output_file=$final_dir/sitiawan_rip.gds \
-    -rd no_activ $final_dir/sitiawan_rip_feol.gds > $final_dir/metal_fill.log 2>@1
+    -rd no_activ -rd no_metal $final_dir/sitiawan_rip_feol.gds > $final_dir/metal_fill.log 2>@1
 file delete $final_dir/sitiawan_rip_unfilled.gds $final_dir/sitiawan_rip_feol.gds
 
 report_design_area
