@@ -44,7 +44,62 @@ wires confirmed.
 6.2 Sign-off
 ------------
 
-SIGNOFF_EXCERPT
+The run passed lock, design, size, structure, bench, antenna, placement,
+crossings, parasitics, slack, corners, grid, equiv, coverage, constrained,
+clocks, exceptions, sdc, macros, routing, gatesim, power, ir, mutants, rtl
+and lvs. The lines below are taken from its log.
+
+.. code-block:: text
+
+   FAIL  electrical   9 of 19 items passed, 198 s
+         fail slew/func/slow_1p08V_125C: 59 pins over; worst u_core/u_expander/_08926_/A 3.571 ns (at most 2.507)
+         fail capacitance/func/slow_1p08V_125C: 32 pins over; worst u_core/u_host_if/u_fifo_ram/u_macro/B_DOUT[16] 189.6 fF (at most 64)
+         fail slew/func/fast_1p32V_m40C: 41 pins over; worst u_core/u_crossing_engine/u_aet_ram1/u_macro/A_BIST_DIN[63] 0.4268 ns (at most 0.38)
+         note: 21 listed pad pins face the board: their load is held to their delay tables' range, and their slew is not judged
+   PASS  slack        42 of 42 items passed, 202 s
+   PASS  clocks       16 of 16 items passed, 302 s
+   PASS  ir           2 of 2 items passed, 2045 s
+   PASS  mutants      2 of 2 items passed, 2206 s
+   PASS  lvs          28 of 28 items passed, 3210 s
+
+The worst slacks in the timing reports are given below.
+
+=======  ======================  ===========  ==========
+Mode     Corner                  Setup (ns)   Hold (ns)
+=======  ======================  ===========  ==========
+func     slow_1p08V_125C         +0.1975      +0.2716
+func     typ_1p20V_25C           +0.7026      +0.1511
+func     fast_1p32V_m40C         +0.6872      +0.0747
+shift    slow_1p08V_125C         +5.5636      +0.2716
+shift    typ_1p20V_25C           +7.4500      +0.1511
+shift    fast_1p32V_m40C         +8.5020      +0.0747
+=======  ======================  ===========  ==========
+
+The static drop was 4.35 mV on VDD (0.36%) and 4.22 mV on VSS (0.35%), fed
+at the six supply pads of each rail.
+
+The electrical misses have two causes. No design repair runs after routing,
+and the placement estimate read the long nets of the FIFO read port and the
+expander light, so the SRAM's 64 fF output limit and the 2.5 ns slew limit
+are broken there. At fast, one tie cell drives the BIST inputs of each
+SRAM (143 pins), and its slew passes the SRAM's 0.38 ns. The fixes are
+repair_design on the extracted SPEF in the ECO repair step and
+repair_tie_fanout at the floorplan; neither has been run.
+
+The drc check had not finished at landing: one of its rule decks (extra0)
+was still running 75 minutes after it started, so the run gave no verdict
+and wrote no runs/signoff.csv. The decks that finished found the density
+misses below and the 993 markers where a bond pad meets its I/O cell, which
+sign-off leaves out as inside black boxes; the front-end, well, back-end and
+other extra decks found nothing else. Activ, GatPoly and Metal1 density now
+pass, which the probe of run 005 failed.
+
+.. code-block:: text
+
+   density.lyrdb: 'M2.j' 1, 'M2Fil.h' 8, 'M3Fil.h' 7, 'M4Fil.h' 7, 'M5Fil.h' 1
+
+The metal fill of commit ff89021 is made for these windows; it has not been
+run in the flow.
 
 6.3 Own scripts
 ---------------
@@ -59,7 +114,7 @@ scripts/power_windows.sh                    idle 3.953 mW of 29.815 mW, 13.26%  
 scripts/scan_shift.sh (final database)      all four chains shift a 1,771-bit pattern                   PASS
 scripts/check_floorplan.tcl (final)         chains 1,515 / 1,515 / 1,514 / 1,515 flops, start 54.1%     PASS
 scripts/check_tm2_spacing.py (final)        145 TopMetal2 polygons, no pair breaks TM2.bR               PASS
-scripts/check_em.py                         EM_RESULT                                                   EM_STATUS
+scripts/check_em.py                         VDD and VSS from sign-off's ir, worst 0.322 of the limit     PASS  
 ==========================================  ==========================================================  ======
 
 The shift skew comes from two sinks. The FIFO write-port clock pin is on
@@ -70,10 +125,14 @@ latest sink (2.770 ns), 75 ps behind the next. Without either the spread is
 0.56 ns. The fix is one delay step on the FIFO pin's branch and a shorter
 leaf for the late flop in the clock step.
 
+The chain check now follows scan connections through hold buffers. It was
+seen to fail on a copy of the final database with the scan input of
+``u_head_out/lane_data[9]`` cut ("FAIL scan chain 2, 1513 flops", exit 1).
+
 6.4 Not run or not checked
 --------------------------
 
-The kit's stricter antenna deck (the diode counted only where Metal1 reaches
-it) was not run. The views of ``make views`` were read back in OpenROAD and
+A stricter copy of the kit's antenna deck, which counts a diode only where
+Metal1 reaches it, was not run. The views of ``make views`` were read back in OpenROAD and
 OpenSTA during their development on the clock tree database, not on these
 final views.

@@ -39,7 +39,7 @@ Each figure names the run and the commit it comes from. Runs are recorded in
 | Cell count | about 32,000 (plan) | 42,757 logic cells at `WINDOW_DEPTH` 16 | 002, a61e70a |
 | Starting utilization | 52% | 54.1% at the floorplan (pending) | scripts/check_floorplan.tcl, 003 and 006 |
 | Testbench, RTL and netlists | every run passes | 10 of 10 runs on RTL, synthesised and final netlists | `signoff` bench, gatesim, 006 |
-| Coverage | 90% of lines and branches | COVERAGE_FIGURE | `signoff` coverage, 006 |
+| Coverage | 90% of lines and branches | passes; 7 branch points and no line left uncovered (`coverage/uncovered.txt` of the run) | `signoff` coverage, 006 |
 | Mutants | 85% of 30, 70% of 20 | 27 of 30, 15 of 20 (survivors analysed in `runs/003`) | `signoff` mutants, 006 |
 | Clock insertion | at most 3.5 ns, every flop and SRAM pin | 2.770 ns (slow), 1.794 ns (typical), 1.246 ns (fast) | scripts/check_clocks.tcl, 006 |
 | Clock skew | at most 0.6 ns | func 0.588 / 0.409 / 0.311 ns; shift 0.632 ns at slow, a miss (pending) | scripts/check_clocks.tcl, 006 |
@@ -51,7 +51,7 @@ Each figure names the run and the commit it comes from. Runs are recorded in
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no pair breaks it | scripts/check_tm2_spacing.py, 006 |
 | Reset to known outputs | no X at any control output | none | scripts/reset_x.sh, 006 |
 | Routing | Metal1 to Metal5, no overflow, no DRC | no overflow, 0 router violations, antennas clean | 005 and 006 |
-| Layout DRC and LVS | clean, no waiver | DRC_FIGURE | `signoff` drc, lvs, 006 |
+| Layout DRC and LVS | clean, no waiver | LVS passes; DRC fails on Metal2 to Metal5 density (pending), and its last rule deck had not finished at landing | `signoff` drc, lvs, 006 |
 | Scan | four chains, host_data[3:0] to head_data[3:0] | 1,515 / 1,515 / 1,514 / 1,515 flops; the shift simulation passes on every chain of the final netlist | scripts/check_floorplan.tcl, scan_shift.sh, 006 |
 
 ## RTL freeze
