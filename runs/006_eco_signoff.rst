@@ -44,7 +44,9 @@ wires confirmed.
 6.2 Sign-off
 ------------
 
-The run passed lock, design, size, structure, bench, antenna, placement,
+The run ended "SIGNOFF FAIL sitiawan_rip (not signed off): 27 passed;
+failed: drc, electrical" and wrote runs/signoff.csv (``--record``). It passed
+lock, design, size, structure, bench, antenna, placement,
 crossings, parasitics, slack, corners, grid, equiv, coverage, constrained,
 clocks, exceptions, sdc, macros, routing, gatesim, power, ir, mutants, rtl
 and lvs. The lines below are taken from its log.
@@ -86,13 +88,10 @@ SRAM (143 pins), and its slew passes the SRAM's 0.38 ns. The fixes are
 repair_design on the extracted SPEF in the ECO repair step and
 repair_tie_fanout at the floorplan; neither has been run.
 
-The drc check had not finished at landing: one of its rule decks (extra0)
-was still running 75 minutes after it started, so the run gave no verdict
-and wrote no runs/signoff.csv. The decks that finished found the density
-misses below and the 993 markers where a bond pad meets its I/O cell, which
-sign-off leaves out as inside black boxes; the front-end, well, back-end and
-other extra decks found nothing else. Activ, GatPoly and Metal1 density now
-pass, which the probe of run 005 failed.
+The drc check took 102 minutes and failed only on density. Every other rule
+of the kit's decks is clean, beside the 993 markers where a bond pad meets
+its I/O cell, which sign-off leaves out as inside black boxes. Activ,
+GatPoly and Metal1 density now pass, which the probe of run 005 failed.
 
 .. code-block:: text
 

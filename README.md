@@ -19,7 +19,9 @@ and band bitmaps on the east side, and the standard cells between them.
 The design is **not signed off**. Run 006 took the chip from the stitched
 placed database through the clock tree, routing, the routed-database ECO,
 fill, seal ring and GDS, and ran `signoff` on it in both modes at every
-corner. The misses stand in `signoff/pending` and in the table below. The
+corner: `SIGNOFF FAIL`, 27 checks passed, drc (metal density) and electrical
+(slew and capacitance) failed. The misses stand in `signoff/pending` and in
+the table below. The
 RTL is frozen at commit a61e70a (see below).
 
 ## Targets and results
@@ -51,7 +53,7 @@ Each figure names the run and the commit it comes from. Runs are recorded in
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no pair breaks it | scripts/check_tm2_spacing.py, 006 |
 | Reset to known outputs | no X at any control output | none | scripts/reset_x.sh, 006 |
 | Routing | Metal1 to Metal5, no overflow, no DRC | no overflow, 0 router violations, antennas clean | 005 and 006 |
-| Layout DRC and LVS | clean, no waiver | LVS passes; DRC fails on Metal2 to Metal5 density (pending), and its last rule deck had not finished at landing | `signoff` drc, lvs, 006 |
+| Layout DRC and LVS | clean, no waiver | LVS passes; DRC fails only on Metal2 to Metal5 density (M2.j, MxFil.h, pending) | `signoff` drc, lvs, 006 |
 | Scan | four chains, host_data[3:0] to head_data[3:0] | 1,515 / 1,515 / 1,514 / 1,515 flops; the shift simulation passes on every chain of the final netlist | scripts/check_floorplan.tcl, scan_shift.sh, 006 |
 
 ## RTL freeze
