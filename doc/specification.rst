@@ -39,7 +39,7 @@ Insertion window depth         ``WINDOW_DEPTH`` = 16 (see section 2.3)
 Standard cells                 42,757 logic cells (run 002)
 SRAM macros                    8
 Pads                           72 (48 signal, 24 supply)
-Die                            2,620 um square
+Die                            2,660 um square
 Supplies                       1.2 V core, 3.3 V I/O
 =============================  ==========================================
 
@@ -476,51 +476,76 @@ cells in the gaps and between abutting supply pads.
 8.1 Die and core
 ----------------
 
-The core size is set by area and the die by the core, as derived below.
+The core size is set by area and the die by the core, as derived below. The
+cell area is that of the frozen RTL after scan replacement, at the floorplan.
 
 =====================================================  ================================
 Item                                                   Value
 =====================================================  ================================
 SRAM macros                                            1.274 mm2
-Standard cells with scan flops (estimate)              0.61 mm2
+Standard cells with scan flops (run 006)               0.702 mm2
 Starting utilization (cells and macros over core)      52%
-Core area                                              (1.274 + 0.61) / 0.52 = 3.62 mm2
-Core side                                              1,910 um (3.648 mm2)
+Core area                                              (1.274 + 0.702) / 0.52 = 3.80 mm2
+Core                                                   4,063 sites by 516 rows,
+                                                       1,950.24 x 1,950.48 um (3.804 mm2)
 Ring depth per side                                    35 gap + 180 pad + 70 bond pad
                                                        + 70 seal ring = 355 um
-Die side                                               1,910 + 2 x 355 = 2,620 um
-Longest pad row (23 pads)                              23 x 80 + 2 x 180 + 2 x 140
-                                                       = 2,480 um
+Die side                                               1,950 + 2 x 355 = 2,660 um
+                                                       (7.076 mm2)
+Core origin                                            (354.72, 355.32) um
+Pad row between the corners                            2,660 - 2 x (140 + 180) = 2,020 um
 =====================================================  ================================
 
-The longest pad row needs 2,480 um, less than the 2,620 um die, so the die is
-set by the core. The window's flops take 0.066 mm2 of the cell area at depth
-16. The outline is fixed at RTL freeze.
+The longest pad row needs 23 x 80 = 1,840 um of pads, less than the 2,020 um
+between the corners, so the die is set by the core. The window's flops take
+0.066 mm2 of the cell area at depth 16. The outline is fixed at RTL freeze.
+
+The pads of an edge are spread by equal gaps, rounded down to whole
+micrometres, with the rest split between the two ends, as given below.
+
+=========  ======  ========  ==========
+Edge       Pads    Gap (um)  Ends (um)
+=========  ======  ========  ==========
+West       23      7         13
+North      17      36        42
+East       23      7         13
+South      9       130       130
+=========  ======  ========  ==========
 
 8.2 Macro placement
 -------------------
 
 Every SRAM has all its signal pins on its bottom edge, on Metal2. The macros
-are placed in two columns, in facing pairs with their pins toward a logic
-channel, and are oriented R0 (pins south) or MX (pins north) only. Their
-places are given below in core coordinates (lower-left corner of the macro,
-um) for the 1,910 um core.
+are placed in two columns flush with the west and east edges of the core,
+with their pins toward the logic that they serve, and are oriented R0 (pins
+south) or MX (pins north) only. The facing pairs are the two bucket banks,
+the two active tables and the two band bitmaps. The FIFO faces south, toward
+the host capture and the command parser that write and read it, and the
+aperture table faces south into the expander. Their places are given below in
+core coordinates (lower-left corner of the macro, um).
 
 =======================  ===============  ========  ========  ===========
 Macro                    Instance         x         y         Orientation
 =======================  ===============  ========  ========  ===========
-Bucket bank 1            u_bkt_ram1       0         1718.6    R0
+Bucket bank 1            u_bkt_ram1       0         1759.1    R0
 Bucket bank 0            u_bkt_ram0       0         1377.3    MX
 Aperture table           u_aper_ram       0         1218.5    R0
-FIFO                     u_fifo_ram       0         882.0     MX
-Active table 1           u_aet_ram1       1125.5    1718.6    R0
-Active table 0           u_aet_ram0       1125.5    1227.4    MX
-Band bitmap 1            u_band_ram1      1125.5    486.5     R0
-Band bitmap 0            u_band_ram0      1125.5    0         MX
+FIFO                     u_fifo_ram       0         882.0     R0
+Active table 1           u_aet_ram1       1165.0    1759.1    R0
+Active table 0           u_aet_ram0       1165.0    1227.4    MX
+Band bitmap 1            u_band_ram1      1165.0    486.5     R0
+Band bitmap 0            u_band_ram0      1165.0    0         MX
 =======================  ===============  ========  ========  ===========
 
-The top macros end at y = 1909.94 and the east column at x = 1909.98, inside
-the core. The arrangement is sketched below (not to scale).
+The top macros end at y = 1950.44 and the east column at x = 1949.86 (the
+macros are placed at x = 1165.38 on their pin grid), inside the core. The
+40 um that the larger core adds across goes to the spine, where the crossing
+engine spills over from its channel. The 40 um that it adds in height goes to
+the two northern facing channels. The bucket banks move 40 um apart, so that
+the read pins of bucket bank 0 (y = 1568.6) sit at the height of the
+active-table channel (1418.7 to 1759.1), which the crossing engine fills. The
+western column below bucket bank 0 keeps its places. The arrangement is
+sketched below (not to scale).
 
 ::
 
@@ -531,7 +556,7 @@ the core. The arrangement is sketched below (not to scale).
      | BKT0 MX             | to      |   and window          |
      | APER R0             | bucket  | AET0 MX               |
      |   expander          | path    |                       |
-   W | FIFO MX             |         |   span filler         | E
+   W | FIFO R0             |         |   span filler         | E
      |   host capture,     |         |                       |
      |   parser,           |         | BAND1 R0              |
      |   transform         |         |   word writer, output |
@@ -548,13 +573,13 @@ The channels follow the data flow. Their sizes and contents are given below.
 =====================================  =================  ============  ==========================================
 Channel                                Extent (um)        Pins facing   Contents
 =====================================  =================  ============  ==========================================
-Bucket pair, west                      784 x 150          both          Bucket manager
-Aperture table to FIFO, west           417 x 200          both          Expander
-Below the FIFO, west                   785 x 882          none          Parser and transform, host capture at
-                                                                        the ``host_clk`` pad
-Spine                                  341 x 1,910        none          Engine-to-bucket path in the north,
+Bucket pair, west                      784 x 190          both          Bucket manager
+Aperture table to FIFO, west           417 x 200          one           Expander
+Below the FIFO, west                   785 x 882          one           Parser and transform, host capture at
+                                                                        the ``host_clk`` pad, FIFO ports
+Spine                                  381 x 1,950        none          Engine-to-bucket path in the north,
                                                                         clock root and trunk in the south
-Active table pair, east                784 x 300          both          Crossing engine and window, spilling
+Active table pair, east                784 x 340          both          Crossing engine and window, spilling
                                                                         into the spine beside it
 Active table 0 to band bitmap 1, east  784 x 404          none          Span filler
 Band pair, east                        784 x 150          both          Word writer and output stage
@@ -564,7 +589,7 @@ The host capture registers sit at the ``host_clk`` pad and feed the FIFO at
 the middle of the west side. The engine reaches the bucket banks across the
 north of the spine, and the bank read data are registered beside the banks.
 Each head lane register sits beside its own pad on the east edge, and the
-divider sits beside the ``head_clk`` pad. The 300 um channel of the active
+divider sits beside the ``head_clk`` pad. The 340 um channel of the active
 tables was chosen because the window, engine and filler take 0.26 to
 0.31 mm2, which would fill a single spine to 52 to 62% before the clock tree
 and repair.
@@ -580,7 +605,7 @@ Area                                            Blockage
 10 um halo around every SRAM                    Hard, for pin access and the macro power grid
 40 um gap, aperture table to bucket bank 0      Hard, because no pins face it and the halos leave
                                                 a 20 um sliver
-The four facing macro channels                  Soft, 50% density, so that repair and hold buffers
+The three facing macro channels                 Soft, 50% density, so that repair and hold buffers
                                                 do not crowd the SRAM pins
 ==============================================  ===================================================
 

@@ -46,7 +46,7 @@ $(FLOW_BUILD)/floorplan/inputs.sha256: $(SYNTH_DB) FORCE
 	$(call content_stamp,$(SYNTH_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pdn.tcl)
 
 $(FLOW_BUILD)/place/inputs.sha256: $(FLOORPLAN_DB) FORCE
-	$(call content_stamp,$(FLOORPLAN_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/place.tcl $(SDC_FILES))
+	$(call content_stamp,$(FLOORPLAN_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/place.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES))
 
 $(FLOW_BUILD)/scan/inputs.sha256: $(PLACE_DB) FORCE
 	$(call content_stamp,$(PLACE_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/scan.tcl)

@@ -24,13 +24,13 @@ gds:   $(FINAL_GDS)
 # ============================================================================
 
 $(FLOW_BUILD)/cts/inputs.sha256: $(SCAN_DB) FORCE
-	$(call content_stamp,$(SCAN_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/cts.tcl $(SDC_FILES))
+	$(call content_stamp,$(SCAN_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_leaves.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES))
 
 $(FLOW_BUILD)/route/inputs.sha256: $(CTS_DB) FORCE
-	$(call content_stamp,$(CTS_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/route.tcl $(SDC_FILES))
+	$(call content_stamp,$(CTS_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/route.tcl $(FLOW_DIR)/wire_rc.tcl $(FLOW_DIR)/layer_rc.tcl $(SDC_FILES))
 
 $(FLOW_BUILD)/eco/inputs.sha256: $(ROUTE_DB) FORCE
-	$(call content_stamp,$(ROUTE_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/eco.tcl $(SDC_FILES))
+	$(call content_stamp,$(ROUTE_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_leaves.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES))
 
 $(FLOW_BUILD)/final/inputs.sha256: $(ECO_DB) FORCE
 	$(call content_stamp,$(ECO_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/fill.py)

@@ -36,7 +36,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 }
 verdict [expr {![llength $unmatched]}] "sdc $mode: names match" [join $unmatched "; "]
 
-source $kit_root/setRC.tcl
+source $project_root/flow/wire_rc.tcl
 estimate_parasitics -placement
 
 # ============================================================================

@@ -15,7 +15,7 @@ if {[info exists ::env(CTS_STEP)] && $::env(CTS_STEP) eq "shift"} {
     load_stage [stage_db cts]
     set ::clock_tree_built 1
     read_sdc $sdc_shift
-    source $kit_root/setRC.tcl
+    source $project_root/flow/wire_rc.tcl
     set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
     estimate_parasitics -placement
     repair_timing -hold -hold_margin 0.08 -verbose
@@ -42,7 +42,7 @@ if {[info exists ::env(CTS_STEP)] && $::env(CTS_STEP) in {slow fast}} {
     read_db [stage_db cts]
     set ::clock_tree_built 1
     read_sdc $sdc_func
-    source $kit_root/setRC.tcl
+    source $project_root/flow/wire_rc.tcl
     estimate_parasitics -placement
 
     set block      [ord::get_db_block]
@@ -98,7 +98,7 @@ if {[info exists ::env(CTS_STEP)] && $::env(CTS_STEP) in {slow fast}} {
 
 load_stage [stage_db scan]
 read_sdc $sdc_func
-source $kit_root/setRC.tcl
+source $project_root/flow/wire_rc.tcl
 
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -116,8 +116,9 @@ set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # SRAM clock pins are scheduled this far ahead of their unit's registers at
 # the slow corner, inside the window of 0 to 0.3 ns. The lead shrinks at the
-# fast corner (to 0.0 to 0.08 ns from 0.15), so it is aimed above the middle.
-set sram_lead_target 0.20
+# fast corner, and a lead of 0.20 ns on the placement estimate left two pins
+# up to 17 ps late at fast on the extracted wires, so it is aimed higher.
+set sram_lead_target 0.25
 
 # ============================================================================
 # Netlist queries
@@ -313,6 +314,16 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_
 
 set ::clock_tree_built 1
 read_sdc $sdc_func
+estimate_parasitics -placement
+
+# ============================================================================
+# Leaf buffers beside their registers
+# ============================================================================
+
+source $project_root/flow/clock_leaves.tcl
+lassign [place_clock_leaves clkleaf] leaves_moved leaves_added
+puts "Leaf buffers moved: [llength $leaves_moved], added: $leaves_added"
+detailed_placement
 estimate_parasitics -placement
 
 # ============================================================================

@@ -35,7 +35,7 @@ if {$step in {extract judge}} {
     if {$step eq "extract"} {
         foreach file [corner_libs slow] { read_liberty $file }
         read_db [stage_db $stage]
-        source $kit_root/setRC.tcl
+        source $project_root/flow/wire_rc.tcl
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $kit_root/rcx_patterns.rules
         adjust_rc -cc_factor 1.12 -gndc_factor 1.12
@@ -78,6 +78,21 @@ if {$step in {extract judge}} {
         }
     }
     close $judgement
+
+    # Ten worst endpoints of every path group, for the run record
+    set paths_file $report_dir/paths_$stage.rpt
+    file delete $paths_file
+    foreach mode {func shift} {
+        foreach corner [dict keys $corners] {
+            foreach side {max min} {
+                set channel [open $paths_file a]
+                puts $channel "\n${mode}_$corner [expr {$side eq "max" ? "setup" : "hold"}]"
+                close $channel
+                report_checks -scenes ${mode}_$corner -path_delay $side -group_path_count 10 \
+                    -endpoint_path_count 1 -format end >> $paths_file
+            }
+        }
+    }
     exit
 }
 
@@ -95,7 +110,7 @@ load_stage [stage_db $source_stage]
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_false_path -to [get_ports {head_data[*] head_valid}]
-source $kit_root/setRC.tcl
+source $project_root/flow/wire_rc.tcl
 foreach corner [dict keys $corners] { read_spef -corner $corner $report_dir/${source_stage}_$corner.spef }
 
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -136,102 +151,14 @@ global_route -start_incremental
 # Clock step: leaf buffers beside their registers
 # ============================================================================
 
-# The tree builder left the last level of the output stage's gated tree
-# (clk_output) at the branch points of its H-tree, 400 to 600 um from the
-# five or six registers that each buffer drives, so their clock pins saw up
-# to 204 ps of slew at the typical corner. Each leaf buffer goes to the
-# centre of its registers, and where they lie in two groups apart, to the
-# larger group, with a new buffer beside the other. The long wire then lies
-# on a buffer's input, where the slew is not judged.
-set leaf_distance 100.0
-proc distance {a b} {
-    return [expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / double($::dbu)}]
-}
-proc pin_of {iterm} {
-    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-proc centre {points} {
-    set x 0
-    set y 0
-    foreach point $points {
-        incr x [lindex $point 0]
-        incr y [lindex $point 1]
-    }
-    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
-}
-
-# Two groups by k-means from the two registers farthest apart
-proc split_groups {points} {
-    set seeds [lrange $points 0 1]
-    set best -1
-    foreach a $points {
-        foreach b $points {
-            if {[distance $a $b] > $best} {
-                set best [distance $a $b]
-                set seeds [list $a $b]
-            }
-        }
-    }
-    for {set pass 0} {$pass < 5} {incr pass} {
-        set groups {{} {}}
-        foreach point $points {
-            set side [expr {[distance $point [lindex $seeds 0]] <= [distance $point [lindex $seeds 1]] ? 0 : 1}]
-            lset groups $side [concat [lindex $groups $side] [list $point]]
-        }
-        set seeds [list [centre [lindex $groups 0]] [centre [lindex $groups 1]]]
-    }
-    return $groups
-}
-
+# The tree stage moves every leaf buffer beside its registers (clock_leaves.tcl);
+# this step repeats that on the routed database, where repair and
+# legalisation may have moved registers since.
+source $project_root/flow/clock_leaves.tcl
 set moved {}
 set split 0
 if {$step eq "clock"} {
-    set plans {}
-    foreach net [$block getNets] {
-        set driver ""
-        set sinks {}
-        set leaf 1
-        foreach iterm [$net getITerms] {
-            set inst   [$iterm getInst]
-            set master [$inst getMaster]
-            if {[$iterm isOutputSignal]} {
-                set driver $inst
-            } elseif {[$master isSequential] && ![$master isBlock]} {
-                lappend sinks [concat [$inst getLocation] [list [pin_of $iterm]]]
-            } elseif {![string match clkload* [$inst getName]] && [$master getName] ne "sg13g2_antennanp"} {
-                set leaf 0
-            }
-        }
-        if {!$leaf || $driver eq "" || ![llength $sinks] || ![string match clkbuf_* [$driver getName]]} continue
-        set middle [centre $sinks]
-        set spread [tcl::mathfunc::max {*}[lmap sink $sinks {distance $sink $middle}]]
-        set main $sinks
-        set other {}
-        if {$spread > $leaf_distance && [llength $sinks] > 1} {
-            lassign [split_groups $sinks] main other
-            if {[llength $other] > [llength $main]} { lassign [list $other $main] main other }
-            set middle [centre $main]
-        }
-        if {[distance [$driver getLocation] $middle] > $leaf_distance} {
-            lappend plans [list move $driver $middle [llength $main]]
-        }
-        if {[llength $other]} {
-            lappend plans [list split $net [centre $other] [lmap sink $other {lindex $sink 2}]]
-        }
-    }
-    foreach plan $plans {
-        lassign $plan action object place detail
-        if {$action eq "move"} {
-            puts [format "Leaf buffer %-40s %3d registers, moved %.1f um" [$object getName] $detail \
-                [distance [$object getLocation] $place]]
-            $object setLocation {*}$place
-            lappend moved $object
-        } else {
-            insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $detail] \
-                -location [lmap value $place {expr {$value / double($dbu)}}] -buffer_name clkleaf_[incr split]
-            puts [format "Leaf net %-40s %d registers apart on clkleaf_%d" [$object getName] [llength $detail] $split]
-        }
-    }
+    lassign [place_clock_leaves clkleaf_eco] moved split
     puts $summary "leaf buffers moved          [llength $moved]"
     puts $summary "leaf buffers added          $split"
 }
@@ -243,6 +170,8 @@ if {$step eq "clock"} {
 set hold_margin  0.10
 set setup_margin 0.05
 if {$step eq "repair"} {
+    repair_design -slew_margin 10 -cap_margin 10
+    puts $summary [timing_line "design repaired, func"]
     repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
     puts $summary [timing_line "repaired, func"]
     flush $summary
@@ -268,25 +197,32 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
-set rerouted 0
+# The incremental global route has already released the wires of nets that
+# it saw change, so every net of a changed cell is counted.
+set rerouted {}
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        lappend rerouted [$net getName]
     }
 }
+set rerouted [llength [lsort -unique $rerouted]]
 puts "Cells added, resized or moved: [llength $changed]"
 puts "Nets rerouted: $rerouted"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_$step.rpt
 
+# A step that changed nothing keeps the routes as they are.
 set diode_master sg13g2_antennanp
 set route_args [list -output_drc $report_dir/drc_$step.rpt -droute_end_iter 40 -verbose 1]
-detailed_route {*}$route_args
-for {set round 0} {$round < 2} {incr round} {
-    if {![repair_antennas $diode_master -iterations 1 -ratio_margin 10]} break
+file delete $report_dir/drc_$step.rpt
+if {[llength $changed]} {
     detailed_route {*}$route_args
+    for {set round 0} {$round < 2} {incr round} {
+        if {![repair_antennas $diode_master -iterations 1 -ratio_margin 10]} break
+        detailed_route {*}$route_args
+    }
 }
 check_antennas -report_file $report_dir/antenna_$step.rpt
 

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 load_stage [stage_db floorplan]
 read_sdc $sdc_func
-source $kit_root/setRC.tcl
+source $project_root/flow/wire_rc.tcl
 
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -53,8 +53,52 @@ puts "Forwarded clock nets kept: $forwarded_nets"
 global_placement -timing_driven -routability_driven -density $place_density \
     -pad_left 1 -pad_right 1
 
+# Tie cells beside their loads. One tie cell held 143 SRAM BIST inputs in
+# an earlier run, over the SRAM's 0.38 ns input slew at fast. The command
+# gives every load its own cell here, whatever the fanout limit.
+foreach port {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
+    repair_tie_fanout -separation $tie_separation -max_fanout $tie_fanout [lindex [get_lib_pins */$port] 0]
+}
+
+# ============================================================================
+# SRAM outputs
+# ============================================================================
+
+# Each SRAM output drives a short net to a buffer beside the macro, unless
+# its only load is a register already there. The macro's output is then
+# loaded by a few femtofarads, and repair_design sizes the long net behind
+# the buffer.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set sram_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set south [expr {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]}]
+        set y [expr {$south ? [$box yMin] - round(($macro_halo + 2.0) * $dbu) : [$box yMax] + round(($macro_halo + 2.0) * $dbu)}]
+        set loads [lmap load [$net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+        if {[llength $loads] == 1} {
+            set load [lindex $loads 0]
+            lassign [[$load getInst] getLocation] load_x load_y
+            if {[[[$load getInst] getMaster] isSequential]
+                && abs($load_x - $x) + abs($load_y - $y) < round($sram_output_reach * $dbu)} continue
+        }
+        set name [$net getName]
+        insert_buffer -buffer_cell $sram_output_buffer -net [get_nets $name] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name sram_out_[incr sram_buffers]
+        $net setDoNotTouch 1
+    }
+}
+puts "SRAM output buffers: $sram_buffers"
+
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_connect
 
 # ============================================================================

@@ -7,7 +7,8 @@ set_thread_count 10
 load_stage [stage_db cts]
 set ::clock_tree_built 1
 read_sdc $sdc_func
-source $kit_root/setRC.tcl
+source $project_root/flow/wire_rc.tcl
+source $project_root/flow/layer_rc.tcl
 
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -32,6 +33,11 @@ set setup_floor -0.3
 # beside each gate input that an SRAM output drives.
 set diode [[ord::get_db] findMaster $diode_master]
 set diode_count 0
+
+proc iterm_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 
 proc add_diode {net x y} {
     global block diode diode_count
@@ -71,6 +77,34 @@ foreach inst [$block getInsts] {
     }
 }
 puts "SRAM antenna cells: $diode_count"
+
+# The pad cells' LEF has no antenna values either. A diode goes at the core
+# edge facing each pad input (c2p and its enables) and beside each gate that
+# a pad output (p2c) drives.
+set core [$block getCoreArea]
+set gap  [expr {round(2.0 * $dbu)}]
+set sram_diodes $diode_count
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [tied $net]} continue
+        if {[[$iterm getMTerm] getName] eq "pad"} continue
+        if {[$iterm isInputSignal]} {
+            lassign [iterm_centre $iterm] x y
+            set x [expr {min(max($x, [$core xMin] + $gap), [$core xMax] - $gap)}]
+            set y [expr {min(max($y, [$core yMin] + $gap), [$core yMax] - $gap)}]
+            add_diode $net $x $y
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal] || [[$load getInst] isPad]} continue
+                lassign [[$load getInst] getLocation] lx ly
+                add_diode $net $lx $ly
+            }
+        }
+    }
+}
+puts "Pad antenna cells: [expr {$diode_count - $sram_diodes}]"
 global_connect
 detailed_placement
 check_placement -verbose
@@ -87,6 +121,13 @@ set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -verbose
 
+estimate_parasitics -global_routing
+
+# Slew, capacitance and fanout on the global routes, before timing
+global_route -start_incremental
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_design.rpt
 estimate_parasitics -global_routing
 
 # ============================================================================
@@ -130,9 +171,9 @@ if {[worst slow max] < 0.0 || [worst fast min] < 0.0 || [worst slow min] < 0.0} 
 }
 flush $summary
 
+write_db $report_dir/global_route.odb
 if {[worst slow max] < $setup_floor} {
     close $summary
-    write_db $report_dir/global_route.odb
     utl::error FLW 401 "Setup at global route is [format %.3f [worst slow max]] ns, below $setup_floor: no detailed routing"
 }
 

@@ -56,17 +56,19 @@ set sdc_shift $project_root/constraints/sitiawan_rip_shift.sdc
 # Die, core and pad ring (um)
 # ============================================================================
 
-# The core is 3,980 sites by 506 rows; the pad rows between the corners are
-# a whole number of 1 um I/O sites long, so the fillers close the ring.
-set die_size      2620.0
-set core_origin   {355.2 355.32}
-set core_size     {1910.4 1912.68}
+# The core is 4,063 sites by 516 rows (1,950.24 by 1,950.48 um, 52% starting
+# utilization, see the specification's section on die and core); the pad rows
+# between the corners are a whole number of 1 um I/O sites long, so the
+# fillers close the ring.
+set die_size      2660.0
+set core_origin   {354.72 355.32}
+set core_size     {1950.24 1950.48}
 set io_offset     140.0
 set io_length     180.0
 set pad_width     80.0
 
 # Pad gaps per edge: equal gaps, the rest split between the two ends.
-set pad_gap {west 5.0 east 5.0 north 34.0 south 126.0}
+set pad_gap {west 7.0 east 7.0 north 36.0 south 130.0}
 
 # ============================================================================
 # Macros (core coordinates, um)
@@ -74,14 +76,14 @@ set pad_gap {west 5.0 east 5.0 north 34.0 south 126.0}
 
 # Instance, master pattern, x, y, side that the signal pins must face
 set macro_plan {
-    u_bkt_ram1  RM_IHPSG13_1P_512x64_*   0.0     1718.7  south
+    u_bkt_ram1  RM_IHPSG13_1P_512x64_*   0.0     1759.1  south
     u_bkt_ram0  RM_IHPSG13_1P_512x64_*   0.0     1377.3  north
     u_aper_ram  RM_IHPSG13_1P_256x32_*   0.0     1218.5  south
-    u_fifo_ram  RM_IHPSG13_2P_256x32_*   0.0     882.0   north
-    u_aet_ram1  RM_IHPSG13_1P_512x64_*   1125.5  1718.7  south
-    u_aet_ram0  RM_IHPSG13_1P_512x64_*   1125.5  1227.4  north
-    u_band_ram1 RM_IHPSG13_1P_1024x64_*  1125.5  486.5   south
-    u_band_ram0 RM_IHPSG13_1P_1024x64_*  1125.5  0.0     north
+    u_fifo_ram  RM_IHPSG13_2P_256x32_*   0.0     882.0   south
+    u_aet_ram1  RM_IHPSG13_1P_512x64_*   1165.0  1759.1  south
+    u_aet_ram0  RM_IHPSG13_1P_512x64_*   1165.0  1227.4  north
+    u_band_ram1 RM_IHPSG13_1P_1024x64_*  1165.0  486.5   south
+    u_band_ram0 RM_IHPSG13_1P_1024x64_*  1165.0  0.0     north
 }
 
 set macro_halo          10.0
@@ -111,5 +113,11 @@ set sram_strap_pitch  20.0
 
 set utilization_target 52.0
 set place_density      0.60
+set tie_separation     5.0
+set tie_fanout         8
+set sram_output_buffer sg13g2_buf_4
+set sram_output_reach  40.0
+set repair_slew_margin 20
+set repair_cap_margin  20
 set min_routing_layer  Metal2
 set max_routing_layer  Metal5

@@ -22,7 +22,7 @@ proc verdict {ok what {detail ""}} {
 # ============================================================================
 
 set target_utilization   52.0
-set utilization_margin   3.0
+set utilization_margin   0.5
 set target_layers        {Metal1 Metal2 Metal3 Metal4 Metal5}
 set minimum_keepout      10.0
 set channel_density      50
@@ -46,14 +46,14 @@ set target_pads {
 
 # Instance, x, y (core coordinates, um), orientation, side its pins face
 set target_macros {
-    u_bkt_ram1   0.0     1718.7  R0  south
+    u_bkt_ram1   0.0     1759.1  R0  south
     u_bkt_ram0   0.0     1377.3  MX  north
     u_aper_ram   0.0     1218.5  R0  south
-    u_fifo_ram   0.0     882.0   MX  north
-    u_aet_ram1   1125.5  1718.7  R0  south
-    u_aet_ram0   1125.5  1227.4  MX  north
-    u_band_ram1  1125.5  486.5   R0  south
-    u_band_ram0  1125.5  0.0     MX  north
+    u_fifo_ram   0.0     882.0   R0  south
+    u_aet_ram1   1165.0  1759.1  R0  south
+    u_aet_ram0   1165.0  1227.4  MX  north
+    u_band_ram1  1165.0  486.5   R0  south
+    u_band_ram0  1165.0  0.0     MX  north
 }
 
 # ============================================================================
@@ -86,7 +86,7 @@ set start_db [odb::dbDatabase_create]
 odb::read_db $start_db $floorplan_db
 set start [utilization [[$start_db getChip] getBlock]]
 verdict [expr {abs($start - $target_utilization) <= $utilization_margin}] "utilization at start" \
-    [format "%.1f %% (target %.0f +- %.0f)" $start $target_utilization $utilization_margin]
+    [format "%.2f %% (target %.1f +- %.1f)" $start $target_utilization $utilization_margin]
 
 # ============================================================================
 # Placed design
@@ -154,7 +154,18 @@ set channels 0
 foreach blockage [$block getBlockages] {
     if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] <= $channel_density} { incr channels }
 }
-verdict [expr {$channels >= 4}] "channel blockages" "$channels at $channel_density % or less (4 facing pairs)"
+# Facing pairs of the plan: in each column, a macro with its pins north
+# below one with its pins south
+set facing_pairs 0
+foreach column [lsort -unique [lmap {name x y orientation side} $target_macros { set x }]] {
+    set stack [lsort -real -index 1 [lmap {name x y orientation side} $target_macros {
+        expr {$x == $column ? [list $name $y $side] : [continue]} }]]
+    foreach lower [lrange $stack 0 end-1] upper [lrange $stack 1 end] {
+        if {[lindex $lower 2] eq "north" && [lindex $upper 2] eq "south"} { incr facing_pairs }
+    }
+}
+verdict [expr {$channels >= $facing_pairs}] "channel blockages" \
+    "$channels at $channel_density % or less ($facing_pairs facing pairs)"
 
 # Pads: every edge in the order of the package.
 proc edge_of {inst} {

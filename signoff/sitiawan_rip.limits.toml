@@ -107,3 +107,10 @@ min = 384
 [[goal]]
 figure = "bench_max_start_latency_cycles"
 max = 8
+
+# Outline at RTL freeze: the die that gives 52% starting utilization
+# (standard cells with scan flops and the eight SRAMs over the core)
+[[goal]]
+figure = "die_area_um2"
+min = 7.03e6
+max = 7.12e6
