@@ -91,6 +91,14 @@ power-windows: build/flow/final/sitiawan_rip.odb
 check-chains-final: build/flow/final/sitiawan_rip.odb
 	PLACE_DB=build/flow/final/sitiawan_rip.odb FLOW_BUILD=build/flow openroad -no_init -exit scripts/check_floorplan.tcl
 
+# Pad list, checked against the board order. PAD_RUN names the run that
+# built the final database.
+.PHONY: pad-list
+PAD_RUN ?= 006
+pad-list: build/flow/final/sitiawan_rip.odb
+	PAD_DB=build/flow/final/sitiawan_rip.odb PAD_RUN=$(PAD_RUN) PAD_LIST=doc/pad_list.rst \
+	    openroad -no_init -exit scripts/pad_list.tcl
+
 # The command first, since the current density check reads its IR results.
 signoff: gds views
 	status=0; $(SIGNOFF) -j $(THREADS) || status=1; \

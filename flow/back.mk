@@ -71,8 +71,8 @@ $(ROUTE_DB): $(FLOW_BUILD)/route/inputs.sha256
 # mode at both corners. The clock step moves stray leaf buffers of the tree
 # on the routed database, the repair step mends hold and setup on that, and
 # each reroutes what it touched.
-ECO_STEPS := extract:route judge:route clock:route extract:eco_clock repair:eco_clock \
-             extract:eco judge:eco
+ECO_STEPS := extract:route judge:route lead-slow:route lead-fast:route clock:route \
+             extract:eco_clock repair:eco_clock extract:eco judge:eco lead-slow:eco lead-fast:eco
 
 $(ECO_DB): $(FLOW_BUILD)/eco/inputs.sha256
 	rm -f $@
@@ -83,7 +83,8 @@ $(ECO_DB): $(FLOW_BUILD)/eco/inputs.sha256
 	        || { tail -40 $(FLOW_BUILD)/eco/$${step}_$$stage.log; rm -f $@; exit 1; }; \
 	done
 	cat $(FLOW_BUILD)/eco/summary_clock.rpt $(FLOW_BUILD)/eco/summary_repair.rpt \
-	    $(FLOW_BUILD)/eco/judge_route.rpt $(FLOW_BUILD)/eco/judge_eco.rpt
+	    $(FLOW_BUILD)/eco/judge_route.rpt $(FLOW_BUILD)/eco/judge_eco.rpt \
+	    $(FLOW_BUILD)/eco/lead_eco_slow.rpt $(FLOW_BUILD)/eco/lead_eco_fast.rpt
 
 # ============================================================================
 # Filler cells, seal ring and GDS
@@ -114,9 +115,12 @@ VIEWS_CORNERS  := slow typ fast
 VIEWS := $(addprefix $(VIEWS_DIR)/sitiawan_rip, .lef .v _physical.v _func.sdc _shift.sdc \
     $(foreach corner,$(VIEWS_CORNERS),_$(corner).spef _$(corner).lib))
 
-.PHONY: views
+.PHONY: views check-views
 
 views: $(FINAL_GDS) $(VIEWS)
+
+check-views: $(VIEWS)
+	FLOW_BUILD=$(FLOW_BUILD) VIEWS_DIR=$(VIEWS_DIR) CHECK_DB=$(FINAL_DB) openroad -no_init -exit scripts/check_views.tcl
 
 $(VIEWS_DIR)/inputs.sha256: $(FINAL_DB) FORCE
 	$(call content_stamp,$(FINAL_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/views.tcl $(SDC_FILES))

@@ -97,6 +97,52 @@ if {$step in {extract judge}} {
 }
 
 # ============================================================================
+# SRAM clock leads, one corner a session
+# ============================================================================
+
+# Each SRAM clock pin must lead the mean clock arrival at its unit's
+# registers by 0 to 0.3 ns at every corner. The tree scheduled the leads on
+# the placement estimate at slow, so they are measured again here on the
+# extracted SPEF, one corner a session, and the clock step retunes the
+# branch of any pin outside the window.
+if {[regexp {^lead-(slow|fast)$} $step -> corner]} {
+    set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "route"}]
+    foreach file [corner_libs $corner] { read_liberty $file }
+    read_db [stage_db $stage]
+    set ::clock_tree_built 1
+    read_sdc $sdc_func
+    read_spef $report_dir/${stage}_$corner.spef
+
+    set sums {}
+    set srams {}
+    foreach pin [get_pins -hierarchical */*CLK] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {![$master isSequential] || [string match *lgcp* [$master getName]]} continue
+        set clocks [get_property $pin clocks]
+        set arrival [get_property $pin arrival_max_rise]
+        if {[llength $clocks] != 1 || ![string is double -strict $arrival]} continue
+        set key [join [lrange [split [$inst getName] /] 0 1] /]/[get_name $clocks]
+        if {[$master isBlock]} {
+            lappend srams [list [get_full_name $pin] $key $arrival]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lassign [expr {[dict exists $sums $key] ? [dict get $sums $key] : {0.0 0}}] sum count
+            dict set sums $key [list [expr {$sum + $arrival}] [incr count]]
+        }
+    }
+    set channel [open $report_dir/lead_${stage}_$corner.rpt w]
+    foreach entry $srams {
+        lassign $entry name key arrival
+        if {![dict exists $sums $key]} { utl::error FLW 501 "No registers for the clock of $name" }
+        lassign [dict get $sums $key] sum count
+        puts $channel [format "%-52s %8.3f %8.3f %6d" $name [expr {$sum / $count - $arrival}] $arrival $count]
+    }
+    close $channel
+    exit
+}
+
+# ============================================================================
 # Design
 # ============================================================================
 
@@ -161,6 +207,65 @@ if {$step eq "clock"} {
     lassign [place_clock_leaves clkleaf_eco] moved split
     puts $summary "leaf buffers moved          [llength $moved]"
     puts $summary "leaf buffers added          $split"
+}
+
+# Branches of SRAM clock pins outside their lead window at either corner
+# take another buffer or delay cell, from its delay at slow. A step at slow
+# moves the lead at fast by about half as much.
+set branch_delay {
+    sg13g2_buf_8          0.14
+    sg13g2_buf_4          0.15
+    sg13g2_buf_2          0.18
+    sg13g2_buf_1          0.22
+    sg13g2_dlygate4sd1_1  0.38
+    sg13g2_dlygate4sd2_1  0.55
+    sg13g2_dlygate4sd3_1  0.75
+}
+set corner_weight {slow 1.0 fast 0.5}
+set lead_floor    0.05
+set lead_ceiling  0.25
+set retuned 0
+if {$step eq "clock"} {
+    set leads {}
+    foreach corner {slow fast} {
+        set channel [open $report_dir/lead_${source_stage}_$corner.rpt]
+        foreach line [split [string trim [read $channel]] \n] {
+            if {[llength $line] != 4} { utl::error FLW 502 "Unparsed lead line: $line" }
+            dict set leads [lindex $line 0] $corner [lindex $line 1]
+        }
+        close $channel
+    }
+    dict for {pin by_corner} $leads {
+        set shift_up   -1e9
+        set shift_down 1e9
+        dict for {corner lead} $by_corner {
+            set weight [dict get $corner_weight $corner]
+            set shift_up   [expr {max($shift_up, ($lead_floor - $lead) / $weight)}]
+            set shift_down [expr {min($shift_down, ($lead_ceiling - $lead) / $weight)}]
+        }
+        set values [dict values $by_corner]
+        if {[tcl::mathfunc::min {*}$values] >= 0.02 && [tcl::mathfunc::max {*}$values] <= 0.28} continue
+        set shift [expr {$shift_up > 0.0 ? $shift_up : $shift_down}]
+        set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+        set driver [[lindex [lmap it [$net getITerms] { expr {[$it isOutputSignal] ? $it : [continue]} }] 0] getInst]
+        set current [[$driver getMaster] getName]
+        if {![dict exists $branch_delay $current]} {
+            puts "Lead of $pin: [dict get $by_corner slow] slow, [dict get $by_corner fast] fast; driver $current not retunable"
+            continue
+        }
+        set goal [expr {[dict get $branch_delay $current] - $shift}]
+        set best $current
+        dict for {master delay} $branch_delay {
+            if {abs($delay - $goal) < abs([dict get $branch_delay $best] - $goal)} { set best $master }
+        }
+        puts [format "Lead of %s: %.3f slow, %.3f fast; branch %s to %s" $pin \
+            [dict get $by_corner slow] [dict get $by_corner fast] $current $best]
+        if {$best ne $current} {
+            $driver swapMaster [[ord::get_db] findMaster $best]
+            incr retuned
+        }
+    }
+    puts $summary "SRAM branches retuned       $retuned"
 }
 
 # ============================================================================

@@ -44,7 +44,11 @@ proc add_diode {net x y} {
     set inst [odb::dbInst_create $block $diode sram_diode_[incr diode_count]]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    # The forwarded clock's nets are dont_touch; a diode does not change them.
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$inst findITerm A] connect $net
+    $net setDoNotTouch $held
 }
 
 # Inputs held by tie cells (BIST, delay select) need none.
@@ -181,6 +185,14 @@ if {[worst slow max] < $setup_floor} {
 # Antennas before detailed routing
 # ============================================================================
 
+# The SRAM output nets were dont_touch through placement and the tree, to
+# keep each output's buffer beside its macro; antenna repair needs them free.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
+    }
+}
 repair_antennas $diode_master -iterations 5 -ratio_margin 10
 check_placement -verbose
 check_antennas -report_file $report_dir/antenna_global.rpt

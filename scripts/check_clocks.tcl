@@ -5,7 +5,9 @@
 # openroad -exit scripts/check_clocks.tcl runs one session for each corner
 # and mode, since a session with several corners mixes their latencies, then
 # writes the clock plan and exits non-zero on any miss. CHECK_DB names the
-# database (default: the final one).
+# database (default: the final one). CHECK_SPEF_DIR names a folder of SPEF
+# files named by sign-off's corners (its parasitics folder), which are read
+# in place of the session's own extraction.
 
 set project_root [file normalize [file join [file dirname [info script]] ..]]
 set kit_root     $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -23,11 +25,11 @@ set skew_limit        0.6
 set hold_area_limit   8.0
 set sram_lead_limit   0.3
 
-# Corner, standard-cell, pad and SRAM Liberty suffixes
+# Corner, standard-cell, pad and SRAM Liberty suffixes, sign-off corner
 set corners {
-    slow    {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
-    typical {sg13g2_stdcell_typ_1p20V_25C   sg13g2_io_typ_1p2V_3p3V_25C    typ_1p20V_25C}
-    fast    {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+    slow    {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C slow_1p08V_125C}
+    typical {sg13g2_stdcell_typ_1p20V_25C   sg13g2_io_typ_1p2V_3p3V_25C    typ_1p20V_25C   typ_1p20V_25C}
+    fast    {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C fast_1p32V_m40C}
 }
 set modes {
     func  constraints/sitiawan_rip_func.sdc
@@ -44,6 +46,17 @@ set sram_masters {
 # Driver: one session for each corner and mode
 # ============================================================================
 
+# Hierarchy divider from a SPEF header, empty where there is none
+proc spef_divider {spef_file} {
+    set channel [open $spef_file]
+    set divider ""
+    for {set line_number 0} {$line_number < 40 && [gets $channel line] >= 0} {incr line_number} {
+        if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+    }
+    close $channel
+    return $divider
+}
+
 if {![info exists ::env(CHECK_CORNER)]} {
     if {![file exists $database]} {
         puts "FAIL database $database not found"
@@ -53,13 +66,21 @@ if {![info exists ::env(CHECK_CORNER)]} {
     set failures 0
     set results {}
     foreach corner [dict keys $corners] {
+        if {[info exists ::env(CHECK_SPEF_DIR)]} {
+            set spef_file [file join $::env(CHECK_SPEF_DIR) [lindex [dict get $corners $corner] 3].spef]
+            if {![file exists $spef_file] || [spef_divider $spef_file] eq ""} {
+                puts "FAIL $corner: parasitics $spef_file not found or without a *DIVIDER line"
+                incr failures
+                continue
+            }
+        }
         foreach mode [dict keys $modes] {
             set log $out_dir/clock_check/${corner}_$mode.log
             set data $out_dir/clock_check/${corner}_$mode.tcl
             file delete $data
             set status [catch {
                 exec env CHECK_CORNER=$corner CHECK_MODE=$mode CHECK_DB=$database CHECK_OUT=$out_dir \
-                    openroad -no_init -threads 6 -exit [info script] > $log 2>@1
+                    openroad -no_init -threads 4 -exit [info script] > $log 2>@1
             }]
             if {![file exists $data]} {
                 puts "FAIL $corner $mode: the session ended without results (see $log)"
@@ -117,6 +138,7 @@ if {![info exists ::env(CHECK_CORNER)]} {
                 lappend cells $cell
             }
             puts $plan [format "%-52s  %-9s  %-15s  %-15s  %-15s" $pin $clock {*}$cells]
+            puts [format "PLAN sram %-50s %-9s slow %-15s typical %-15s fast %s" $pin $clock {*}$cells]
         }
     }
     puts $plan $rule
@@ -137,6 +159,65 @@ if {![info exists ::env(CHECK_CORNER)]} {
         }
     }
     puts $plan $rule
+
+    # host_clk and spi_sck trees in both modes
+    puts $plan ""
+    puts $plan "The host_clk and spi_sck trees are given below, each with every flop and"
+    puts $plan "SRAM clock pin that it reaches. In the shift mode the test clock"
+    puts $plan "multiplexers give these pins core_clk, so their insertion is taken from the"
+    puts $plan "core_clk pad."
+    puts $plan ""
+    set columns "%-9s  %-9s  %-6s  %-9s  %-8s  %-8s  %-8s  %-6s"
+    set rule [format $columns [string repeat = 9] [string repeat = 9] [string repeat = 6] [string repeat = 9] \
+        [string repeat = 8] [string repeat = 8] [string repeat = 8] [string repeat = 6]]
+    puts $plan $rule
+    puts $plan [format $columns Tree Corner Mode Clock Min Max Skew Sinks]
+    puts $plan $rule
+    foreach tree {host_clk spi_sck} {
+        foreach corner [dict keys $corners] {
+            foreach mode [dict keys $modes] {
+                if {![dict exists $results $corner $mode trees $tree]} continue
+                lassign [dict get $results $corner $mode trees $tree] clock_name low high count
+                puts $plan [format "%-9s  %-9s  %-6s  %-9s  %-8.3f  %-8.3f  %-8.3f  %-6d" $tree $corner $mode \
+                    $clock_name $low $high [expr {$high - $low}] $count]
+            }
+        }
+    }
+    puts $plan $rule
+
+    # Head lanes against the forwarded clock, functional mode
+    puts $plan ""
+    puts $plan "The head_clk divider and the 17 lane registers are given below in the"
+    puts $plan "functional mode. Insertion is at the register's clock pin, the divider's"
+    puts $plan "taken from the falling edge. Pad times run from the launching core_clk edge"
+    puts $plan "to the pad pin, early and late. Setup side is the time from the latest lane"
+    puts $plan "data at its pad to the earliest forwarded edge at the head_clk pad, and hold"
+    puts $plan "side the time from the latest forwarded edge to the earliest next lane data,"
+    puts $plan "both without reconvergence pessimism removal."
+    puts $plan ""
+    set columns "%-9s  %-16s  %-9s  %-13s  %-7s  %-7s"
+    set rule [format $columns [string repeat = 9] [string repeat = 16] [string repeat = 9] [string repeat = 13] \
+        [string repeat = 7] [string repeat = 7]]
+    puts $plan $rule
+    puts $plan [format $columns Corner Pad Insertion "Pad time" Setup Hold]
+    puts $plan [format $columns "" "" "" "" side side]
+    puts $plan $rule
+    foreach corner [dict keys $corners] {
+        if {![dict exists $results $corner func head]} continue
+        lassign [dict get $results $corner func head] divider lanes
+        lassign $divider port register value early late
+        set times [format "%.3f-%.3f" $early $late]
+        puts $plan [format $columns $corner $port [format %.3f $value] $times "" ""]
+        puts [format "PLAN head %-7s %-16s %-44s insertion %.3f pad %s" $corner $port $register $value $times]
+        foreach lane $lanes {
+            lassign $lane port register value early late setup_side hold_side
+            set times [format "%.3f-%.3f" $early $late]
+            puts $plan [format "%-9s  %-16s  %-9.3f  %-13s  %-7.3f  %-7.3f" $corner $port $value $times $setup_side $hold_side]
+            puts [format "PLAN head %-7s %-16s %-44s insertion %.3f pad %s setup side %.3f hold side %.3f" \
+                $corner $port $register $value $times $setup_side $hold_side]
+        }
+    }
+    puts $plan $rule
     close $plan
 
     puts [expr {$failures ? "FAIL clocks: $failures misses" : "PASS clocks"}]
@@ -154,7 +235,7 @@ proc verdict {ok what detail} {
     lappend ::verdicts [format "%s %-7s %-5s %-24s %s" [expr {$ok ? "PASS" : "FAIL"}] $::corner $::mode $what $detail]
 }
 
-lassign [dict get $corners $corner] cells pads suffix
+lassign [dict get $corners $corner] cells pads suffix extraction
 read_liberty $kit_root/lib/$cells.lib
 read_liberty $kit_root/lib/$pads.lib
 foreach master $sram_masters { read_liberty $sram_root/lib/${master}_$suffix.lib }
@@ -164,18 +245,31 @@ set ::clock_tree_built 1
 read_sdc $project_root/[dict get $modes $mode]
 source $kit_root/setRC.tcl
 
-# Extracted parasitics where the database is routed, else the placement
-# estimate.
+# Sign-off's SPEF where a folder is named, else extracted parasitics where
+# the database is routed, else the placement estimate.
 set block [ord::get_db_block]
 set routed 0
 foreach net [$block getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { set routed 1; break }
 }
-# The SPEF is written and read back: timing on the extractor's own
-# annotation read the clock nets about 0.5 ns faster on this design. The
-# kit's rules are nominal, so capacitance goes 12% up at slow and 12% down
-# at fast, as in the sign-off corners.
-if {$routed} {
+if {[info exists ::env(CHECK_SPEF_DIR)]} {
+    # Sign-off's export writes the tree builder's escaped slashes plain, and
+    # its SPEF names them so, with | as the divider. The names are changed
+    # here in the same way, in memory only, or the clock nets read no
+    # parasitics.
+    set spef_file [file join $::env(CHECK_SPEF_DIR) $extraction.spef]
+    foreach object [concat [$block getInsts] [$block getNets]] {
+        if {[regsub -all {\\/} [$object getName] / plain]} { $object rename $plain }
+    }
+    sta::set_path_divider [spef_divider $spef_file]
+    read_spef $spef_file
+    sta::set_path_divider /
+    set parasitics "read from sign-off's [file tail $spef_file]"
+} elseif {$routed} {
+    # The SPEF is written and read back: timing on the extractor's own
+    # annotation read the clock nets about 0.5 ns faster on this design. The
+    # kit's rules are nominal, so capacitance goes 12% up at slow and 12%
+    # down at fast, as in the sign-off corners.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $kit_root/rcx_patterns.rules
     set scale [dict get {slow 1.12 typical 1.0 fast 0.88} $corner]
@@ -221,6 +315,17 @@ proc insertion {pin clock_name} {
     return $arrival
 }
 
+# Up to three names of a list for a verdict line
+proc examples {names} {
+    if {![llength $names]} { return "" }
+    return " ([join [lrange $names 0 2] {, }][expr {[llength $names] > 3 ? ", ..." : ""}])"
+}
+
+# Database name without the escapes of its brackets
+proc plain {inst} {
+    return [string map {\\ ""} [$inst getName]]
+}
+
 proc clock_of {pin} {
     set names [lmap clock [get_property $pin clocks] {get_name $clock}]
     if {"core_clk" in $names} { return core_clk }
@@ -247,6 +352,7 @@ foreach pin [concat $sinks $srams] {
 verdict [expr {$count > 0 && $untimed == 0}] "sinks timed" "$count sinks, $untimed without a core_clk arrival, parasitics $parasitics"
 verdict [expr {$high <= $insertion_limit}] "insertion" [format "%.3f ns max (%s), limit %.2f" $high $worst_pin $insertion_limit]
 verdict [expr {$high - $low <= $skew_limit}] "skew" [format "%.3f ns (%.3f to %.3f), limit %.2f" [expr {$high - $low}] $low $high $skew_limit]
+set core_caps [list $low $high $count]
 
 # ============================================================================
 # SRAM clock pins against the registers of their unit
@@ -281,6 +387,213 @@ foreach pin $srams {
     if {$mode eq "func"} {
         verdict [expr {$lead >= 0.0 && $lead <= $sram_lead_limit}] "sram lead" \
             [format "%s %.3f ns early on %d registers (0 to %.2f)" $name $lead $members $sram_lead_limit]
+    }
+}
+
+# ============================================================================
+# Clock parasitics and unclocked pins
+# ============================================================================
+
+# A clock net without parasitics would time as an ideal wire. Port nets run
+# through the bond pads, with no wire to extract, and are left out.
+set clock_drivers {}
+foreach net [sta::find_all_clk_nets] {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT"} continue
+        dict set clock_drivers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$net getName]
+    }
+}
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set bare {}
+set summaries 0
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {[regexp {^Found [0-9]+ (partially )?unannotated drivers} $name]} { incr summaries; continue }
+    if {[dict exists $clock_drivers $name]} { lappend bare [dict get $clock_drivers $name] }
+}
+verdict [expr {$summaries == 2 && [dict size $clock_drivers] > 0 && ![llength $bare]}] "clock parasitics" \
+    "[llength $bare] of [dict size $clock_drivers] clock net drivers without parasitics[examples $bare]"
+
+# Register clock pins with no clock, other than pins tied to a constant
+# (the SRAMs' BIST clocks)
+set unclocked {}
+set tied 0
+foreach pin [concat $sinks $srams] {
+    if {[llength [get_property $pin clocks]]} continue
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} { incr tied; continue }
+    lappend unclocked [get_full_name $pin]
+}
+verdict [expr {![llength $unclocked]}] "sinks clocked" \
+    "[llength $unclocked] clock pins without a clock[examples $unclocked], $tied tied pins left out"
+
+# ============================================================================
+# Insertion and skew, host_clk and spi_sck trees
+# ============================================================================
+
+# Pins by their database names, since STA escapes the brackets in register
+# names
+set pin_by_name {}
+foreach pin [concat $sinks $srams] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set pin_by_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $pin
+}
+
+proc pad_cell {port} {
+    set net [[$::block findBTerm $port] getNet]
+    foreach iterm [$net getITerms] {
+        if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+# Walks a clock net forward through buffers, inverters, delay cells, the
+# test clock mux and clock gates; returns the flop and SRAM clock pins that
+# it reaches and any other load but antenna diodes.
+proc tree_sinks {root} {
+    set nets [list $root]
+    set reached {}
+    set others {}
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst   [$iterm getInst]
+            set master [$inst getMaster]
+            set pin    [[$iterm getMTerm] getName]
+            set name   "[$inst getName]/$pin"
+            if {[string match *antenna* [$master getName]]} continue
+            if {[$master isBlock]} {
+                if {$pin in {A_CLK B_CLK}} { lappend reached $name } else { lappend others $name }
+                continue
+            }
+            if {[regexp {^sg13g2_(buf|inv|dlygate|dlyb|mux2|slgcp|lgcp)} [$master getName]]} {
+                if {[string match *gcp* [$master getName]] && $pin ne "CLK"} { lappend others $name; continue }
+                foreach output [$inst getITerms] {
+                    if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL" &&
+                        [lsearch -exact $nets [$output getNet]] < 0} { lappend nets [$output getNet] }
+                }
+            } elseif {[$master isSequential] && $pin eq "CLK"} {
+                lappend reached $name
+            } else {
+                lappend others $name
+            }
+        }
+    }
+    return [list $reached $others]
+}
+
+# The clock at the tree's pins follows the mode's SDC: the pad's own clock in
+# func, core_clk through the test clock mux in shift.
+set tree_rows {}
+foreach tree {host_clk spi_sck} {
+    set cell [pad_cell $tree]
+    if {$cell eq "NULL"} {
+        verdict 0 "$tree sinks timed" "no pad cell on port $tree"
+        continue
+    }
+    lassign [tree_sinks [[$cell findITerm p2c] getNet]] names others
+    set clocks {}
+    set low 1e9
+    set high -1e9
+    set count 0
+    set untimed 0
+    set worst_pin ""
+    foreach name $names {
+        if {![dict exists $pin_by_name $name]} { incr untimed; continue }
+        set pin [dict get $pin_by_name $name]
+        set clock_name [clock_of $pin]
+        dict incr clocks [expr {$clock_name eq "" ? "none" : $clock_name}]
+        set value [expr {$clock_name eq "" ? "" : [insertion $pin $clock_name]}]
+        if {$value eq ""} { incr untimed; continue }
+        incr count
+        if {$value > $high} { set high $value; set worst_pin $name }
+        set low [expr {min($low, $value)}]
+    }
+    set outside 0
+    foreach {name pin} $pin_by_name {
+        if {$tree in [lmap clock [get_property $pin clocks] {get_name $clock}] && $name ni $names} { incr outside }
+    }
+    set clock_name [lindex [dict keys $clocks] 0]
+    set one_clock [expr {[dict size $clocks] == 1 && $clock_name ne "none"}]
+    set source [expr {$one_clock ? [get_full_name [lindex [get_property [get_clocks $clock_name] sources] 0]] : "?"}]
+    verdict [expr {$count > 0 && $untimed == 0 && $one_clock && ![llength $others] && !$outside}] "$tree sinks timed" \
+        "$count sinks on [join [dict keys $clocks] {, }], $untimed untimed, [llength $others] other\
+         loads[examples $others], $outside $tree pins outside the tree"
+    if {!$count} continue
+    verdict [expr {$high <= $insertion_limit}] "$tree insertion" \
+        [format "%.3f ns max from the %s pad (%s), limit %.2f" $high $source [string map {\\ ""} $worst_pin] \
+            $insertion_limit]
+    verdict [expr {$high - $low <= $skew_limit}] "$tree skew" \
+        [format "%.3f ns (%.3f to %.3f), limit %.2f" [expr {$high - $low}] $low $high $skew_limit]
+    dict set tree_rows $tree [list $clock_name $low $high $count]
+}
+
+# ============================================================================
+# Head lanes against the forwarded clock
+# ============================================================================
+
+# Walks back from a pad's core-side input through buffers, delay cells and
+# the scan-out mux's functional input to the register that launches it.
+proc launch_register {net} {
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] { if {[$iterm getIoType] eq "OUTPUT"} { set driver $iterm } }
+        if {$driver eq "NULL"} { return NULL }
+        set inst   [$driver getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential]} { return $inst }
+        switch -glob -- [$master getName] {
+            sg13g2_buf_* - sg13g2_dlygate* - sg13g2_dlyb* { set net [[$inst findITerm A] getNet] }
+            sg13g2_mux2_*                                 { set net [[$inst findITerm A0] getNet] }
+            default                                       { return NULL }
+        }
+    }
+    return NULL
+}
+
+# Pad times are the early and late arrivals at the pad pin from the
+# launching edge: core_clk rising for a lane, falling for the divider.
+proc pad_times {pad_pin offset} {
+    set times [lmap property {arrival_min_rise arrival_min_fall arrival_max_rise arrival_max_fall} {
+        get_property $pad_pin $property
+    }]
+    if {[lsearch -regexp $times INF] >= 0} { return "" }
+    lassign $times min_rise min_fall max_rise max_fall
+    return [list [expr {min($min_rise, $min_fall) - $offset}] [expr {max($max_rise, $max_fall) - $offset}]]
+}
+
+set head_row {}
+if {$mode eq "func"} {
+    set half [expr {$period / 2.0}]
+    set lanes {}
+    set missing {}
+    set clock_cell [pad_cell head_clk]
+    set divider [expr {$clock_cell eq "NULL" ? "NULL" : [launch_register [[$clock_cell findITerm c2p] getNet]]}]
+    set clock_times [expr {$divider eq "NULL" ? "" : [pad_times [get_pins [$clock_cell getName]/pad] $half]}]
+    set divider_name [expr {$divider eq "NULL" ? "" : "[$divider getName]/CLK"}]
+    set divider_value [expr {[dict exists $pin_by_name $divider_name] ? [insertion [dict get $pin_by_name $divider_name] core_clk] : ""}]
+    if {$clock_times eq "" || $divider_value eq ""} { lappend missing head_clk }
+    set ports [list head_valid]
+    for {set bit 15} {$bit >= 0} {incr bit -1} { lappend ports head_data\[$bit\] }
+    foreach port $ports {
+        set cell [pad_cell $port]
+        set register [expr {$cell eq "NULL" ? "NULL" : [launch_register [[$cell findITerm c2p] getNet]]}]
+        set clock_pin [expr {$register eq "NULL" ? "" : "[$register getName]/CLK"}]
+        if {$clock_times eq "" || ![dict exists $pin_by_name $clock_pin]} { lappend missing $port; continue }
+        set value [insertion [dict get $pin_by_name $clock_pin] core_clk]
+        set times [pad_times [get_pins [$cell getName]/pad] 0.0]
+        if {$value eq "" || $times eq ""} { lappend missing $port; continue }
+        lassign $times early late
+        lassign $clock_times clock_early clock_late
+        lappend lanes [list $port [plain $register] $value $early $late \
+            [expr {$half + $clock_early - $late}] [expr {$half + $early - $clock_late}]]
+    }
+    verdict [expr {[llength $lanes] == 17 && ![llength $missing]}] "head lanes traced" \
+        "[llength $lanes] lane registers and the divider [expr {$divider eq "NULL" ? "(none)" : [plain $divider]}],\
+         [llength $missing] pads untraced[examples $missing]"
+    if {![llength $missing]} {
+        set head_row [list [list head_clk [plain $divider] $divider_value {*}$clock_times] $lanes]
     }
 }
 
@@ -355,6 +668,7 @@ verdict [expr {$hold_pct < $hold_area_limit}] "hold buffer area" \
 # ============================================================================
 
 set channel [open $out_dir/clock_check/${corner}_$mode.tcl w]
-puts $channel [list verdicts $verdicts caps [list $low $high $count] srams $sram_rows parasitics $parasitics]
+puts $channel [list verdicts $verdicts caps $core_caps srams $sram_rows parasitics $parasitics \
+    trees $tree_rows head $head_row]
 close $channel
 exit 0

@@ -1,11 +1,14 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# power_windows.sh : idle against full-load standard-cell power
+# power_windows.sh : idle against full-load power at each corner
 # ----------------------------------------------------------------------------
 # Usage: scripts/power_windows.sh
 #   NETLIST     gate-level netlist to simulate (build/flow/final/sitiawan_rip.v)
 #   DATABASE    database of that netlist for power (build/flow/final/sitiawan_rip.odb)
-#   PARASITICS  extract (routed database) or placement (estimate)
+#   PARASITICS  extract (routed database), views (SPEF of VIEWS_DIR) or placement
+#   VIEWS_DIR   hand-off views with one SPEF a corner (build/flow/views)
+#   CORNERS     corners to measure (typ slow)
+#   ACTIVITY    work folder of an earlier run of this netlist to take activity from
 #   OUT         results folder (build/power_windows)
 #   THREADS     compile jobs, simulations at once and OpenROAD threads (4)
 set -euo pipefail
@@ -16,6 +19,9 @@ cd "$root"
 netlist=${NETLIST:-build/flow/final/sitiawan_rip.v}
 database=${DATABASE:-build/flow/final/sitiawan_rip.odb}
 parasitics=${PARASITICS:-extract}
+views_dir=${VIEWS_DIR:-build/flow/views}
+read -r -a corners <<< "${CORNERS:-typ slow}"
+activity=${ACTIVITY:-}
 out=${OUT:-build/power_windows}
 threads=${THREADS:-4}
 idle_limit_pct=15
@@ -40,8 +46,20 @@ done
 [ -f "$database" ]      || fail "database $database not found"
 case "$parasitics" in
   extract|placement) ;;
-  *) fail "PARASITICS is $parasitics, not extract or placement" ;;
+  views)
+    for corner in "${corners[@]}"; do
+      [ -s "$views_dir/sitiawan_rip_$corner.spef" ] || fail "no $corner SPEF in $views_dir"
+    done
+    ;;
+  *) fail "PARASITICS is $parasitics, not extract, views or placement" ;;
 esac
+[ "${#corners[@]}" -gt 0 ] || fail "CORNERS is empty"
+for corner in "${corners[@]}"; do
+  case "$corner" in
+    typ|slow|fast) ;;
+    *) fail "corner $corner is not typ, slow or fast" ;;
+  esac
+done
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 sram=$kit/sg13g2_sram/verilog
@@ -61,7 +79,8 @@ done
 
 work=$out/work
 mkdir -p "$work"
-rm -f "$out/report.txt" "$work"/*.saif "$work"/*.activity "$work"/*.log "$out"/power.txt
+rm -f "$out/report.txt"
+for corner in typ slow fast; do rm -rf "${out:?}/$corner"; done
 
 # The kit's register models take D through $setuphold notifier wires that
 # Verilator leaves undriven, and its sequential primitives race behind the
@@ -89,8 +108,23 @@ sources=(
 simulator=$work/obj/Vpower_windows_top
 stamp=$(cat "${sources[@]}" tb/sitiawan_rip_runs.svh | sha256sum | cut -d' ' -f1)
 
+# Activity of an earlier run serves only if that run simulated these sources.
+if [ -n "$activity" ]; then
+  [ "$(cat "$activity/build.sha256" 2>/dev/null)" = "$stamp" ] \
+    || fail "activity in $activity is not from this netlist and bench (build.sha256 differs)"
+  for file in workload.log load.activity idle.activity; do
+    [ -s "$activity/$file" ] || fail "no $file in $activity"
+  done
+  run_dir=$activity
+else
+  run_dir=$work
+  rm -f "$work"/*.saif "$work"/*.activity "$work"/*.log
+fi
+
 # A build takes minutes, so it is kept while its sources are unchanged.
-if [ ! -x "$simulator" ] || [ "$(cat "$work/build.sha256" 2>/dev/null)" != "$stamp" ]; then
+if [ -n "$activity" ]; then
+  echo "power_windows: activity taken from $activity"
+elif [ ! -x "$simulator" ] || [ "$(cat "$work/build.sha256" 2>/dev/null)" != "$stamp" ]; then
   echo "power_windows: building the simulation of $netlist"
   rm -rf "$work/obj" "$work/build.sha256"
   timeout "$time_limit" verilator --binary --timing --trace-saif -DFUNCTIONAL \
@@ -105,17 +139,19 @@ fi
 # ============================================================================
 # Workload run and its windows
 # ============================================================================
-status=0
-timeout "$time_limit" "$simulator" +test=workload > "$work/workload.log" 2>&1 || status=$?
-grep -E '^(FIGURE|ERROR|BENCH)' "$work/workload.log" | sort -u || true
-[ "$status" -ne 124 ] || fail "workload run timed out after $time_limit s"
-[ "$status" -eq 0 ]   || fail "workload run exit status $status, see $work/workload.log"
-grep -q '^BENCH PASS$' "$work/workload.log" || fail "workload run did not pass, see $work/workload.log"
+if [ -z "$activity" ]; then
+  status=0
+  timeout "$time_limit" "$simulator" +test=workload > "$work/workload.log" 2>&1 || status=$?
+  [ "$status" -ne 124 ] || fail "workload run timed out after $time_limit s"
+  [ "$status" -eq 0 ]   || fail "workload run exit status $status, see $work/workload.log"
+fi
+grep -E '^(FIGURE|ERROR|BENCH)' "$run_dir/workload.log" | sort -u || true
+grep -q '^BENCH PASS$' "$run_dir/workload.log" || fail "workload run did not pass, see $run_dir/workload.log"
 
 figure() {
   local value
-  value=$(awk -v key="$1" '$1 == "FIGURE" && $2 == key {print $3; exit}' "$work/workload.log")
-  [[ "$value" =~ ^[0-9]+$ ]] || fail "FIGURE $1 missing from $work/workload.log"
+  value=$(awk -v key="$1" '$1 == "FIGURE" && $2 == key {print $3; exit}' "$run_dir/workload.log")
+  [[ "$value" =~ ^[0-9]+$ ]] || fail "FIGURE $1 missing from $run_dir/workload.log"
   echo "$value"
 }
 load_start=$(figure load_start_ns)
@@ -130,32 +166,34 @@ idle_end=$(figure idle_end_ns)
 # ============================================================================
 
 # Every dump counts from time 0 and stops at one window edge.
-pids=()
-for stop in "$load_start" "$load_end" "$idle_start" "$idle_end"; do
-  while [ "$(jobs -rp | wc -l)" -ge "$threads" ]; do sleep 1; done
-  timeout "$time_limit" "$simulator" +test=workload +dump_file="$work/$stop.saif" +dump_stop_ns="$stop" \
-    > "$work/dump_$stop.log" 2>&1 &
-  pids+=("$!")
-done
-for pid in "${pids[@]}"; do
-  wait "$pid" || fail "a dump run failed, see $work/dump_*.log"
-done
-for stop in "$load_start" "$load_end" "$idle_start" "$idle_end"; do
-  grep -q '^power_windows: dump stopped at' "$work/dump_$stop.log" || fail "dump to $stop ns did not stop, see $work/dump_$stop.log"
-  ! grep -q '^ERROR' "$work/dump_$stop.log" || fail "the bench reported errors in $work/dump_$stop.log"
-  [ -s "$work/$stop.saif" ] || fail "no dump $work/$stop.saif"
-done
+if [ -z "$activity" ]; then
+  pids=()
+  for stop in "$load_start" "$load_end" "$idle_start" "$idle_end"; do
+    while [ "$(jobs -rp | wc -l)" -ge "$threads" ]; do sleep 1; done
+    timeout "$time_limit" "$simulator" +test=workload +dump_file="$work/$stop.saif" +dump_stop_ns="$stop" \
+      > "$work/dump_$stop.log" 2>&1 &
+    pids+=("$!")
+  done
+  for pid in "${pids[@]}"; do
+    wait "$pid" || fail "a dump run failed, see $work/dump_*.log"
+  done
+  for stop in "$load_start" "$load_end" "$idle_start" "$idle_end"; do
+    grep -q '^power_windows: dump stopped at' "$work/dump_$stop.log" || fail "dump to $stop ns did not stop, see $work/dump_$stop.log"
+    ! grep -q '^ERROR' "$work/dump_$stop.log" || fail "the bench reported errors in $work/dump_$stop.log"
+    [ -s "$work/$stop.saif" ] || fail "no dump $work/$stop.saif"
+  done
 
-python3 scripts/saif_window.py "$scope" "$work/$load_start.saif" "$work/$load_end.saif" \
-  "$load_start" "$load_end" "$work/load.activity" || fail "load window activity"
-python3 scripts/saif_window.py "$scope" "$work/$idle_start.saif" "$work/$idle_end.saif" \
-  "$idle_start" "$idle_end" "$work/idle.activity" || fail "idle window activity"
+  python3 scripts/saif_window.py "$scope" "$work/$load_start.saif" "$work/$load_end.saif" \
+    "$load_start" "$load_end" "$work/load.activity" || fail "load window activity"
+  python3 scripts/saif_window.py "$scope" "$work/$idle_start.saif" "$work/$idle_end.saif" \
+    "$idle_start" "$idle_end" "$work/idle.activity" || fail "idle window activity"
+fi
 
 # Idle, as the requirements define it: host clock stopped, head stalled
 transitions() {
   local value
-  value=$(awk -v pin="$2" '$1 == pin {print $2; exit}' "$work/$1.activity")
-  [ -n "$value" ] || fail "pin $2 missing from $work/$1.activity"
+  value=$(awk -v pin="$2" '$1 == pin {print $2; exit}' "$run_dir/$1.activity")
+  [ -n "$value" ] || fail "pin $2 missing from $run_dir/$1.activity"
   echo "$value"
 }
 idle_faults=()
@@ -167,74 +205,173 @@ for pin in u_pad_host_clk/u_cell/pad u_pad_host_valid/u_cell/pad u_pad_head_line
 done
 
 # ============================================================================
-# Power
+# Power, one session a corner
 # ============================================================================
-POWER_DB=$database POWER_PARASITICS=$parasitics POWER_OUT=$out \
-POWER_WINDOWS="load $work/load.activity idle $work/idle.activity" \
-  timeout "$time_limit" openroad -no_init -threads "$threads" -exit scripts/power_windows.tcl \
-  > "$work/power.log" 2>&1 || { tail -20 "$work/power.log"; fail "power run, see $work/power.log"; }
-[ -f "$out/power.txt" ] || fail "power run left no results, see $work/power.log"
+
+# Each corner reads its own Liberty and SPEF, so the sessions run side by side.
+corner_threads=$(( threads / ${#corners[@]} ))
+[ "$corner_threads" -ge 1 ] || corner_threads=1
+pids=()
+for corner in "${corners[@]}"; do
+  mkdir -p "$out/$corner"
+  spef=
+  session_parasitics=$parasitics
+  if [ "$parasitics" = views ]; then
+    spef=$views_dir/sitiawan_rip_$corner.spef
+    session_parasitics=spef
+  fi
+  POWER_DB=$database POWER_CORNER=$corner POWER_PARASITICS=$session_parasitics POWER_SPEF=$spef \
+  POWER_OUT=$out/$corner POWER_WINDOWS="load $run_dir/load.activity idle $run_dir/idle.activity" \
+    timeout "$time_limit" openroad -no_init -threads "$corner_threads" -exit scripts/power_windows.tcl \
+    > "$out/$corner/power.log" 2>&1 &
+  pids+=("$!")
+done
+index=0
+for corner in "${corners[@]}"; do
+  wait "${pids[$index]}" || { tail -20 "$out/$corner/power.log"; fail "$corner power run, see $out/$corner/power.log"; }
+  [ -f "$out/$corner/power.txt" ] || fail "$corner power run left no results, see $out/$corner/power.log"
+  index=$((index + 1))
+done
 
 # Standard cells are the sequential, combinational and clock groups; the
 # SRAMs are the macro group and the I/O cells the pad group.
-value() {
-  local result
-  result=$(awk -v w="$1" -v g="$2" '$1 == w && $2 == g {print $6; exit}' "$out/power.txt")
-  [[ "$result" =~ ^[0-9.eE+-]+$ ]] || fail "$1 $2 power missing from $out/power.txt"
-  echo "$result"
-}
 declare -A power
-for window in load idle; do
-  counts=$(awk -v w="$window" '$1 == w && $2 == "pins" {print $3, $7, $9, $11}' "$out/power.txt")
-  read -r matched missing unannotated needed <<< "$counts" || true
-  [[ "${needed:-}" =~ ^[0-9]+$ ]] || fail "$window annotation counts missing from $out/power.txt"
-  [ "$missing" -eq 0 ]            || fail "$window: $missing activity rows name no instance of $database"
-  [ "$unannotated" -eq 0 ]        || fail "$window: $unannotated of $needed standard-cell pins have no activity"
-  for group in Sequential Combinational Clock Macro Pad Total; do
-    power[$window,$group]=$(value "$window" "$group")
+for corner in "${corners[@]}"; do
+  results=$out/$corner/power.txt
+  for window in load idle; do
+    counts=$(awk -v w="$window" '$1 == w && $2 == "pins" {print $3, $7, $9, $11}' "$results")
+    read -r matched missing unannotated needed <<< "$counts" || true
+    [[ "${needed:-}" =~ ^[0-9]+$ ]] || fail "$corner $window annotation counts missing from $results"
+    [ "$needed" -gt 0 ]             || fail "$corner $window: no standard-cell pins need activity"
+    [ "$missing" -eq 0 ]            || fail "$corner $window: $missing activity rows name no instance of $database"
+    [ "$unannotated" -eq 0 ]        || fail "$corner $window: $unannotated of $needed standard-cell pins have no activity"
+    power[$corner,$window,annotated]=$(awk -v n="$needed" -v u="$unannotated" 'BEGIN {printf "%.2f", 100 * (n - u) / n}')
+    for group in Sequential Combinational Clock Macro Pad Total; do
+      value=$(awk -v w="$window" -v g="$group" '$1 == w && $2 == g {print $6; exit}' "$results")
+      [[ "$value" =~ ^[0-9.eE+-]+$ ]] || fail "$corner $window $group power missing from $results"
+      power[$corner,$window,$group]=$value
+    done
+    power[$corner,$window,logic]=$(awk -v a="${power[$corner,$window,Sequential]}" \
+      -v b="${power[$corner,$window,Combinational]}" 'BEGIN {printf "%.6e", a + b}')
+    power[$corner,$window,cells]=$(awk -v a="${power[$corner,$window,logic]}" \
+      -v c="${power[$corner,$window,Clock]}" 'BEGIN {printf "%.6e", a + c}')
+    [ -s "$out/$corner/${window}_breakdown.tsv" ] || fail "$corner $window breakdown missing"
   done
-  power[$window,cells]=$(awk -v a="${power[$window,Sequential]}" -v b="${power[$window,Combinational]}" \
-    -v c="${power[$window,Clock]}" 'BEGIN {printf "%.6e", a + b + c}')
+  awk -v p="${power[$corner,load,cells]}" 'BEGIN {exit !(p > 0)}' || fail "zero standard-cell power in the $corner load window"
+
+  # Drivers without parasitics are mostly clock-tree dummy loads, whose
+  # outputs are open, and the pad and SRAM pins at the ports.
+  drivers=$(awk '$1 == "parasitics" {print $6}' "$results")
+  [[ "$drivers" =~ ^[0-9]+$ ]] || fail "$corner parasitic annotation count missing from $results"
+  power[$corner,drivers]=$drivers
+
+  power[$corner,ratio]=$(awk -v i="${power[$corner,idle,cells]}" -v l="${power[$corner,load,cells]}" \
+    'BEGIN {printf "%.2f", 100 * i / l}')
+  power[$corner,verdict]=PASS
+  awk -v r="${power[$corner,ratio]}" -v m="$idle_limit_pct" 'BEGIN {exit !(r <= m)}' || power[$corner,verdict]=FAIL
 done
-awk -v p="${power[load,cells]}" 'BEGIN {exit !(p > 0)}' || fail "zero standard-cell power in the load window"
 
-# Drivers without parasitics are mostly clock-tree dummy loads, whose
-# outputs are open, and the pad and SRAM pins at the ports.
-unannotated_drivers=$(awk '$1 == "parasitics" {print $6}' "$out/power.txt")
-[[ "$unannotated_drivers" =~ ^[0-9]+$ ]] || fail "parasitic annotation count missing from $out/power.txt"
-
-ratio_pct=$(awk -v i="${power[idle,cells]}" -v l="${power[load,cells]}" 'BEGIN {printf "%.2f", 100 * i / l}')
 verdict=PASS
-awk -v r="$ratio_pct" -v m="$idle_limit_pct" 'BEGIN {exit !(r <= m)}' || verdict=FAIL
+for corner in "${corners[@]}"; do
+  [ "${power[$corner,verdict]}" = PASS ] || verdict=FAIL
+done
 [ "${#idle_faults[@]}" -eq 0 ] || verdict=FAIL
 
 # ============================================================================
 # Report
 # ============================================================================
+
+declare -A corner_names=([typ]="typ 1.20 V 25 C" [slow]="slow 1.08 V 125 C" [fast]="fast 1.32 V -40 C")
 mw() { awk -v p="$1" 'BEGIN {printf "%9.3f", p * 1000}'; }
+
+row() {
+  local label=$1 key=$2 corner
+  printf "%-30s" "$label"
+  for corner in "${corners[@]}"; do
+    printf "  %s  %s" "$(mw "${power[$corner,load,$key]}")" "$(mw "${power[$corner,idle,$key]}")"
+  done
+  echo
+}
+
+# Idle standard-cell power by unit or cell, the largest first, with the
+# load figure of the same row beside it.
+breakdown() {
+  local corner=$1 kind=$2 rows=$3
+  awk -F'\t' -v kind="$kind" -v total="${power[$corner,idle,cells]}" '
+    FNR == 1 { window++ }
+    $1 != kind || $3 == "Macro" || $3 == "Pad" { next }
+    window == 1 { load[$2 "\t" $3] = $8; next }
+    { key = $2 "\t" $3; count[key] = $4; internal[key] = $5; switching[key] = $6; leakage[key] = $7; idle[key] = $8 }
+    END {
+      for (key in idle) {
+        split(key, part, "\t")
+        printf "%.9e\t%-48s %-13s %6d %9.3f %9.3f %9.4f %9.3f %6.1f%% %9.3f\n", idle[key], part[1], part[2], count[key],
+          internal[key] * 1e3, switching[key] * 1e3, leakage[key] * 1e3, idle[key] * 1e3, 100 * idle[key] / total, load[key] * 1e3
+      }
+    }' "$out/$corner/load_breakdown.tsv" "$out/$corner/idle_breakdown.tsv" \
+    | sort -t$'\t' -k1,1 -g -r | head -n "$rows" | cut -f2-
+}
+
+breakdown_header() {
+  printf "%-48s %-13s %6s %9s %9s %9s %9s %7s %9s\n" "$1" Group Cells Internal Switching Leakage Idle Share Load
+}
+
 {
-  echo "Idle and full-load power, typical corner (1.20 V, 25 C), functional mode"
+  echo "Idle and full-load power, functional mode"
   echo
   echo "Netlist      $netlist"
   echo "Database     $database"
-  echo "Parasitics   $parasitics ($unannotated_drivers drivers without parasitics)"
-  echo "Load window  $load_start to $load_end ns (+test=workload)"
+  if [ "$parasitics" = views ]; then
+    echo "Parasitics   SPEF of each corner from $views_dir"
+  else
+    echo "Parasitics   $parasitics"
+  fi
+  echo "Activity     $run_dir (+test=workload)"
+  echo "Load window  $load_start to $load_end ns"
   echo "Idle window  $idle_start to $idle_end ns"
   echo
-  printf "%-28s  %9s  %9s\n" "Group (mW)" "Load" "Idle"
-  printf "%-28s  %9s  %9s\n" "----------------------------" "---------" "---------"
-  for group in Sequential Combinational Clock; do
-    printf "%-28s  %s  %s\n" "$group" "$(mw "${power[load,$group]}")" "$(mw "${power[idle,$group]}")"
-  done
-  printf "%-28s  %s  %s\n" "Standard cells" "$(mw "${power[load,cells]}")" "$(mw "${power[idle,cells]}")"
-  printf "%-28s  %s  %s\n" "SRAM macros (not counted)" "$(mw "${power[load,Macro]}")" "$(mw "${power[idle,Macro]}")"
-  printf "%-28s  %s  %s\n" "I/O pads (not counted)" "$(mw "${power[load,Pad]}")" "$(mw "${power[idle,Pad]}")"
-  printf "%-28s  %s  %s\n" "Total" "$(mw "${power[load,Total]}")" "$(mw "${power[idle,Total]}")"
+  printf "%-30s" "Group (mW)"
+  for corner in "${corners[@]}"; do printf "  %9s  %9s" "$corner load" "$corner idle"; done
   echo
-  echo "Idle standard-cell power is $ratio_pct% of full load (limit $idle_limit_pct%)."
+  printf "%-30s" "------------------------------"
+  for corner in "${corners[@]}"; do printf "  %9s  %9s" "---------" "---------"; done
+  echo
+  row "Standard cells, tree left out" logic
+  row "Clock tree" Clock
+  row "Standard cells" cells
+  row "SRAM macros (not counted)" Macro
+  row "I/O pads (not counted)" Pad
+  row "Total" Total
+  printf "%-30s" "Annotated pins (%)"
+  for corner in "${corners[@]}"; do
+    printf "  %9s  %9s" "${power[$corner,load,annotated]}" "${power[$corner,idle,annotated]}"
+  done
+  echo
+  echo
+  printf "%-20s  %9s  %6s  %8s  %s\n" "Corner" "Idle/load" "Limit" "Verdict" "Drivers without parasitics"
+  for corner in "${corners[@]}"; do
+    printf "%-20s  %8s%%  %5s%%  %8s  %s\n" "${corner_names[$corner]}" "${power[$corner,ratio]}" "$idle_limit_pct" \
+      "${power[$corner,verdict]}" "${power[$corner,drivers]}"
+  done
   for fault in "${idle_faults[@]}"; do
     echo "Idle window not idle: $fault."
   done
+
+  # Where a corner misses, what stays clocked or leaks
+  for corner in "${corners[@]}"; do
+    [ "${power[$corner,verdict]}" = FAIL ] || continue
+    echo
+    echo "Idle standard-cell power at $corner by unit and clock branch (mW)"
+    echo
+    breakdown_header "Unit or branch"
+    breakdown "$corner" unit 16
+    echo
+    echo "Idle standard-cell power at $corner by cell (mW)"
+    echo
+    breakdown_header "Cell"
+    breakdown "$corner" cell 12
+  done
+  echo
   echo "Run time $((SECONDS - started)) s."
   echo
   echo "power_windows: $verdict"

@@ -1,42 +1,45 @@
 # ----------------------------------------------------------------------------
-# power_windows.tcl : power of the load and idle activity windows
+# power_windows.tcl : load and idle window power at one corner
 # ----------------------------------------------------------------------------
 
-# Run by scripts/power_windows.sh. POWER_DB names the database, POWER_PARASITICS
-# is extract or placement, POWER_WINDOWS lists window names and activity
-# files, and POWER_OUT the folder for the results.
+# Run by scripts/power_windows.sh, one session for each corner.
 
-set project_root [file normalize [file join [file dirname [info script]] ..]]
-set kit_root     $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_root    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+source [file join [file dirname [info script]] .. flow settings.tcl]
 
-foreach name {POWER_DB POWER_PARASITICS POWER_WINDOWS POWER_OUT} {
+foreach name {POWER_DB POWER_CORNER POWER_PARASITICS POWER_WINDOWS POWER_OUT} {
     if {![info exists ::env($name)]} {
         puts "FAIL $name is not set"
         exit 1
     }
 }
 set database   $::env(POWER_DB)
+set corner     $::env(POWER_CORNER)
 set parasitics $::env(POWER_PARASITICS)
 set windows    $::env(POWER_WINDOWS)
 set out_dir    $::env(POWER_OUT)
+file mkdir $out_dir
 
 # ============================================================================
-# Typical corner, functional mode
+# Corner, functional mode
 # ============================================================================
 
-set sram_masters {
-    RM_IHPSG13_2P_256x32_c2_bm_bist
-    RM_IHPSG13_1P_256x32_c2_bm_bist
-    RM_IHPSG13_1P_512x64_c2_bm_bist
-    RM_IHPSG13_1P_1024x64_c2_bm_bist
+dict set corners typ {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C}
+if {![dict exists $corners $corner]} {
+    puts "FAIL corner $corner is not one of [dict keys $corners]"
+    exit 1
 }
-
-read_liberty $kit_root/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $kit_root/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
-foreach master $sram_masters { read_liberty $sram_root/lib/${master}_typ_1p20V_25C.lib }
+foreach file [corner_libs $corner] {
+    if {![file readable $file]} {
+        puts "FAIL Liberty $file not found"
+        exit 1
+    }
+    read_liberty $file
+}
 read_db $database
-read_sdc $project_root/constraints/sitiawan_rip_func.sdc
+
+# The routed tree gives the clock pins their slews.
+set ::clock_tree_built 1
+read_sdc $sdc_func
 source $kit_root/setRC.tcl
 
 # ============================================================================
@@ -57,16 +60,28 @@ switch $parasitics {
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $kit_root/rcx_patterns.rules
 
-        # The extraction fills the database only, so timing and power see
-        # its wire capacitance once it is read back as SPEF.
-        write_spef $out_dir/sitiawan_rip.spef
-        read_spef $out_dir/sitiawan_rip.spef
+        # The rules are nominal, so capacitance is scaled as for the hand-off
+        # views. The extraction fills the database only, so timing and power
+        # see it once it is read back as SPEF.
+        set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+        adjust_rc -cc_factor $scale -gndc_factor $scale
+        set spef_file $out_dir/sitiawan_rip_$corner.spef
+        write_spef $spef_file
+        read_spef $spef_file
+    }
+    spef {
+        set spef_file $::env(POWER_SPEF)
+        if {![file readable $spef_file]} {
+            puts "FAIL SPEF $spef_file not found"
+            exit 1
+        }
+        read_spef $spef_file
     }
     placement {
         estimate_parasitics -placement
     }
     default {
-        puts "FAIL parasitics $parasitics is neither extract nor placement"
+        puts "FAIL parasitics $parasitics is not extract, spef or placement"
         exit 1
     }
 }
@@ -107,8 +122,80 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
+# Instance groups
+# ============================================================================
+
+# Each instance is filed under its unit (the block below u_core), or under
+# the clock branch that it buffers. The group follows report_power: a cell
+# whose every output is a clock belongs to the tree.
+proc clock_source {pin} {
+    while 1 {
+        set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+        if {[llength $drivers] != 1} { return [get_full_name [get_nets -quiet -of_objects $pin]] }
+        set inst [get_cells -of_objects [lindex $drivers 0]]
+        set cell [$inst liberty_cell]
+        if {$cell eq "NULL" || (![$cell is_buffer] && ![$cell is_inverter])} {
+            return [string map {\\ {}} [get_full_name $inst]]
+        }
+        set pin [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
+    }
+}
+
+set kinds {}
+set instances {}
+foreach inst [sta::network_leaf_instances] {
+    set cell [$inst liberty_cell]
+    if {$cell eq "NULL"} continue
+    set name [string map {\\ {}} [get_full_name $inst]]
+    set master [get_property $inst ref_name]
+
+    if {![dict exists $kinds $master]} {
+        set db_master [[ord::get_db] findMaster $master]
+        if {[$db_master isBlock] || [get_property $cell is_memory]} {
+            dict set kinds $master Macro
+        } elseif {[$db_master isPad]} {
+            dict set kinds $master Pad
+        } elseif {[llength [get_lib_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]] > 0} {
+            dict set kinds $master Sequential
+        } else {
+            dict set kinds $master Combinational
+        }
+    }
+    set group [dict get $kinds $master]
+
+    set outputs [get_pins -quiet -of_objects $inst -filter "direction == output"]
+    set clock_outputs 0
+    foreach pin $outputs { incr clock_outputs [sta::is_clock $pin] }
+    if {$group in {Sequential Combinational} && [llength $outputs] > 0 && $clock_outputs == [llength $outputs]} {
+        set group Clock
+    }
+
+    if {$group eq "Clock"} {
+        set input [lindex [get_pins -quiet -of_objects $inst -filter "direction == input"] 0]
+        set unit "tree [expr {$input eq "" ? "none" : [clock_source $input]}]"
+    } elseif {[regexp {^u_core/(u_[^/]+)/} $name -> block_name]} {
+        set unit $block_name
+    } elseif {[string match u_core/* $name]} {
+        set unit u_core
+    } else {
+        set unit top
+    }
+    lappend instances [list $inst $master $group $unit]
+}
+
+# ============================================================================
 # Windows
 # ============================================================================
+
+proc add_power {table_name key values} {
+    upvar 1 $table_name table
+    if {![dict exists $table $key]} { dict set table $key {0 0 0 0 0} }
+    set sums [list [expr {[lindex [dict get $table $key] 0] + 1}]]
+    foreach sum [lrange [dict get $table $key] 1 end] value $values {
+        lappend sums [expr {$sum + $value}]
+    }
+    dict set table $key $sums
+}
 
 set results [open $out_dir/power.txt w]
 foreach {window activity_file} $windows {
@@ -163,6 +250,25 @@ foreach {window activity_file} $windows {
         }
         puts $results [list $window $group $internal_power $switching_power $leakage_power $total_power]
     }
+
+    # Sums by unit and by cell, one tab-separated row of kind, name, group,
+    # cells, internal, switching, leakage and total power (W)
+    set by_unit {}
+    set by_cell {}
+    foreach entry $instances {
+        lassign $entry inst master group unit
+        set power [sta::instance_power $inst [sta::cmd_scene]]
+        add_power by_unit [list $unit $group] $power
+        add_power by_cell [list $master $group] $power
+    }
+    set channel [open $out_dir/${window}_breakdown.tsv w]
+    foreach {kind table} [list unit $by_unit cell $by_cell] {
+        dict for {key sums} $table {
+            puts $channel [join [list $kind {*}$key {*}$sums] \t]
+        }
+    }
+    close $channel
+
 }
 puts $results [list parasitics $parasitics routed $routed unannotated_drivers $unannotated_drivers]
 close $results
