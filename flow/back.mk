@@ -134,6 +134,9 @@ $(VIEWS) &: $(VIEWS_DIR)/inputs.sha256
 	FLOW_BUILD=$(FLOW_BUILD) FINAL_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_OPENROAD) $(FLOW_DIR)/views.tcl \
 	    > $(VIEWS_DIR)/views.log 2>&1 || { tail -40 $(VIEWS_DIR)/views.log; rm -f $(VIEWS); exit 1; }
 	for corner in $(VIEWS_CORNERS); do \
+	    FLOW_BUILD=$(FLOW_BUILD) FINAL_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner VIEWS_EDGES=1 \
+	        $(VIEWS_OPENROAD) $(FLOW_DIR)/views.tcl > $(VIEWS_DIR)/edges_$$corner.log 2>&1 \
+	        || { tail -40 $(VIEWS_DIR)/edges_$$corner.log; rm -f $(VIEWS); exit 1; }; \
 	    FLOW_BUILD=$(FLOW_BUILD) FINAL_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner \
 	        $(VIEWS_OPENROAD) $(FLOW_DIR)/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
 	        || { tail -40 $(VIEWS_DIR)/views_$$corner.log; rm -f $(VIEWS); exit 1; }; \
