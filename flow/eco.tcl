@@ -225,6 +225,7 @@ set corner_weight {slow 1.0 fast 0.5}
 set lead_floor    0.05
 set lead_ceiling  0.25
 set retuned 0
+set rewired {}
 if {$step eq "clock"} {
     set leads {}
     foreach corner {slow fast} {
@@ -253,17 +254,40 @@ if {$step eq "clock"} {
             puts "Lead of $pin: [dict get $by_corner slow] slow, [dict get $by_corner fast] fast; driver $current not retunable"
             continue
         }
-        set goal [expr {[dict get $branch_delay $current] - $shift}]
+        # The cell whose predicted leads keep furthest inside the window
         set best $current
+        set best_margin -1e9
         dict for {master delay} $branch_delay {
-            if {abs($delay - $goal) < abs([dict get $branch_delay $best] - $goal)} { set best $master }
+            set margin 1e9
+            dict for {corner lead} $by_corner {
+                set predicted [expr {$lead + ([dict get $branch_delay $current] - $delay) * [dict get $corner_weight $corner]}]
+                set margin [expr {min($margin, $predicted, 0.3 - $predicted)}]
+            }
+            if {$margin > $best_margin} { set best $master; set best_margin $margin }
         }
-        puts [format "Lead of %s: %.3f slow, %.3f fast; branch %s to %s" $pin \
-            [dict get $by_corner slow] [dict get $by_corner fast] $current $best]
-        if {$best ne $current} {
-            $driver swapMaster [[ord::get_db] findMaster $best]
-            incr retuned
+
+        # Where no cell is fast enough, the branch moves one level up the
+        # tree, to the input net of the buffer that drove it.
+        set tree_net [[$driver findITerm A] getNet]
+        set upper ""
+        if {$best_margin < 0.02 && $shift > 0.0} {
+            foreach iterm [$tree_net getITerms] {
+                if {[$iterm isOutputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+                    set upper [[[$iterm getInst] findITerm A] getNet]
+                }
+            }
         }
+        if {$upper ne "" && $upper ne "NULL"} {
+            set best [expr {$shift > 0.15 ? "sg13g2_buf_8" : "sg13g2_buf_2"}]
+            [$driver findITerm A] disconnect
+            [$driver findITerm A] connect $upper
+            lappend rewired [$driver getName]
+        }
+        puts [format "Lead of %s: %.3f slow, %.3f fast; branch %s to %s%s" $pin \
+            [dict get $by_corner slow] [dict get $by_corner fast] $current $best \
+            [expr {$upper ne "" && $upper ne "NULL" ? ", from [$tree_net getName] up to [$upper getName]" : ""}]]
+        if {$best ne $current} { $driver swapMaster [[ord::get_db] findMaster $best] }
+        if {$best ne $current || ($upper ne "" && $upper ne "NULL")} { incr retuned }
     }
     puts $summary "SRAM branches retuned       $retuned"
 }
@@ -298,7 +322,7 @@ set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![info exists master_before($name)] || $master_before($name) ne [[$inst getMaster] getName]
-        || $location_before($name) ne [$inst getLocation]} {
+        || $location_before($name) ne [$inst getLocation] || $name in $rewired} {
         lappend changed $inst
     }
 }

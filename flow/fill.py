@@ -120,6 +120,9 @@ METAL_LENGTHS  = (5.0, 2.0, 1.0)
 METAL_TILE     = 200.0
 METAL_WORKERS  = 3
 
+# Every fill shape lies on the 5 nm drawing grid (rule 3.1).
+DRAWING_GRID   = 0.005
+
 
 # ============================================================================
 # Helpers
@@ -155,6 +158,11 @@ def grown(layout, cell, spaces, inset, search=None):
         if not shapes.is_empty():
             region += shapes.sized(to_dbu(layout, max(space - inset, 0.0)))
     return region.merged()
+
+
+def on_grid(layout, value):
+    grid = to_dbu(layout, DRAWING_GRID)
+    return int(round(value / grid)) * grid
 
 
 def make_cell(layout, name, shapes):
@@ -200,10 +208,15 @@ def metal_tile(task):
     tile = kdb.DBox(x, y, x + METAL_TILE, y + METAL_TILE).to_itype(layout.dbu)
     search = tile.enlarged(to_dbu(layout, 2.0), to_dbu(layout, 2.0))
 
+    # A bar sits half the fill spacing inside its frame. Where a rule asks
+    # less than that, the frame still keeps off the shape, since shrinking a
+    # narrow wire would let a frame cover it. Each bar is later moved onto
+    # the drawing grid, by up to half a grid step, which the keep-out adds.
     spaces = {(number, 0): METAL_SPACE_TO_METAL, (number, 22): space_to_fill, TRANS: METAL_SPACE_TO_TRANS}
     area = source["inside"] & kdb.Region(tile)
     for layer, space in spaces.items():
-        area -= flat(layout, top, layer, search).sized(to_dbu(layout, space - half))
+        keep = max(space - half, 0.0) + DRAWING_GRID
+        area -= flat(layout, top, layer, search).sized(to_dbu(layout, keep))
     for datatype, _ in METAL_NOFILL:
         area -= flat(layout, top, (number, datatype), search)
     area -= flat(layout, top, NO_METAL_FILLER, search)
@@ -250,6 +263,7 @@ def metal_fill(layout, top, inside, die_area):
                 width, height = (length, METAL_WIDTH) if horizontal else (METAL_WIDTH, length)
                 shapes = [((number, 22), (0.0, 0.0, width, height))]
                 cells[(name, length)] = (make_cell(layout, f"sitiawan_fill_{name.lower()}_bar_{length:g}", shapes), shapes)
+            x, y = on_grid(layout, x), on_grid(layout, y)
             top.insert(kdb.CellInstArray(cells[(name, length)][0].cell_index(), kdb.Trans(kdb.Vector(x, y)),
                                          kdb.Vector(ax, ay), kdb.Vector(bx, by), na, nb))
             counts[(name, length)] = counts.get((name, length), 0) + na * nb

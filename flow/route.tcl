@@ -20,6 +20,15 @@ file mkdir $report_dir
 
 set diode_master sg13g2_antennanp
 
+# The nets at the SRAM outputs and their buffers were dont_touch through
+# placement and the tree. They are freed for repair and antenna diodes.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && ![string match */sram_out_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
+    }
+}
+
 # Setup slack at global route, below which detailed routing is not started
 set setup_floor -0.3
 
@@ -185,14 +194,6 @@ if {[worst slow max] < $setup_floor} {
 # Antennas before detailed routing
 # ============================================================================
 
-# The SRAM output nets were dont_touch through placement and the tree, to
-# keep each output's buffer beside its macro; antenna repair needs them free.
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
-    }
-}
 repair_antennas $diode_master -iterations 5 -ratio_margin 10
 check_placement -verbose
 check_antennas -report_file $report_dir/antenna_global.rpt
