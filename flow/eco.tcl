@@ -150,12 +150,17 @@ if {[regexp {^lead-(slow|fast)$} $step -> corner]} {
 # clock step's. The head lanes are judged one corner at a time (cts.tcl):
 # with both corners loaded their strobe is timed at the fast corner, so the
 # lanes are left out of these sessions.
-set source_stage [dict get {clock route repair eco_clock} $step]
-set target_stage [dict get {clock eco_clock repair eco} $step]
+set source_stage [dict get {clock route repair eco_clock shift eco_func} $step]
+set target_stage [dict get {clock eco_clock repair eco_func shift eco} $step]
+set mode [expr {$step eq "shift" ? "shift" : "func"}]
 load_stage [stage_db $source_stage]
 set ::clock_tree_built 1
-read_sdc $sdc_func
-set_false_path -to [get_ports {head_data[*] head_valid}]
+if {$mode eq "shift"} {
+    read_sdc $sdc_shift
+} else {
+    read_sdc $sdc_func
+    set_false_path -to [get_ports {head_data[*] head_valid}]
+}
 source $project_root/flow/wire_rc.tcl
 foreach corner [dict keys $corners] { read_spef -corner $corner $report_dir/${source_stage}_$corner.spef }
 
@@ -179,7 +184,7 @@ proc timing_line {label} {
 }
 
 set summary [open $report_dir/summary_$step.rpt w]
-puts $summary [timing_line "$source_stage, func"]
+puts $summary [timing_line "$source_stage, $mode"]
 flush $summary
 
 # Cells that exist now are locked through legalisation, so that only moved,
@@ -293,7 +298,7 @@ if {$step eq "clock"} {
 }
 
 # ============================================================================
-# Repair step: hold and setup in the functional mode
+# Repair steps: hold and setup in each mode
 # ============================================================================
 
 set hold_margin  0.10
@@ -303,6 +308,14 @@ if {$step eq "repair"} {
     puts $summary [timing_line "design repaired, func"]
     repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
     puts $summary [timing_line "repaired, func"]
+    flush $summary
+}
+
+# The repair above sees only the functional mode, where scan_en holds the
+# scan paths off, so shift-mode hold is mended in a session of its own.
+if {$step eq "shift"} {
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    puts $summary [timing_line "repaired, shift"]
     flush $summary
 }
 
