@@ -292,7 +292,10 @@ if {$step eq "clock"} {
             [dict get $by_corner slow] [dict get $by_corner fast] $current $best \
             [expr {$upper ne "" && $upper ne "NULL" ? ", from [$tree_net getName] up to [$upper getName]" : ""}]]
         if {$best ne $current} { $driver swapMaster [[ord::get_db] findMaster $best] }
-        if {$best ne $current || ($upper ne "" && $upper ne "NULL")} { incr retuned }
+        if {$best ne $current || ($upper ne "" && $upper ne "NULL")} {
+            lappend moved $driver
+            incr retuned
+        }
     }
     puts $summary "SRAM branches retuned       $retuned"
 }
