@@ -91,6 +91,11 @@ power-windows: build/flow/final/sitiawan_rip.odb
 check-chains-final: build/flow/final/sitiawan_rip.odb
 	PLACE_DB=build/flow/final/sitiawan_rip.odb FLOW_BUILD=build/flow openroad -no_init -exit scripts/check_floorplan.tcl
 
+# The stricter antenna deck on the final GDS, about two hours
+.PHONY: antenna-strict
+antenna-strict: build/flow/final/sitiawan_rip.gds
+	bash scripts/antenna_strict.sh build/antenna build/flow/final/sitiawan_rip.gds
+
 # Pad list, checked against the board order. PAD_RUN names the run that
 # built the final database.
 .PHONY: pad-list

@@ -326,8 +326,10 @@ if {$step eq "shift"} {
 # Legalisation and incremental routing
 # ============================================================================
 
+# Cells that repair resized may overlap their neighbours, so they move too.
 foreach inst $existing {
-    if {[lsearch -exact $moved $inst] < 0} { $inst setPlacementStatus LOCKED }
+    if {[lsearch -exact $moved $inst] < 0
+        && $master_before([$inst getName]) eq [[$inst getMaster] getName]} { $inst setPlacementStatus LOCKED }
 }
 detailed_placement
 foreach inst $existing { $inst setPlacementStatus PLACED }

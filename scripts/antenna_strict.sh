@@ -98,9 +98,11 @@ for item in root.iter("item"):
 for category in sorted(counts):
     ratio = f", worst ratio {worst[category]:.1f}" if category in worst else ""
     print(f"antenna_strict: {category:<18} {counts[category]:>5} markers{ratio}")
-for category, where, ratio, limit in over:
+for category, where, ratio, limit in over[:20]:
     detail = f"ratio {ratio:.1f} over {limit:g}" if ratio is not None else "no ratio, any marker fails"
     print(f"antenna_strict: over  {category} at {where} um, {detail}")
+if len(over) > 20:
+    print(f"antenna_strict: over  and {len(over) - 20} more")
 total = sum(counts.values())
 if over:
     print(f"antenna_strict: FAIL, {len(over)} of {total} markers over the allowed ratio")
