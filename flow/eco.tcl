@@ -150,8 +150,8 @@ if {[regexp {^lead-(slow|fast)$} $step -> corner]} {
 # clock step's. The head lanes are judged one corner at a time (cts.tcl):
 # with both corners loaded their strobe is timed at the fast corner, so the
 # lanes are left out of these sessions.
-set source_stage [dict get {clock route repair eco_clock shift eco_func} $step]
-set target_stage [dict get {clock eco_clock repair eco_func shift eco} $step]
+set source_stage [dict get {clock route repair eco_clock shift eco_func antenna eco_shift} $step]
+set target_stage [dict get {clock eco_clock repair eco_func shift eco_shift antenna eco} $step]
 set mode [expr {$step eq "shift" ? "shift" : "func"}]
 load_stage [stage_db $source_stage]
 set ::clock_tree_built 1
@@ -162,7 +162,9 @@ if {$mode eq "shift"} {
     set_false_path -to [get_ports {head_data[*] head_valid}]
 }
 source $project_root/flow/wire_rc.tcl
-foreach corner [dict keys $corners] { read_spef -corner $corner $report_dir/${source_stage}_$corner.spef }
+if {$step ne "antenna"} {
+    foreach corner [dict keys $corners] { read_spef -corner $corner $report_dir/${source_stage}_$corner.spef }
+}
 
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -184,7 +186,7 @@ proc timing_line {label} {
 }
 
 set summary [open $report_dir/summary_$step.rpt w]
-puts $summary [timing_line "$source_stage, $mode"]
+if {$step ne "antenna"} { puts $summary [timing_line "$source_stage, $mode"] }
 flush $summary
 
 # Cells that exist now are locked through legalisation, so that only moved,
@@ -320,6 +322,42 @@ if {$step eq "shift"} {
     repair_timing -hold -hold_margin $hold_margin -verbose
     puts $summary [timing_line "repaired, shift"]
     flush $summary
+}
+
+# ============================================================================
+# Antenna step: diodes at the gates of nets that repair_antennas left
+# ============================================================================
+
+# A hold chain along the core's west edge kept a Metal2 ratio of 689 in run
+# 007 through every round of repair_antennas, whose diodes did not reach the
+# net. Each gate of a net still over the limit gets a diode placed at it.
+if {$step eq "antenna"} {
+    set diode [[ord::get_db] findMaster sg13g2_antennanp]
+    set core  [$block getCoreArea]
+    set edge  [expr {round(2.0 * $dbu)}]
+    check_antennas -report_file $report_dir/antenna_before.rpt
+    set channel [open $report_dir/antenna_before.rpt]
+    set text [read $channel]
+    close $channel
+    set fixed 0
+    foreach section [lrange [split [string map {"Net: " \x01} $text] \x01] 1 end] {
+        if {![string match *VIOLATED* $section]} continue
+        set net [$block findNet [lindex [split $section \n] 0]]
+        if {$net eq "NULL"} { utl::error FLW 503 "Antenna report names an unknown net" }
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$iterm isInputSignal] || [$master getName] eq "sg13g2_antennanp" || [$master isBlock]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            set x [expr {min(max($x, [$core xMin] + $edge), [$core xMax] - $edge)}]
+            set inst [odb::dbInst_create $block $diode antenna_fix_[incr fixed]]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            [$inst findITerm A] connect $net
+            lappend moved $inst
+        }
+    }
+    global_connect
+    puts $summary "antenna diodes placed        $fixed"
 }
 
 # ============================================================================
