@@ -71,12 +71,12 @@ $(ROUTE_DB): $(FLOW_BUILD)/route/inputs.sha256
 # mode at both corners. The clock step moves stray leaf buffers of the tree
 # and retunes SRAM clock branches from the leads measured at each corner,
 # the repair step mends slew, capacitance, hold and setup in the functional
-# mode, the shift step mends hold in the shift mode, the antenna step puts
-# diodes at the gates of nets still over the antenna limits, and each
-# reroutes what it touched.
+# mode, the shift step mends hold in the shift mode, the final step mends
+# functional setup again and cuts nets still over the antenna limits, and
+# each reroutes what it touched.
 ECO_STEPS := extract:route judge:route lead-slow:route lead-fast:route clock:route \
-             extract:eco_clock repair:eco_clock extract:eco_func shift:eco_func antenna:eco_shift \
-             extract:eco judge:eco lead-slow:eco lead-fast:eco
+             extract:eco_clock repair:eco_clock extract:eco_func shift:eco_func \
+             extract:eco_shift final:eco_shift extract:eco judge:eco lead-slow:eco lead-fast:eco
 
 $(ECO_DB): $(FLOW_BUILD)/eco/inputs.sha256
 	rm -f $@
@@ -86,7 +86,7 @@ $(ECO_DB): $(FLOW_BUILD)/eco/inputs.sha256
 	        > $(FLOW_BUILD)/eco/$${step}_$$stage.log 2>&1 \
 	        || { tail -40 $(FLOW_BUILD)/eco/$${step}_$$stage.log; rm -f $@; exit 1; }; \
 	done
-	cat $(FLOW_BUILD)/eco/summary_clock.rpt $(FLOW_BUILD)/eco/summary_repair.rpt $(FLOW_BUILD)/eco/summary_shift.rpt $(FLOW_BUILD)/eco/summary_antenna.rpt \
+	cat $(FLOW_BUILD)/eco/summary_clock.rpt $(FLOW_BUILD)/eco/summary_repair.rpt $(FLOW_BUILD)/eco/summary_shift.rpt $(FLOW_BUILD)/eco/summary_final.rpt \
 	    $(FLOW_BUILD)/eco/judge_route.rpt $(FLOW_BUILD)/eco/judge_eco.rpt \
 	    $(FLOW_BUILD)/eco/lead_eco_slow.rpt $(FLOW_BUILD)/eco/lead_eco_fast.rpt
 

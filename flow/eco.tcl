@@ -150,8 +150,8 @@ if {[regexp {^lead-(slow|fast)$} $step -> corner]} {
 # clock step's. The head lanes are judged one corner at a time (cts.tcl):
 # with both corners loaded their strobe is timed at the fast corner, so the
 # lanes are left out of these sessions.
-set source_stage [dict get {clock route repair eco_clock shift eco_func antenna eco_shift} $step]
-set target_stage [dict get {clock eco_clock repair eco_func shift eco_shift antenna eco} $step]
+set source_stage [dict get {clock route repair eco_clock shift eco_func final eco_shift} $step]
+set target_stage [dict get {clock eco_clock repair eco_func shift eco_shift final eco} $step]
 set mode [expr {$step eq "shift" ? "shift" : "func"}]
 load_stage [stage_db $source_stage]
 set ::clock_tree_built 1
@@ -162,9 +162,7 @@ if {$mode eq "shift"} {
     set_false_path -to [get_ports {head_data[*] head_valid}]
 }
 source $project_root/flow/wire_rc.tcl
-if {$step ne "antenna"} {
-    foreach corner [dict keys $corners] { read_spef -corner $corner $report_dir/${source_stage}_$corner.spef }
-}
+foreach corner [dict keys $corners] { read_spef -corner $corner $report_dir/${source_stage}_$corner.spef }
 
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -186,7 +184,7 @@ proc timing_line {label} {
 }
 
 set summary [open $report_dir/summary_$step.rpt w]
-if {$step ne "antenna"} { puts $summary [timing_line "$source_stage, $mode"] }
+puts $summary [timing_line "$source_stage, $mode"]
 flush $summary
 
 # Cells that exist now are locked through legalisation, so that only moved,
@@ -325,39 +323,60 @@ if {$step eq "shift"} {
 }
 
 # ============================================================================
-# Antenna step: diodes at the gates of nets that repair_antennas left
+# Final step: functional setup after the shift repair, and antenna nets
 # ============================================================================
 
-# A hold chain along the core's west edge kept a Metal2 ratio of 689 in run
-# 007 through every round of repair_antennas, whose diodes did not reach the
-# net. Each gate of a net still over the limit gets a diode placed at it.
-if {$step eq "antenna"} {
-    set diode [[ord::get_db] findMaster sg13g2_antennanp]
-    set core  [$block getCoreArea]
-    set edge  [expr {round(2.0 * $dbu)}]
+# Hold buffers of the shift mode lengthen scan paths that the functional
+# mode also times, such as a scan input under its crossing bound (the scan
+# input into u_bucket_mgr/record_q[8] fell from +0.58 to -0.12 ns in run
+# 007), so setup is repaired once more in the functional mode.
+#
+# A hold chain along the core's west edge kept a Metal2 antenna ratio of 689
+# against 200 in run 007 through every round of repair_antennas, and a diode
+# at its gate did not lower the ratio that check_antennas reads. Such a net
+# is cut by buffers along its wire, one for every 150 of ratio.
+set antenna_share 150.0
+if {$step eq "final"} {
+    repair_timing -setup -setup_margin $setup_margin -verbose
+    puts $summary [timing_line "repaired setup, func"]
+
     check_antennas -report_file $report_dir/antenna_before.rpt
     set channel [open $report_dir/antenna_before.rpt]
     set text [read $channel]
     close $channel
-    set fixed 0
+    set cuts 0
     foreach section [lrange [split [string map {"Net: " \x01} $text] \x01] 1 end] {
         if {![string match *VIOLATED* $section]} continue
         set net [$block findNet [lindex [split $section \n] 0]]
         if {$net eq "NULL"} { utl::error FLW 503 "Antenna report names an unknown net" }
-        foreach iterm [$net getITerms] {
-            set master [[$iterm getInst] getMaster]
-            if {![$iterm isInputSignal] || [$master getName] eq "sg13g2_antennanp" || [$master isBlock]} continue
-            lassign [[$iterm getInst] getLocation] x y
-            set x [expr {min(max($x, [$core xMin] + $edge), [$core xMax] - $edge)}]
-            set inst [odb::dbInst_create $block $diode antenna_fix_[incr fixed]]
-            $inst setLocation $x $y
-            $inst setPlacementStatus PLACED
-            [$inst findITerm A] connect $net
-            lappend moved $inst
+        set worst 0.0
+        foreach {- ratio} [regexp -all -inline {Cumulative area ratio:\s+([0-9.]+)\s+Required ratio:\s+[0-9.]+ \(Cumulative area\) \(VIOLATED\)} $section] {
+            set worst [expr {max($worst, $ratio)}]
         }
+        set pieces [expr {int(ceil($worst / $antenna_share))}]
+        set driver ""
+        set gates {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} { lappend gates $iterm }
+        }
+        if {$driver eq "" || [llength $gates] != 1} {
+            utl::error FLW 504 "Antenna net [$net getName] has [llength $gates] gates; only a single gate is cut"
+        }
+        lassign [[$driver getInst] getLocation] x0 y0
+        lassign [[[lindex $gates 0] getInst] getLocation] x1 y1
+        set load "[[[lindex $gates 0] getInst] getName]/[[[lindex $gates 0] getMTerm] getName]"
+        for {set piece [expr {$pieces - 1}]} {$piece >= 1} {incr piece -1} {
+            set x [expr {($x0 + ($x1 - $x0) * $piece / double($pieces)) / $dbu}]
+            set y [expr {($y0 + ($y1 - $y0) * $piece / double($pieces)) / $dbu}]
+            set name antenna_cut_[incr cuts]
+            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $load] -location [list $x $y] -buffer_name $name
+            set load $name/A
+        }
+        puts [format "Antenna net %s, ratio %.0f, cut into %d pieces" [$net getName] $worst $pieces]
     }
-    global_connect
-    puts $summary "antenna diodes placed        $fixed"
+    puts $summary "antenna cuts                $cuts"
+    puts $summary [timing_line "final, func"]
 }
 
 # ============================================================================
