@@ -143,3 +143,60 @@ Sitiawan-RIP Interface Specification.
 |     | falling ``head_clk`` edge          | The wait of up to one cycle is included in the 8-cycle   |                  |
 |     |                                    | start latency                                            |                  |
 +-----+------------------------------------+----------------------------------------------------------+------------------+
+
+
+3. Findings of the closure work
+===============================
+
+The closure runs after the first sign-off run (run 006) found the faults
+below, each shown by a report line of a run. Each changed the floorplan or
+the flow, and none the RTL. A finding marked open still stands in the pending
+list of the sign-off configuration.
+
++------+------------------------------------+----------+----------------------------------------------+--------------------------+
+| ID   | Failing case                       | Severity | Fix                                          | Covered by               |
++======+====================================+==========+==============================================+==========================+
+| L1   | Starting utilization 54.1% on the  | Serious  | Core 1,950 um square and die 2,660 um, macro | floorplan check, run 007 |
+|      | 1,910 um core, against 52%         |          | places derived again                         |                          |
++------+------------------------------------+----------+----------------------------------------------+--------------------------+
+| L2   | FIFO read data go round the macro  | Serious  | The FIFO faces south, toward the host        | sign-off electrical, run |
+|      | to the parser (189.6 fF on B_DOUT, |          | capture and the parser                       | 007                      |
+|      | limit 64 fF)                       |          |                                              |                          |
++------+------------------------------------+----------+----------------------------------------------+--------------------------+
+| L3   | One tie cell holds 143 SRAM BIST   | Serious  | A tie cell beside every tied load, after     | sign-off electrical, run |
+|      | inputs, 0.427 ns of slew at fast   |          | global placement                             | 007                      |
+|      | (limit 0.38 ns)                    |          |                                              |                          |
++------+------------------------------------+----------+----------------------------------------------+--------------------------+
+| L4   | No design repair after routing,    | Serious  | A buffer beside every SRAM output,           | sign-off electrical, run |
+|      | and long expander nets reach 3.571 |          | repair_design at placement, at global route  | 007                      |
+|      | ns of slew at slow                 |          | and on the extracted SPEF                    |                          |
++------+------------------------------------+----------+----------------------------------------------+--------------------------+
+| L5   | The estimates read long nets up to | Minor    | Wire and layer RC set from                   | run record 007           |
+|      | 67% light against the extraction   |          | scripts/wire_rc_compare.tcl                  |                          |
++------+------------------------------------+----------+----------------------------------------------+--------------------------+
+| L6   | Metal2 to Metal5 under 25% in 800  | Serious  | Own fill in bars along the routing           | sign-off drc, run 007    |
+|      | um windows with the kit's metal    |          | direction, on the 5 nm grid and clear of     |                          |
+|      | fill                               |          | thin wires                                   |                          |
++------+------------------------------------+----------+----------------------------------------------+--------------------------+
+| L7   | Leaf buffers of the output stage's | Serious  | Leaf buffers placed at their registers in    | sign-off clocks, run 007 |
+|      | tree stand 400 to 800 um from      |          | the tree stage, and again in the ECO         |                          |
+|      | their registers (204 ps of clock   |          |                                              |                          |
+|      | slew)                              |          |                                              |                          |
++------+------------------------------------+----------+----------------------------------------------+--------------------------+
+| L8   | SRAM clock pins 5 to 17 ps late on | Minor    | Lead aimed at 0.25 ns, measured again on the | clock check, run 007     |
+|      | their registers at typical and     |          | extracted SPEF and retuned in the ECO        | (open)                   |
+|      | fast                               |          |                                              |                          |
++------+------------------------------------+----------+----------------------------------------------+--------------------------+
+| L9   | Shift-mode hold at fast misses by  | Serious  | A shift-mode hold repair in the ECO, then    | sign-off slack, run 007  |
+|      | 0.223 ns after routing, since the  |          | functional setup once more                   |                          |
+|      | repair sees only the functional    |          |                                              |                          |
+|      | mode                               |          |                                              |                          |
++------+------------------------------------+----------+----------------------------------------------+--------------------------+
+| L10  | The timing models take a sharp     | Minor    | The board's input edge is measured and set   | views check, run 007     |
+|      | input edge, 0.155 ns optimistic on |          | in the model session                         |                          |
+|      | input setup at slow                |          |                                              |                          |
++------+------------------------------------+----------+----------------------------------------------+--------------------------+
+| L11  | A hold chain on the core's west    | Serious  | Nets still over the antenna limits after     | sign-off antenna, run    |
+|      | edge keeps a Metal2 antenna ratio  |          | routing are cut by buffers                   | 007                      |
+|      | of 689 against 200                 |          |                                              |                          |
++------+------------------------------------+----------+----------------------------------------------+--------------------------+

@@ -686,8 +686,10 @@ the tree, the synchronisers, the FIFO pointers, the SPI logic, the status
 registers and the head_clk divider stay clocked.
 
 Idle standard-cell power must be at most 15% of the figure for the sustained
-workload. Both figures are taken at the typical corner in the functional mode,
-from the activity of the workload run of the testbench on the final netlist.
+workload at the slow corner (1.08 V, 125 C), where the targets of the chip are
+stated, and it is also reported at the typical corner. Both figures are taken
+in the functional mode from the same activity, that of the workload run of the
+testbench on the final netlist with extracted parasitics.
 The idle figure uses a stretch of that run in which the chip is idle as
 defined above and the pipeline has settled.
 

@@ -326,8 +326,10 @@ if {$step eq "shift"} {
 # Final step: functional setup after the shift repair, and antenna nets
 # ============================================================================
 
-# Hold buffers of the shift mode lengthen scan paths that the functional
-# mode also times, such as a scan input under its crossing bound (the scan
+# The reroutes of the repair and shift steps detour some nets, which then
+# break the slew limit (an expander net at 4.24 ns in run 007), so design
+# repair runs again on this step's SPEF. Hold buffers of the shift mode
+# lengthen scan paths that the functional mode also times, such as a scan input under its crossing bound (the scan
 # input into u_bucket_mgr/record_q[8] fell from +0.58 to -0.12 ns in run
 # 007), so setup is repaired once more in the functional mode.
 #
@@ -337,6 +339,8 @@ if {$step eq "shift"} {
 # is cut by buffers along its wire, one for every 150 of ratio.
 set antenna_share 150.0
 if {$step eq "final"} {
+    repair_design -slew_margin 10 -cap_margin 10
+    puts $summary [timing_line "design repaired, func"]
     repair_timing -setup -setup_margin $setup_margin -verbose
     puts $summary [timing_line "repaired setup, func"]
 

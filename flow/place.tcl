@@ -92,7 +92,7 @@ foreach inst [$block getInsts] {
         insert_buffer -buffer_cell $sram_output_buffer -net [get_nets $name] \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name sram_out_[incr sram_buffers]
-        $net setDoNotTouch 1
+        [$iterm getNet] setDoNotTouch 1
     }
 }
 puts "SRAM output buffers: $sram_buffers"
