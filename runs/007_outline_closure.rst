@@ -9,8 +9,8 @@ Run 007: 52% outline and violations by class
 Run 007 took the frozen RTL (a61e70a) from synthesis to a filled GDS on the
 outline of the locked limits: a 2,660 um die with a 1,950 um core. Placement
 and the clock tree ran with flow/ of commit be6430e, routing with f86243e,
-the ECO steps with the commits named in section 7.6 below, and the GDS and
-``signoff run`` with that of section 7.7.
+the ECO steps with the commits named in section 7.6, and the finishing stage
+and ``signoff run -j 12 --record`` at commit 4cf6530.
 
 7.1 Outline
 -----------
@@ -132,29 +132,158 @@ global routes, with 2.88 ns of slew.
 The SRAM leads on the extracted routes came out at 0.116 to 0.347 ns at
 slow and 0.020 to 0.170 ns at fast, four of them over the 0.3 ns cap at slow.
 
-The ECO steps were:
+The ECO steps were these (flow/eco.tcl as committed at the step's run):
 
-* clock (d4e93c0's eco.tcl, first run at cf5636a): no leaf buffer moved,
-  5 added for registers apart from their leaf, and 5 SRAM branch cells
-  retuned from the leads above;
-* repair: repair_design on the SPEF (17 slew, 16 fanout and 17 capacitance
-  misses, 27 buffers), then setup and hold in the functional mode (228 hold
-  buffers), from -0.469 ns to +0.059 ns of setup and +0.100 ns of hold;
-* shift: hold in the shift mode;
-* antenna: a diode at each gate of nets still over the antenna limits.
+* clock (926e2dc): no leaf buffer moved, 5 added for registers apart from
+  their leaf, and 5 SRAM branch cells retuned from the leads above;
+* repair (cf5636a): repair_design on the SPEF (17 slew, 16 fanout and 17
+  capacitance misses, 27 buffers), then setup and hold in the functional
+  mode (228 hold buffers), from -0.469 ns to +0.059 ns of setup and +0.100 ns
+  of hold;
+* shift (4ca6491): hold in the shift mode, from -0.222 ns to +0.100 ns at
+  fast;
+* final (4cf6530): setup once more in the functional mode, since the shift
+  step's hold buffers took the scan input into ``u_bucket_mgr/record_q[8]``
+  from +0.58 ns to -0.117 ns under its crossing bound (to +0.070 ns), and the
+  hold-chain net ``u_host_if/net20057`` (Metal2 ratio 689 against 200) cut by
+  four buffers along its wire.
 
-Two ECO attempts stopped in legalisation (DPL-0033) because a cell that the
-step had swapped or resized stayed locked and overlapped its neighbour;
-such cells now move.
+.. code-block:: text
+
+   eco      func_slow    setup    0.07 (0)  hold   0.111 (0)
+   eco      func_fast    setup    2.94 (0)  hold   0.078 (0)
+   eco      shift_slow   setup   6.935 (0)  hold   0.111 (0)
+   eco      shift_fast   setup   8.869 (0)  hold   0.078 (0)
+   [INFO ANT-0002] Found 0 net violations.
+
+Two ECO attempts stopped in legalisation (DPL-0033), because a cell that the
+step had swapped or resized stayed locked and overlapped its neighbour; such
+cells now move. The first shift step stopped at its first timing report with
+STA-0515 (positional arguments not supported) and passed when run again
+unchanged; the cause was not found. An antenna step (d4e93c0) placed a diode
+at the gate of the antenna net, which left the ratio that check_antennas
+reads unchanged (ten diodes from repair_antennas were already on the net), so
+the final step cuts the net instead. The steps before each restart
+are unchanged by these fixes, so their databases were kept and the ECO's
+content stamp was renewed. The ten worst endpoints of every path group,
+in each mode at slow and fast, are in ``runs/007_worst_paths.rpt``.
 
 7.7 Fill, GDS and sign-off
 --------------------------
 
+The finishing stage took 831 s, most of it in flow/fill.py. Its Metal1 to
+Metal5 bars had first been judged on run 006's layout. There the drc check
+passed every density rule but failed on Metal5 fill 0.24 um from 0.2 um
+routing wires (M5Fil.c, 15,317 markers) and on fill off the 5 nm grid
+(metal1/3/4/5_filler_Offgrid, 53,700 markers), because a keep-out smaller
+than half the fill spacing shrank narrow wires away and the fill arrays took
+origins on the 1 nm grid. With both mended (f86243e), the drc check on the
+same layout passed (3 of 3 items, 4,717 s). On run 007's GDS it passed again
+(3 of 3 items, 5,886 s), with no marker in any density window, and LVS
+passed (28 of 28 items).
+
+``signoff run signoff/sitiawan_rip.toml -j 12 --record`` on the final
+database ended as given below. The lines are taken from its log.
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 19 items passed, 156 s
+           fail slew/func/slow_1p08V_125C: 18 pins over; worst u_core/u_expander/_11058_/B 4.237 ns (at most 2.507), u_core/u_expander/_11046_/A2 4.237 n
+           fail capacitance/func/slow_1p08V_125C: 3 pins over; worst u_core/u_expander/u_input/out_data[24]$_DFFE_PN0P_/Q 341.9 fF (at most 300), u_core/
+           fail slew/func/typ_1p20V_25C: 3 pins over; worst u_core/u_expander/_11058_/B 2.518 ns (at most 2.507), u_core/u_expander/_11046_/A2 2.518 ns (
+           fail capacitance/func/typ_1p20V_25C: 1 pins over; worst u_core/u_expander/u_input/out_data[24]$_DFFE_PN0P_/Q 308.2 fF (at most 300) [open: 32
+           fail slew/shift/slow_1p08V_125C: 18 pins over; worst u_core/u_expander/_11058_/B 4.237 ns (at most 2.507), u_core/u_expander/_11046_/A2 4.237
+           fail capacitance/shift/slow_1p08V_125C: 3 pins over; worst u_core/u_expander/u_input/out_data[24]$_DFFE_PN0P_/Q 341.9 fF (at most 300), u_core
+           fail slew/shift/typ_1p20V_25C: 3 pins over; worst u_core/u_expander/_11058_/B 2.518 ns (at most 2.507), u_core/u_expander/_11046_/A2 2.518 ns
+           fail capacitance/shift/typ_1p20V_25C: 1 pins over; worst u_core/u_expander/u_input/out_data[24]$_DFFE_PN0P_/Q 308.2 fF (at most 300) [open: 32
+   FAIL  clocks       14 of 16 items passed, 234 s
+           fail slew/func/typ_1p20V_25C: 376.84 ps (at most 150), u_core/u_crossing_engine/write_record_q[46]$_DFFE_PN0P_/CLK; 7 of 6060 pins over
+           fail slew/shift/typ_1p20V_25C: 376.84 ps (at most 150), u_core/u_crossing_engine/write_record_q[46]$_DFFE_PN0P_/CLK; 7 of 6060 pins over
+   PASS  drc          3 of 3 items passed, 5886 s
+   PASS  lvs          28 of 28 items passed, 2687 s
+   SIGNOFF FAIL sitiawan_rip (not signed off): 27 passed; failed: clocks; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+=======  ======================  ===========  ==========
+Mode     Corner                  Setup (ns)   Hold (ns)
+=======  ======================  ===========  ==========
+func     slow_1p08V_125C         +0.0701      +0.1113
+func     typ_1p20V_25C           +0.9626      +0.1291
+func     fast_1p32V_m40C         +0.8177      +0.0950
+shift    slow_1p08V_125C         +6.9346      +0.1113
+shift    typ_1p20V_25C           +8.1534      +0.1291
+shift    fast_1p32V_m40C         +8.8179      +0.0949
+=======  ======================  ===========  ==========
+
+The static drop was 4.46 mV on VDD (0.37%) and 4.62 mV on VSS (0.39%), fed
+at the six supply pads of each rail. The electrical misses lie on nets that
+the reroutes of the ECO's repair and shift steps detoured after its
+repair_design had run (``u_expander/_05437_``, 0.28 pF on an o21ai_1, 4.24 ns
+of slew). The clock-slew miss is ``clknet_6_51_0`` of clk_engine, an upper
+level of the tree whose buffer stands 650 um from the five leaf buffers and
+one register that it drives. The mutant draw of this netlist left three
+survivors, which are not yet analysed: rtl/slope_divider.sv:158 (the
+``in_valid & shift`` term stuck at 1), rtl/sitiawan_rip.sv:152 (the bucket
+gate's test enable stuck at 0 at a scan-out multiplexer) and
+rtl/crossing_engine.sv:310 (``bin_head_q`` never reset).
+
 7.8 Own scripts
 ---------------
+
+The project's scripts ran on the same final database. They are given below.
+
+==========================================  ==========================================================  ======
+Script                                      Result                                                      Status
+==========================================  ==========================================================  ======
+scripts/check_clocks.tcl                    core_clk insertion 3.043 ns at most; skew 0.870 ns (func)   FAIL
+                                            and 0.896 ns (shift) at slow, 0.604 ns at typical;
+                                            host_clk and spi_sck within their caps in both modes;
+                                            SRAM leads of u_bkt_ram1, u_aet_ram0 and u_band_ram1
+                                            outside 0 to 0.3 ns; hold buffers 1.41%
+scripts/power_windows.sh                    idle 13.19% of load at slow, 13.15% at typical               PASS
+scripts/scan_shift.sh (final netlist)       all four chains shift a 1,771-bit pattern                   PASS
+scripts/check_floorplan.tcl (final)         chains 1,515 / 1,515 / 1,514 / 1,515 flops                  PASS
+scripts/check_tm2_spacing.py (final)        no pair breaks TM2.bR                                       PASS
+scripts/check_em.py                         worst 0.296 of the limit (Metal3, Metal5)                   PASS
+scripts/reset_x.sh                          no control output unknown after reset                       PASS
+scripts/pad_list.tcl                        72 pads in the board order                                  PASS
+scripts/check_views.tcl                     5 hold port groups at slow 0.054 to 0.077 ns off            FAIL
+scripts/antenna_strict.sh                   started on the final GDS; not finished at landing             not run
+==========================================  ==========================================================  ======
 
 7.9 Before and after
 --------------------
 
+The misses of run 006 and run 007 are compared below by class.
+
+==============================  ==========================================  ==========================================
+Class                           Run 006                                     Run 007
+==============================  ==========================================  ==========================================
+Starting utilization            54.1% (1,910 um core)                       51.95% (1,950 um core)
+Setup, func slow                +0.1975 ns                                  +0.0701 ns
+Hold, func fast                 +0.0747 ns                                  +0.0950 ns
+Slew pins over the limit        59 at slow, 41 at fast                      18 at slow, 3 at typical, none at fast
+Capacitance pins over           32 at slow (189.6 fF on FIFO B_DOUT)        3 at slow, 1 at typical (341.9 fF worst)
+Clock-pin slew at typical       met                                         7 pins at 376.8 ps
+Metal density (800 um windows)  M2.j and M2-M5Fil.h fail                    every rule passes
+core_clk skew at slow           0.588 ns func, 0.632 ns shift               0.870 ns func, 0.896 ns shift
+SRAM leads outside 0 to 0.3 ns  2 pins (typical and fast)                   3 pins
+Idle power                      13.26% at typical                           13.19% at slow, 13.15% at typical
+Antenna (check_antennas)        clean                                       clean after the ECO's cut
+Static IR drop                  0.36% / 0.35%                               0.37% / 0.39%
+==============================  ==========================================  ==========================================
+
+Two changes were made after the run for the next one and have not run in
+the flow: placement now sets dont_touch on the net at each SRAM output
+(section 7.5), and the final ECO step runs repair_design on its own SPEF
+before the setup repair, which answers the electrical misses above.
+
 7.10 Not run or not checked
 ---------------------------
+
+The project's ``make signoff`` from a clean checkout was not run on this
+flow: the sign-off command and the scripts were run by hand on the build of
+the stages above, whose stages ran from the commits named in this record.
+The core_clk skew and the SRAM leads, which the ECO's clock step was meant
+to hold, were measured only after the whole ECO; the clock step's own table
+of cell delays missed by up to 0.1 ns. The wire RC of section 7.2 was fitted
+on run 006's layout and not measured again on run 007's.
