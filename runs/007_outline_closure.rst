@@ -247,7 +247,8 @@ scripts/check_em.py                         worst 0.296 of the limit (Metal3, Me
 scripts/reset_x.sh                          no control output unknown after reset                       PASS
 scripts/pad_list.tcl                        72 pads in the board order                                  PASS
 scripts/check_views.tcl                     5 hold port groups at slow 0.054 to 0.077 ns off            FAIL
-scripts/antenna_strict.sh                   started on the final GDS; not finished at landing             not run
+scripts/antenna_strict.sh                   the deck ran 7,985 s, but its report was written relative   FAIL
+                                            to the GDS's folder and lost (no result)
 ==========================================  ==========================================================  ======
 
 7.9 Before and after
@@ -286,4 +287,8 @@ the stages above, whose stages ran from the commits named in this record.
 The core_clk skew and the SRAM leads, which the ECO's clock step was meant
 to hold, were measured only after the whole ECO; the clock step's own table
 of cell delays missed by up to 0.1 ns. The wire RC of section 7.2 was fitted
-on run 006's layout and not measured again on run 007's.
+on run 006's layout and not measured again on run 007's. The stricter
+antenna deck gave no result on run 007's GDS: scripts/antenna_strict.sh
+passed KLayout a relative report path, which KLayout took from the GDS's
+folder, and the script failed on the missing report as it should. The script
+now makes its folder absolute and has not been run since.

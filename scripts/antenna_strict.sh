@@ -134,7 +134,10 @@ command -v python3 >/dev/null || fail "python3 not found"
 
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -f "$decks/antenna.drc" ] || fail "$decks/antenna.drc not found"
+# KLayout writes a relative report path beside the input GDS, so the build
+# folder is made absolute.
 mkdir -p "$build"
+build=$(cd "$build" && pwd)
 deck=$build/antenna_strict.drc
 report=$build/antenna_strict.lyrdb
 log=$build/antenna_strict.log

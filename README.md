@@ -87,12 +87,14 @@ Open, each in `signoff/pending` with its figure, cause and fix:
 * core_clk skew (0.870 ns at slow) and three SRAM clock leads;
 * the slow timing models, up to 0.077 ns optimistic on hold at five ports;
 * the three mutant survivors of run 007's draw, not yet analysed;
+* the stricter antenna deck on run 007's GDS, whose report was lost;
 * `make signoff` from a clean checkout, and the release, which have not been
   run on this flow.
 
 The stricter antenna deck (`make antenna-strict`) found no marker on run
-006's GDS with the project's fill. Its run on run 007's GDS takes about two
-hours and had not finished at landing.
+006's GDS with the project's fill. On run 007's GDS it ran for 7,985 s, but
+its report was written relative to the GDS's folder and lost, so the check
+failed without a result (pending); the script now makes its folder absolute.
 
 ## RTL freeze
 
