@@ -99,7 +99,7 @@ antenna-strict: build/flow/final/sitiawan_rip.gds
 # Pad list, checked against the board order. PAD_RUN names the run that
 # built the final database.
 .PHONY: pad-list
-PAD_RUN ?= 006
+PAD_RUN ?= 008
 pad-list: build/flow/final/sitiawan_rip.odb
 	PAD_DB=build/flow/final/sitiawan_rip.odb PAD_RUN=$(PAD_RUN) PAD_LIST=doc/pad_list.rst \
 	    openroad -no_init -exit scripts/pad_list.tcl

@@ -77,7 +77,8 @@
       "+test=reset +seed=7",
       "+test=reset_cross +seed=8",
       "+test=spi +seed=9",
-      "+test=head +seed=10"
+      "+test=head +seed=10",
+      "+test=scan +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

@@ -124,6 +124,8 @@ set sram_lead_target 0.25
 # Netlist queries
 # ============================================================================
 
+source $project_root/flow/clock_leaves.tcl
+
 proc um {value} { return [expr {round($value * $::dbu)}] }
 
 proc driver_iterm {net} {
@@ -140,10 +142,6 @@ proc pin_name {iterm} {
 proc iterm_center {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc is_repeater {inst} {
-    return [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
 }
 
 # The signal pin of a pad that faces the core, on the net of a port.
@@ -173,22 +171,6 @@ proc register_behind {net} {
             utl::error FLW 302 "Unexpected cell [$inst getName] on an output path"
         }
     }
-}
-
-# Every net of a clock tree below a root net, through repeaters only.
-proc tree_nets {root} {
-    set nets [list $root]
-    for {set index 0} {$index < [llength $nets]} {incr index} {
-        foreach iterm [[lindex $nets $index] getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {![is_repeater $inst]} continue
-            foreach out [$inst getITerms] {
-                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
-            }
-        }
-    }
-    return $nets
 }
 
 # Clock pins of the registers on a tree, by instance name prefix.
@@ -320,9 +302,10 @@ estimate_parasitics -placement
 # Leaf buffers beside their registers
 # ============================================================================
 
-source $project_root/flow/clock_leaves.tcl
 lassign [place_clock_leaves clkleaf] leaves_moved leaves_added
 puts "Leaf buffers moved: [llength $leaves_moved], added: $leaves_added"
+set branch_leaves [hang_branch_registers clkregister]
+puts "Leaf buffers for registers on branch nets: $branch_leaves"
 detailed_placement
 estimate_parasitics -placement
 
@@ -334,46 +317,15 @@ estimate_parasitics -placement
 # only coarsely (1.9 to 2.8 ns at the slow corner on the first run). Each
 # early tree gets a chain of buffers at its root, sized from the measured
 # difference to the latest tree.
-proc tree_mean {root} {
-    set sum 0.0
-    set count 0
-    foreach net [tree_nets $root] {
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set master [[$iterm getInst] getMaster]
-            if {![$master isSequential] || [$master isBlock]} continue
-            set sum [expr {$sum + [latency [pin_name $iterm] 0.0]}]
-            incr count
-        }
-    }
-    return [expr {$count ? $sum / $count : ""}]
-}
-
 set balance_roots {}
 set register_root [$block findNet [$root_net getName]_regs]
 if {$register_root ne "NULL"} { lappend balance_roots [$register_root getName] }
 foreach gate $gates { lappend balance_roots [[[$gate findITerm GCLK] getNet] getName] }
 
-set balance_buffer sg13g2_buf_8
-set balance_step   0.12
-set balance_count  0
+set balance_step  0.12
+set balance_count 0
 for {set pass 0} {$pass < 3} {incr pass} {
-    set means {}
-    foreach name $balance_roots { dict set means $name [tree_mean [$block findNet $name]] }
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-    set inserted 0
-    dict for {name mean} $means {
-        set stages [expr {int(floor(($latest - $mean) / $balance_step + 0.5))}]
-        puts [format "Balance pass %d %-28s mean %.3f, %d stages" $pass $name $mean $stages]
-        lassign [iterm_center [driver_iterm [$block findNet $name]]] x y
-        for {set stage 0} {$stage < $stages} {incr stage} {
-            insert_buffer -buffer_cell $balance_buffer -net $name \
-                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name clkbalance_[incr balance_count] -net_name clkbalance_net_$balance_count
-            incr inserted
-        }
-    }
-    if {!$inserted} break
+    if {![balance_trees $balance_roots "Balance pass $pass" clkbalance]} break
     estimate_parasitics -placement
 }
 

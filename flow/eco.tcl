@@ -208,23 +208,44 @@ global_route -start_incremental
 source $project_root/flow/clock_leaves.tcl
 set moved {}
 set split 0
+
+# The tree stage balanced the six core_clk trees on the placement
+# estimate, which the extracted wires of run 007 spread from 2.15 to 3.02 ns
+# at the slow corner (the band buffer's tree earliest). They are spread
+# again here on this SPEF, after the leaf and SRAM branch changes below.
+proc balance_roots {} {
+    global block
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} { lappend gates $inst }
+    }
+    foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+        set pad_pin [[$iterm getInst] findITerm p2c]
+        if {$pad_pin ne "NULL"} { set pad_net [[$pad_pin getNet] getName] }
+    }
+    set roots [list ${pad_net}_regs]
+    foreach gate $gates { lappend roots [[[$gate findITerm GCLK] getNet] getName] }
+    foreach root $roots {
+        if {[$block findNet $root] eq "NULL"} { utl::error FLW 505 "No clock tree root $root" }
+    }
+    return $roots
+}
+
 if {$step eq "clock"} {
     lassign [place_clock_leaves clkleaf_eco] moved split
     puts $summary "leaf buffers moved          [llength $moved]"
     puts $summary "leaf buffers added          $split"
+    set branch_leaves [hang_branch_registers clkregister_eco]
+    puts $summary "branch registers hung       $branch_leaves"
 }
 
 # Branches of SRAM clock pins outside their lead window at either corner
-# take another buffer or delay cell, from its delay at slow. A step at slow
-# moves the lead at fast by about half as much.
-set branch_delay {
-    sg13g2_buf_8          0.14
-    sg13g2_buf_4          0.15
-    sg13g2_buf_2          0.18
-    sg13g2_buf_1          0.22
-    sg13g2_dlygate4sd1_1  0.38
-    sg13g2_dlygate4sd2_1  0.55
-    sg13g2_dlygate4sd3_1  0.75
+# take another buffer or delay cell. Each candidate is timed in place, late
+# arrival for the slow corner and early for the fast one, since a table of
+# cell delays missed by up to 0.1 ns in run 007.
+set branch_cells {
+    sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
+    sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 }
 set corner_weight {slow 1.0 fast 0.5}
 set lead_floor    0.05
@@ -255,21 +276,31 @@ if {$step eq "clock"} {
         set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
         set driver [[lindex [lmap it [$net getITerms] { expr {[$it isOutputSignal] ? $it : [continue]} }] 0] getInst]
         set current [[$driver getMaster] getName]
-        if {![dict exists $branch_delay $current]} {
+        if {$current ni $branch_cells} {
             puts "Lead of $pin: [dict get $by_corner slow] slow, [dict get $by_corner fast] fast; driver $current not retunable"
             continue
         }
         # The cell whose predicted leads keep furthest inside the window
         set best $current
         set best_margin -1e9
-        dict for {master delay} $branch_delay {
+        set base_slow [get_property [get_pins $pin] arrival_max_rise]
+        set base_fast [get_property [get_pins $pin] arrival_min_rise]
+        foreach master $branch_cells {
+            $driver swapMaster [[ord::get_db] findMaster $master]
+            set delay [dict create \
+                slow [expr {[get_property [get_pins $pin] arrival_max_rise] - $base_slow}] \
+                fast [expr {[get_property [get_pins $pin] arrival_min_rise] - $base_fast}]]
             set margin 1e9
             dict for {corner lead} $by_corner {
-                set predicted [expr {$lead + ([dict get $branch_delay $current] - $delay) * [dict get $corner_weight $corner]}]
+                set predicted [expr {$lead - [dict get $delay $corner]}]
                 set margin [expr {min($margin, $predicted, 0.3 - $predicted)}]
             }
+            puts [format "  trial %-22s lead %.3f slow, %.3f fast" $master \
+                [expr {[dict get $by_corner slow] - [dict get $delay slow]}] \
+                [expr {[dict get $by_corner fast] - [dict get $delay fast]}]]
             if {$margin > $best_margin} { set best $master; set best_margin $margin }
         }
+        $driver swapMaster [[ord::get_db] findMaster $current]
 
         # Where no cell is fast enough, the branch moves one level up the
         # tree, to the input net of the buffer that drove it.
@@ -298,6 +329,9 @@ if {$step eq "clock"} {
         }
     }
     puts $summary "SRAM branches retuned       $retuned"
+    set balance_count 0
+    set spread_stages [spread_trees [balance_roots] clkbalance_eco]
+    puts $summary "tree root stages            $spread_stages"
 }
 
 # ============================================================================
@@ -339,7 +373,7 @@ if {$step eq "shift"} {
 # is cut by buffers along its wire, one for every 150 of ratio.
 set antenna_share 150.0
 if {$step eq "final"} {
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_design -slew_margin 20 -cap_margin 20
     puts $summary [timing_line "design repaired, func"]
     repair_timing -setup -setup_margin $setup_margin -verbose
     puts $summary [timing_line "repaired setup, func"]

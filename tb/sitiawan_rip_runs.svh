@@ -753,3 +753,86 @@
     line_with_early_start("line start during the last line");
     expect_status(4'h0, "head");
   endtask
+
+  // --------------------------------------------------------------------------
+  // Scan shift: chain outputs on head_data[3:0]
+  // --------------------------------------------------------------------------
+  // Zeros shifted in for longer than the longest chain (1,515 flops) leave
+  // every chain output low, whatever the chip held before. head_data[3:0] must
+  // then read 0 while the head lanes behind the scan-out multiplexers still
+  // carry a line.
+  localparam int SCAN_FLUSH  = 2048;
+  localparam int SCAN_WINDOW = 1100;
+
+  task automatic run_scan();
+    int frame;
+    int post;
+    int pixel_cycles;
+
+    load_frame("reset_pre", frame);
+    load_frame("reset_post", post);
+
+    // Lines going out when the mode changes
+    play_frame(frame, "before scan");
+    settle();
+    request_lines(1, "before scan");
+    allow_cut = 1'b1;
+    @(posedge core_clk);
+    pulse_line_start(1'b0);
+    cycles(100);
+    if (!in_line) fail("scan: no line at the head before the shift");
+
+    // Shift mode at 25 MHz, zeros on the scan inputs
+    checking = 1'b0;
+    stop_host_clock();
+    @(posedge core_clk);
+    period = 40.0;
+    #(2.0);
+    host_data  = 16'h0000;
+    host_valid = 1'b0;
+    test_mode  = 1'b1;
+    scan_en    = 1'b1;
+
+    // Line starts keep the lanes busy in the functional logic
+    pixel_cycles = 0;
+    fork
+      repeat ((SCAN_FLUSH + SCAN_WINDOW) / 520) begin
+        cycles(520);
+        pulse_line_start(1'b0);
+      end
+      for (int c = 0; c < SCAN_FLUSH + SCAN_WINDOW; c++) begin
+        @(negedge core_clk);
+        if (c >= SCAN_FLUSH) begin
+          if (head_data[3:0] !== 4'h0)
+            fail($sformatf("scan: head_data[3:0] reads %h in shift cycle %0d after a flush of zeros",
+                           head_data[3:0], c));
+          if (head_data[15:4] != 12'h000) pixel_cycles++;
+        end
+      end
+    join
+    $display("scan: pixels on head_data[15:4] in %0d of %0d checked cycles", pixel_cycles, SCAN_WINDOW);
+
+    // Back to the functional mode through a reset
+    @(posedge core_clk);
+    #(2.0);
+    scan_en   = 1'b0;
+    test_mode = 1'b0;
+    period    = 10.0;
+    chip_reset(50.0);
+    host_on = 1'b1;
+    if (in_line) end_line();
+    allow_cut = 1'b0;
+    discard_expected();
+    cycles(8);
+    checking = 1'b1;
+
+    // A frame after the scan session
+    spi_window();
+    host_fast = 1'b1;
+    play_frame(post, "after scan");
+    host_fast = 1'b0;
+    settle();
+    request_lines(2, "after scan");
+    discard_expected();
+    expect_status(4'h0, "after scan");
+  endtask

@@ -580,6 +580,7 @@ module sitiawan_rip_tb;
       "reset_cross": run_reset_cross();
       "spi":         run_spi();
       "head":        run_head();
+      "scan":        run_scan();
       default:       fail({"unknown test ", test_name});
     endcase
 
