@@ -121,9 +121,11 @@ proc place_clock_leaves {prefix} {
 # buffers. Such a register sits one buffer earlier than its neighbours and
 # on the long wire to the leaves: in run 007 write_record_q[46] saw 377 ps
 # of slew at the typical corner, 650 um from its tree buffer. Each such
-# register gets a leaf buffer of its own beside it.
+# register gets a leaf buffer of its own beside it, and registers far apart
+# on one net get one each. Buffers that earlier steps inserted carry the
+# hierarchy of their registers in their names.
 proc hang_branch_registers {prefix} {
-    global block dbu
+    global block dbu leaf_distance
     set plans {}
     foreach net [$block getNets] {
         set driver ""
@@ -133,14 +135,23 @@ proc hang_branch_registers {prefix} {
             set inst [$iterm getInst]
             if {[$iterm isOutputSignal]} {
                 set driver $inst
-            } elseif {[regexp {^clk(buf|leaf)} [$inst getName]]} {
+            } elseif {[regexp {(^|/)clk(buf|leaf|register)} [$inst getName]]} {
                 incr buffers
-            } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+            } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]
+                      && ![string match *lgcp* [[$inst getMaster] getName]]} {
                 lappend registers [concat [$inst getLocation] [list [pin_of $iterm]]]
             }
         }
         if {$driver eq "" || !$buffers || ![llength $registers] || ![string match clkbuf_* [$driver getName]]} continue
-        lappend plans [list $net [centre $registers] [lmap register $registers {lindex $register 2}]]
+        set groups [list $registers]
+        set middle [centre $registers]
+        if {[llength $registers] > 1
+            && [tcl::mathfunc::max {*}[lmap register $registers {distance $register $middle}]] > $leaf_distance} {
+            set groups [split_groups $registers]
+        }
+        foreach group $groups {
+            lappend plans [list $net [centre $group] [lmap register $group {lindex $register 2}]]
+        }
     }
     set added 0
     foreach plan $plans {
