@@ -370,7 +370,8 @@ if {$step eq "shift"} {
 # A hold chain along the core's west edge kept a Metal2 antenna ratio of 689
 # against 200 in run 007 through every round of repair_antennas, and a diode
 # at its gate did not lower the ratio that check_antennas reads. Such a net
-# is cut by buffers along its wire, one for every 150 of ratio.
+# is cut by buffers along its wire, one for every 150 of ratio, toward the
+# centre of its gates where it has several.
 set antenna_share 150.0
 if {$step eq "final"} {
     repair_design -slew_margin 20 -cap_margin 20
@@ -398,18 +399,22 @@ if {$step eq "final"} {
             if {[$iterm isOutputSignal]} { set driver $iterm }
             if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} { lappend gates $iterm }
         }
-        if {$driver eq "" || [llength $gates] != 1} {
-            utl::error FLW 504 "Antenna net [$net getName] has [llength $gates] gates; only a single gate is cut"
+        if {$driver eq "" || ![llength $gates]} {
+            utl::error FLW 504 "Antenna net [$net getName] has no driver or no gate"
         }
+
+        # The cuts run from the gates' centre back to the driver, each new
+        # buffer driving the one before. The names that insert_buffer gives
+        # carry the net's hierarchy, so each is read back from the instance.
         lassign [[$driver getInst] getLocation] x0 y0
-        lassign [[[lindex $gates 0] getInst] getLocation] x1 y1
-        set load "[[[lindex $gates 0] getInst] getName]/[[[lindex $gates 0] getMTerm] getName]"
+        lassign [centre [lmap gate $gates {[$gate getInst] getLocation}]] x1 y1
+        set loads [sta_pins [lmap gate $gates {pin_of $gate}]]
         for {set piece [expr {$pieces - 1}]} {$piece >= 1} {incr piece -1} {
             set x [expr {($x0 + ($x1 - $x0) * $piece / double($pieces)) / $dbu}]
             set y [expr {($y0 + ($y1 - $y0) * $piece / double($pieces)) / $dbu}]
-            set name antenna_cut_[incr cuts]
-            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $load] -location [list $x $y] -buffer_name $name
-            set load $name/A
+            set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads -location [list $x $y] \
+                -buffer_name antenna_cut_[incr cuts]]
+            set loads [sta_pins [list "[get_full_name $buffer]/A"]]
         }
         puts [format "Antenna net %s, ratio %.0f, cut into %d pieces" [$net getName] $worst $pieces]
     }
