@@ -76,7 +76,7 @@ $(ROUTE_DB): $(FLOW_BUILD)/route/inputs.sha256
 # each reroutes what it touched.
 ECO_STEPS := extract:route judge:route lead-slow:route lead-fast:route clock:route \
              extract:eco_clock repair:eco_clock extract:eco_func shift:eco_func \
-             extract:eco_shift final:eco_shift extract:eco judge:eco lead-slow:eco lead-fast:eco
+             extract:eco_shift final:eco_shift extract:eco tidy:eco extract:eco judge:eco lead-slow:eco lead-fast:eco
 
 $(ECO_DB): $(FLOW_BUILD)/eco/inputs.sha256
 	rm -f $@

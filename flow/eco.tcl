@@ -150,8 +150,8 @@ if {[regexp {^lead-(slow|fast)$} $step -> corner]} {
 # clock step's. The head lanes are judged one corner at a time (cts.tcl):
 # with both corners loaded their strobe is timed at the fast corner, so the
 # lanes are left out of these sessions.
-set source_stage [dict get {clock route repair eco_clock shift eco_func final eco_shift} $step]
-set target_stage [dict get {clock eco_clock repair eco_func shift eco_shift final eco} $step]
+set source_stage [dict get {clock route repair eco_clock shift eco_func final eco_shift tidy eco} $step]
+set target_stage [dict get {clock eco_clock repair eco_func shift eco_shift final eco tidy eco} $step]
 set mode [expr {$step eq "shift" ? "shift" : "func"}]
 load_stage [stage_db $source_stage]
 set ::clock_tree_built 1
@@ -420,6 +420,64 @@ if {$step eq "final"} {
     }
     puts $summary "antenna cuts                $cuts"
     puts $summary [timing_line "final, func"]
+}
+
+# ============================================================================
+# Tidy step: slew, capacitance and fanout on the final SPEF
+# ============================================================================
+
+# repair_design in these sessions sizes its buffering on wire-load models
+# (EST-0027), so on the SPEF of run 008's final step it left an expander net
+# at 4.18 ns of slew and FIFO inputs at 0.94 ns. Every net that still breaks
+# a limit on the extracted wires takes a strong buffer beside its driver,
+# and a net over its fanout limit hands its farther group of loads to a
+# buffer of their own. Pad nets and clock nets are left out.
+if {$step eq "tidy"} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $report_dir/electrical_before.rpt
+    set report [open $report_dir/electrical_before.rpt]
+    set section ""
+    set nets {}
+    foreach line [split [read $report] \n] {
+        if {[regexp {^max (slew|capacitance|fanout)\s*$} $line -> section]} continue
+        if {![string match *VIOLATED* $line]} continue
+        if {$section eq "" || [llength $line] < 4} { utl::error FLW 507 "Unparsed electrical line: $line" }
+        set iterm [sta::sta_to_db_pin [get_pins [lindex $line 0]]]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        set net [$iterm getNet]
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+        }
+        if {$driver eq "" || [string match sg13g2_IOPad* [[$driver getMaster] getName]]} continue
+        dict set nets [$net getName] $section
+    }
+    close $report
+    set tidied 0
+    dict for {name section} $nets {
+        set net [$block findNet $name]
+        set loads {}
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} { set box [$pin getBBox] }
+            if {[$pin isInputSignal] && [[[$pin getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+                lappend loads [concat [[$pin getInst] getLocation] [list [pin_of $pin]]]
+            }
+        }
+        if {$section eq "fanout" && [llength $loads] <= 8} continue
+        if {$section eq "fanout"} {
+            lassign [split_groups $loads] near far
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [sta_pins [lmap load $far {lindex $load 2}]] \
+                -location [lmap value [centre $far] {expr {$value / double($dbu)}}] -buffer_name tidy_[incr tidied]
+        } else {
+            insert_buffer -buffer_cell sg13g2_buf_8 -net $name \
+                -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+                -buffer_name tidy_[incr tidied]
+        }
+        puts [format "Tidy %-10s %-50s %d loads" $section $name [llength $loads]]
+    }
+    puts $summary "nets buffered              $tidied"
+    repair_timing -setup -setup_margin $setup_margin -verbose
+    puts $summary [timing_line "tidied, func"]
 }
 
 # ============================================================================
