@@ -17,7 +17,7 @@ margin.
 The findings are given below, each with the test or run that covers it. A
 run named in lowercase is a run of the top-level testbench, selected by its
 ``+test`` plusarg (workload, lines, order, transform, bank, abort, reset,
-reset_cross, spi, head).
+reset_cross, spi, head, scan).
 
 +-----+------------------------------------+----------+----------------------------------------------+----------------------+
 | ID  | Failing case                       | Severity | Fix                                          | Covered by           |
@@ -199,4 +199,36 @@ list of the sign-off configuration.
 | L11  | A hold chain on the core's west    | Serious  | Nets still over the antenna limits after     | sign-off antenna, run    |
 |      | edge keeps a Metal2 antenna ratio  |          | routing are cut by buffers                   | 007                      |
 |      | of 689 against 200                 |          |                                              |                          |
++------+------------------------------------+----------+----------------------------------------------+--------------------------+
+| L12  | Thirty registers hang straight on  | Serious  | Each such register gets a leaf buffer of its | sign-off clocks, run 008 |
+|      | upper-level tree nets, one of them |          | own, in the tree stage and in the ECO clock  |                          |
+|      | 650 um from its buffer (376.8 ps   |          | step                                         |                          |
+|      | of clock slew at typical)          |          |                                              |                          |
++------+------------------------------------+----------+----------------------------------------------+--------------------------+
+| L13  | Leaf splits of several registers   | Serious  | Pin names passed without the database's      | run record 008           |
+|      | with bus-bit names inserted no     |          | escapes, and a pin count that stops the flow |                          |
+|      | buffer (RSZ-3015 only), 5 of 11 in |          | on a mismatch                                |                          |
+|      | the tree stage and 5 of 5 in the   |          |                                              |                          |
+|      | ECO of run 007                     |          |                                              |                          |
++------+------------------------------------+----------+----------------------------------------------+--------------------------+
+| L14  | Trees balanced on the placement    | Serious  | The ECO clock step spreads the six trees     | clock check, run 008     |
+|      | estimate spread from 2.147 to      |          | again on the extracted SPEF by their         |                          |
+|      | 3.017 ns at slow on the extracted  |          | earliest and latest pins                     |                          |
+|      | wires (0.870 ns of skew)           |          |                                              |                          |
++------+------------------------------------+----------+----------------------------------------------+--------------------------+
+| L15  | SRAM branch retune by a table of   | Minor    | Each candidate cell is timed in place, late  | clock check, run 008     |
+|      | cell delays missed by up to 0.1 ns |          | arrival for slow and early for fast          |                          |
++------+------------------------------------+----------+----------------------------------------------+--------------------------+
+| L16  | The scan-out select of head_data   | Minor    | Bench run scan: head_data[3:0] read 0 after  | sign-off mutants, run    |
+|      | [1] stuck in the functional        |          | a flush of zeros while the lanes carry a     | 008                      |
+|      | position survived the bench        |          | line                                         |                          |
++------+------------------------------------+----------+----------------------------------------------+--------------------------+
+| L17  | repair_design in the ECO sessions  | Serious  | A tidy step buffers every net still over a   | sign-off electrical, run |
+|      | buffers on wire-load models        |          | limit on the final SPEF, beside its driver,  | 008                      |
+|      | (EST-0027) and left an expander    |          | then repairs setup once more                 |                          |
+|      | net at 4.18 ns of slew on the SPEF |          |                                              |                          |
++------+------------------------------------+----------+----------------------------------------------+--------------------------+
+| L18  | The antenna cut stopped on a net   | Minor    | Cuts run toward the centre of every gate,    | sign-off antenna, run    |
+|      | with two gates, and lost its chain |          | and each buffer's name is read back from the | 008                      |
+|      | inside a unit's hierarchy          |          | instance                                     |                          |
 +------+------------------------------------+----------+----------------------------------------------+--------------------------+
