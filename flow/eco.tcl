@@ -431,7 +431,9 @@ if {$step eq "final"} {
 # at 4.18 ns of slew and FIFO inputs at 0.94 ns. Every net that still breaks
 # a limit on the extracted wires takes a strong buffer beside its driver,
 # and a net over its fanout limit hands its farther group of loads to a
-# buffer of their own. Pad nets and clock nets are left out.
+# buffer of their own. Nets on the board side of the pads and clock nets are
+# left out, while a net that an input pad drives into the core is buffered
+# (test_mode read 1.314 ns at the pad's output in run 008).
 if {$step eq "tidy"} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $report_dir/electrical_before.rpt
     set report [open $report_dir/electrical_before.rpt]
@@ -445,11 +447,6 @@ if {$step eq "tidy"} {
         if {$iterm eq "NULL" || $iterm eq ""} continue
         set net [$iterm getNet]
         if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
-        set driver ""
-        foreach pin [$net getITerms] {
-            if {[$pin isOutputSignal]} { set driver [$pin getInst] }
-        }
-        if {$driver eq "" || [string match sg13g2_IOPad* [[$driver getMaster] getName]]} continue
         dict set nets [$net getName] $section
     }
     close $report
