@@ -473,7 +473,11 @@ if {$step eq "tidy"} {
         puts [format "Tidy %-10s %-50s %d loads" $section $name [llength $loads]]
     }
     puts $summary "nets buffered              $tidied"
-    repair_timing -setup -setup_margin $setup_margin -verbose
+
+    # A pin swap here is timed on the SPEF of the pins it left, so it read
+    # +0.053 ns in run 008 and -0.003 ns once extracted. The last repair
+    # sizes and buffers only, with a wider margin.
+    repair_timing -setup -setup_margin [expr {2 * $setup_margin}] -skip_pin_swap -verbose
     puts $summary [timing_line "tidied, func"]
 }
 
