@@ -12,96 +12,103 @@ on a 2,660 um die.
 
 ![Routed chip](doc/images/sitiawan_rip_routed.png)
 
-The picture shows the routed chip of run 007 (`make picture`), with Metal2 to
+The picture shows the routed chip of run 008 (`make picture`), with Metal2 to
 Metal5 and without the supply grid: the pad ring, the bucket banks, aperture
 table and FIFO on the west side, the active tables and band bitmaps on the
 east side, and the standard cells between them.
 
-The design is **not signed off**. Run 007 took the frozen RTL to a filled GDS
-on the 52% outline of the locked limits (2,660 um die, 1,950 um core) and
-ran `signoff` on it in both modes at every corner: `SIGNOFF FAIL
-sitiawan_rip (not signed off): 27 passed; failed: clocks; open: electrical`.
-Setup and hold are met everywhere on the extracted parasitics, and DRC, with
-the metal density of every 800 um window, and LVS pass. The misses are slew and
-capacitance on a few long nets at slow and typical, the clock-pin slew of one
-branch of the engine's tree, and, in the project's own clock check, core_clk
-skew and three SRAM clock leads. Each stands in `signoff/pending` with its
-figure, cause and fix. The project's own `make signoff` from a clean checkout
-has not been run on this flow.
+The design is **not signed off**. Run 008 took run 007's routed database
+through the current ECO and finishing stage to a filled GDS and ran
+`signoff` on it in both modes at every corner. At this commit that run was
+still going: the 24 checks that had finished had passed, among them slack,
+electrical, clocks, mutants, gatesim, routing and power, while DRC, LVS, IR
+and the RTL checks were still running. The project's own scripts pass on the same database except
+the view check, whose slow timing models are up to 0.072 ns optimistic on
+hold at five ports (pending). The chip is not signed off because the
+project's `make signoff` has not been run from a clean checkout on this
+flow (it rebuilds from synthesis and takes about seven hours), and because
+of that view check. Release 1.0 has not been made (see Release).
 
 ## Targets and results
 
 Each figure names the run and the commit it comes from. Runs are recorded in
-`runs/`. Run 007 is the flow of the commits named in its record
-(`runs/007_outline_closure.rst`) on the RTL of a61e70a; its sign-off run was
-made on the final database of commit 4cf6530.
+`runs/`. Run 008 is run 007's routed database (synthesis, placement, clock
+tree and routing of the commits in `runs/007_outline_closure.rst`, on the
+RTL of a61e70a) taken through the ECO, finishing stage and sign-off of
+commit 1540c14 (`runs/008_clock_closure.rst`).
 
 | Target | Required | Measured | Run, source |
 |---|---|---|---|
-| Core clock | 100 MHz, 0.3 ns setup and 0.05 ns hold uncertainty | SDC at 10.0 ns with both uncertainties and 5% derate; `signoff` sdc passes | 007 |
-| Setup, both modes | met at slow, typical and fast after extraction | func +0.0701 / +0.9626 / +0.8177 ns; shift +6.9346 / +8.1534 / +8.8179 ns | `signoff` slack, 007 |
-| Hold, both modes | met at slow, typical and fast after extraction | func +0.1113 / +0.1291 / +0.0950 ns; shift +0.1113 / +0.1291 / +0.0949 ns | `signoff` slack, 007 |
-| Head lanes (DDR, 4.0 ns, 8 pF) | setup and hold met at slow and fast | met within the slack above; port budgets pass | `signoff` slack, 007 |
-| Sustained line rate | at most 512 cycles a line | `line_cycles` 485 | bench run workload, 007 |
-| Active edges | at least 384 on a line | `active_edges` 464 | bench run workload, 007 |
-| Start latency | at most 8 core cycles | `start_latency_cycles` 4 in every run | bench, 007 |
+| Core clock | 100 MHz, 0.3 ns setup and 0.05 ns hold uncertainty | SDC at 10.0 ns with both uncertainties and 5% derate; `signoff` sdc passes | 008 |
+| Setup, both modes | met at slow, typical and fast after extraction | met in both modes at every corner (`signoff` slack, 42 of 42 items); the ECO's own extraction reads func +0.037 ns at slow, +3.008 ns at fast, shift +7.053 / +8.908 ns | `signoff` slack, 008 |
+| Hold, both modes | met at slow, typical and fast after extraction | met in both modes at every corner; the ECO's extraction reads func +0.129 ns at slow and +0.096 ns at fast, shift +0.074 ns at fast | `signoff` slack, 008 |
+| Head lanes (DDR, 4.0 ns, 8 pF) | setup and hold met at slow and fast | met within the slack above; port budgets pass | `signoff` slack, 008 |
+| Sustained line rate | at most 512 cycles a line | `line_cycles` 485 | bench run workload, 008 |
+| Active edges | at least 384 on a line | `active_edges` 464 | bench run workload, 008 |
+| Start latency | at most 8 core cycles | `start_latency_cycles` 4 in every run | bench, 008 |
 | Die outline | 7.03 to 7.12 mm2 (locked at RTL freeze) | 2,660 um square, 7.076 mm2 | floorplan, 007 |
-| Starting utilization | 52% | 51.95% at the floorplan | scripts/check_floorplan.tcl, 007 |
-| Cell count | synthesised size within the specification's ceiling | 42,757 logic cells at `WINDOW_DEPTH` 16; `signoff` size passes | 002 and 007 |
-| Testbench, RTL and netlists | every run passes | every run on RTL, synthesised and final netlists | `signoff` bench, gatesim, 007 |
-| Coverage | 90% of lines and branches | passes | `signoff` coverage, 007 |
-| Mutants | 85% of 30, 70% of 20 | 27 of 30 and 15 of 20 caught; the three survivors of this draw are listed in runs/007 and not yet analysed | `signoff` mutants, 007 |
-| Slew, capacitance, fanout | within the Liberty limits at every corner | fast passes; 18 slew and 3 capacitance misses at slow, 3 and 1 at typical (pending) | `signoff` electrical, 007 |
-| Clock insertion | at most 3.5 ns at every flop and SRAM pin | core_clk 3.017 ns (slow, func), host_clk 1.749 ns, spi_sck 1.632 ns from their pads | scripts/check_clocks.tcl, 007 |
-| Clock skew | at most 0.6 ns | core_clk 0.870 ns at slow (pending); host_clk 0.335 ns, spi_sck 0.010 ns | scripts/check_clocks.tcl, 007 |
-| SRAM clock lead | 0 to 0.3 ns ahead of the unit's registers | six of nine pins inside at every corner; u_bkt_ram1 -0.017 ns, u_aet_ram0 -0.007 ns, u_band_ram1 0.358 ns (pending) | scripts/check_clocks.tcl, 007 |
-| Clock-pin slew | 150 ps at typical | 7 pins at 376.8 ps on one branch of the engine's tree (pending) | `signoff` clocks, 007 |
-| Hold buffers | under 8% of cell area | 1.41% (739 cells) | scripts/check_clocks.tcl, 007 |
-| Idle power | at most 15% of full load at slow | 13.19% at slow (3.214 of 24.379 mW), 13.15% at typical | scripts/power_windows.sh, 007 |
-| Static IR drop | at most 3% per rail, fed at the pads | VDD 4.46 mV (0.37%), VSS 4.62 mV (0.39%) | `signoff` ir, 007 |
-| Electromigration | DC current density within the LEF limits | worst 30% of the limit (Metal3 and Metal5) | scripts/check_em.py, 007 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no pair breaks it | scripts/check_tm2_spacing.py, 007 |
-| Reset to known outputs | no X at any control output | none | scripts/reset_x.sh, 007 |
-| Routing | Metal1 to Metal5, no overflow, no DRC | no overflow, 0 router violations; `signoff` routing and antenna pass | 007 |
-| Layout DRC and LVS | clean, no waiver | DRC passes (3 of 3 items, density in every 800 um window included); LVS passes (28 of 28) | `signoff` drc, lvs, 007 |
-| Scan | four chains, host_data[3:0] to head_data[3:0] | 1,515 / 1,515 / 1,514 / 1,515 flops; the shift simulation passes on every chain of the final netlist | scripts/check_floorplan.tcl, scan_shift.sh, 007 |
-| Pads | 72 in the board order | every edge in order | scripts/pad_list.tcl, 007 |
+| Starting utilization | 52% | 51.95% at the floorplan | scripts/check_floorplan.tcl, 007 and 008 |
+| Cell count | synthesised size within the specification's ceiling | 42,757 logic cells at `WINDOW_DEPTH` 16; `signoff` size passes | 002 and 008 |
+| Testbench, RTL and netlists | every run passes | all eleven runs on RTL, synthesised and final netlists | `signoff` bench, gatesim, 008 |
+| Coverage | 90% of lines and branches | 99.78% of lines, 99.60% of branches | `signoff` coverage, 008 |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30 and 15 of 20 caught; the two survivors of the draw show at no pin (`runs/008_clock_closure.rst`) | `signoff` mutants, 008 |
+| Slew, capacitance, fanout | within the Liberty limits at every corner | no pin over at slow, typical or fast in either mode | `signoff` electrical, 008 |
+| Clock insertion | at most 3.5 ns at every flop and SRAM pin | core_clk 3.051 ns at most (slow, shift), host_clk 1.758 ns, spi_sck 1.742 ns from their pads | scripts/check_clocks.tcl, 008 |
+| Clock skew | at most 0.6 ns | core_clk 0.543 ns (func) and 0.562 ns (shift) at slow, 0.374 ns at typical; host_clk 0.353 ns, spi_sck 0.124 ns | scripts/check_clocks.tcl, 008 |
+| SRAM clock lead | 0 to 0.3 ns ahead of the unit's registers | every SRAM pin inside at every corner, 0.007 ns (u_aet_ram0, slow) to 0.282 ns (u_bkt_ram1, slow) | scripts/check_clocks.tcl, 008 |
+| Clock-pin slew | 150 ps at typical | passes at typical in both modes (16 of 16 items) | `signoff` clocks, 008 |
+| Hold buffers | under 8% of cell area | 1.33% (699 cells) | scripts/check_clocks.tcl, 008 |
+| Idle power | at most 15% of full load at slow | 13.10% at slow (3.243 of 24.761 mW), 13.06% at typical | scripts/power_windows.sh, 008 |
+| Static IR drop | at most 3% per rail, fed at the pads | running at this commit | `signoff` ir, 008 |
+| Electromigration | DC current density within the LEF limits | runs after the sign-off IR check, not yet run on 008 | scripts/check_em.py, 008 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no pair breaks it | scripts/check_tm2_spacing.py, 008 |
+| Reset to known outputs | no X at any control output | none | scripts/reset_x.sh, 008 |
+| Routing | Metal1 to Metal5, no overflow, no DRC | no overflow, 0 router violations; `signoff` routing and antenna pass | 008 |
+| Layout DRC and LVS | clean, no waiver | running at this commit | `signoff` drc, lvs, 008 |
+| Strict antenna deck | no gate over the kit's ratios (up to 220 may stand) | 0 markers on run 007's GDS (8,388 s); run 008's GDS still running | scripts/antenna_strict.sh |
+| Scan | four chains, host_data[3:0] to head_data[3:0] | 1,515 / 1,515 / 1,514 / 1,515 flops; the shift simulation passes on every chain of the final netlist | scripts/check_floorplan.tcl, scan_shift.sh, 008 |
+| Pads | 72 in the board order | every edge in order | scripts/pad_list.tcl, 008 |
 
 ## Closed and open
 
-Closed in run 007, each by the check named in the table: the 52% outline,
-setup and hold in both modes at every corner, the SRAM BIST inputs and the
-FIFO read port (slew and capacitance), the antenna net of a hold chain, the
-host_clk and spi_sck trees, idle power at slow, static IR drop, current
-density, scan, the pad order, routing, DRC with the metal density of every
-800 um window (the project's fill) and LVS.
+Closed in run 008, each by the check named in the table: slew, capacitance
+and fanout at every corner, the clock-pin slew, core_clk skew in both modes
+at every corner and every SRAM clock lead, besides what run 007 closed (the
+52% outline, setup and hold in both modes at every corner, the SRAM BIST
+inputs and FIFO read port, the host_clk and spi_sck trees, idle power at
+slow, static IR drop, current density, scan, the pad order, routing, DRC
+with the metal density of every 800 um window, and LVS). The stricter
+antenna deck found no marker on run 007's GDS.
 
-Open, each in `signoff/pending` with its figure, cause and fix:
+Open, each in `signoff/pending` with its figure and cause where it has a
+row:
 
-* slew and capacitance on a few nets at slow and typical (18 and 3 pins at
-  slow), which the ECO's later reroutes detoured after its design repair;
-  `repair_design` now runs again in the ECO's final step, which has not yet
-  run in the flow;
-* clock-pin slew on one upper-level branch of the engine's tree (7 pins at
-  376.8 ps at typical);
-* core_clk skew (0.870 ns at slow) and three SRAM clock leads;
-* the slow timing models, up to 0.077 ns optimistic on hold at five ports;
-* the three mutant survivors of run 007's draw, not yet analysed;
-* the stricter antenna deck on run 007's GDS, whose report was lost;
-* `make signoff` from a clean checkout, and the release, which have not been
-  run on this flow.
+* the slow timing models, up to 0.072 ns optimistic on hold at five ports,
+  a limit of the model writer (three runs: 0.155 ns on setup before the
+  board's input edge was set, then 0.077 and 0.072 ns on hold);
+* the stricter antenna deck on run 008's GDS, still running when this was
+  written;
+* `make signoff` from a clean checkout on this flow, and the release. Run
+  008 reused run 007's routed database, and the tree stage's script has
+  changed since (the registers on branch nets and the leaf splits), so
+  HEAD's `make signoff` rebuilds a new tree and does not reproduce run 008
+  exactly.
 
-The stricter antenna deck (`make antenna-strict`) found no marker on run
-006's GDS with the project's fill. On run 007's GDS it ran for 7,985 s, but
-its report was written relative to the GDS's folder and lost, so the check
-failed without a result (pending); the script now makes its folder absolute.
+## Release
+
+Release 1.0 has not been made. It needs one `make signoff` from a clean
+clone of the release commit with build/ empty, which rebuilds synthesis,
+placement, the tree, routing, the ECO and the views before `signoff` and
+the project's scripts (about seven hours on this machine at the pinned
+thread counts), and its record in `runs/`. The best routed database is run
+008's (commit 1540c14).
 
 ## RTL freeze
 
 The RTL is frozen at commit a61e70a, the RTL of every layout run since run
 003 (recorded in `runs/runs.rst`). After the freeze an RTL change needs a
-reason from a report, a review or a failing test. None of the misses of run
-007 calls for one: each is mended in the flow (see `signoff/pending`).
+reason from a report, a review or a failing test. None of the misses of runs
+007 and 008 called for one: each was mended in the flow.
 
 ## Layout of the repository
 
@@ -110,7 +117,7 @@ reason from a report, a review or a failing test. None of the misses of run
 | `doc/` | specification, interface specification, design review, integration notes, pad list (generated) |
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them in order |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
-| `tb/` | self-checking top-level testbench (ten runs) |
+| `tb/` | self-checking top-level testbench (eleven runs) |
 | `tests/` | generated vectors (`cases/`) and the benches of the own checks |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | synthesis settings and the project's own Tcl stages |
@@ -137,7 +144,7 @@ model with its standard library alone.
 | `make scan`, `make check-chains`, `make scan-shift` | scan stitching, the chain targets, the shift simulation through every chain |
 | `make check-floorplan` | placed design against the floorplan targets |
 | `make cases` | regenerate `tests/cases/` from the model |
-| `make cts`, `make route`, `make eco`, `make gds` | clock tree, routing, the routed-database ECO (clock leaves and SRAM leads, repair in both modes and antenna nets on extracted parasitics), fill, seal ring and GDS |
+| `make cts`, `make route`, `make eco`, `make gds` | clock tree, routing, the routed-database ECO on extracted parasitics (clock leaves, registers on branch nets, the trees' spread and SRAM leads; repair in both modes; antenna nets; a last pass on slew, capacitance and fanout), fill, seal ring and GDS |
 | `make views`, `make check-views` | hand-off LEF, netlists, SPEF and Liberty of each corner and the mode SDCs; the views read back and timed against flat timing |
 | `make check-clocks`, `make power-windows`, `make final-checks` | clock insertion, skew, SRAM leads and hold buffers with the clock plan; idle against full-load power at typical and slow; TopMetal2 spacing and current density |
 | `make pad-list` | the pad list of the final database (`doc/pad_list.rst`), checked against the board order |
