@@ -193,11 +193,36 @@ electrical had failed on the one pad pin. Its lines are given below.
    PASS  gatesim      22 of 22 items passed, 483 s
    PASS  routing      6 of 6 items passed, 645 s
 
-The second run started at 19:29 on the database of the third tidy pass
-(commit 1540c14). At this commit its first 24 checks had passed, among them
-electrical (19 of 19 items), slack (42 of 42), clocks (16 of 16), mutants
-(28 of 30 and 15 of 20 caught, the survivors of section 8.3), gatesim,
-routing and power, and DRC, LVS, IR and the RTL checks were still running.
+The second run ran on the database of the third tidy pass (commit 1540c14)
+for 6,085 s and passed every check. The main lines of its log are given
+below.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 166 s
+   PASS  slack        42 of 42 items passed, 172 s
+   PASS  clocks       16 of 16 items passed, 264 s
+   PASS  mutants      2 of 2 items passed, 1247 s
+   PASS  ir           2 of 2 items passed, 1980 s
+   PASS  lvs          28 of 28 items passed, 2993 s
+   PASS  drc          3 of 3 items passed, 6074 s
+   SIGNOFF PASS sitiawan_rip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=======  ======================  ===========  ==========
+Mode     Corner                  Setup (ns)   Hold (ns)
+=======  ======================  ===========  ==========
+func     slow_1p08V_125C         +0.0366      +0.1287
+func     typ_1p20V_25C           +0.9804      +0.1389
+func     fast_1p32V_m40C         +0.8319      +0.1004
+shift    slow_1p08V_125C         +7.0530      +0.1287
+shift    typ_1p20V_25C           +8.2230      +0.1388
+shift    fast_1p32V_m40C         +8.8612      +0.0821
+=======  ======================  ===========  ==========
+
+The worst register clock pin reads 73.8 ps at typical
+(``u_head_out/word_rest_q[35]``), the static drop is 4.51 mV on VDD
+(0.38%) and 4.66 mV on VSS (0.39%), and the standard cells take
+866,891 um2.
 
 8.6 Own scripts
 ---------------
@@ -219,7 +244,7 @@ scripts/check_tm2_spacing.py (final)        no pair breaks TM2.bR               
 scripts/reset_x.sh                          no control output unknown after reset                       PASS
 scripts/pad_list.tcl                        72 pads in the board order                                  PASS
 scripts/check_views.tcl                     5 hold port groups at slow 0.054 to 0.072 ns off            FAIL
-scripts/check_em.py                         reads the sign-off run's IR results, not yet run            -
+scripts/check_em.py                         worst 0.300 of the limit (Metal3, Metal5)                   PASS
 scripts/antenna_strict.sh                   on run 008's GDS still running at this commit               -
 ==========================================  ==========================================================  ======
 
@@ -231,14 +256,15 @@ The misses of run 007 and run 008 are compared below by class.
 ==============================  ==========================================  ==========================================
 Class                           Run 007                                     Run 008
 ==============================  ==========================================  ==========================================
+Sign-off verdict                FAIL (clocks), electrical open              PASS, 29 checks
 Slew, capacitance (sign-off)    18 slew and 3 capacitance pins at slow,     none at any corner
                                 3 and 1 at typical
-Clock-pin slew (sign-off)       7 pins, 376.8 ps at typical                 passes (16 of 16 items)
+Clock-pin slew (sign-off)       7 pins, 376.8 ps at typical                 none over, 73.8 ps at most
 core_clk skew, slow             0.870 ns (func), 0.896 ns (shift)           0.543 ns (func), 0.562 ns (shift)
 core_clk skew, typical          0.604 ns                                    0.374 ns
 SRAM leads outside 0 to 0.3 ns  3 pins                                      none
-Setup, func, slow               +0.0701 ns                                  met; +0.037 ns on the ECO's extraction
-Hold, fast                      +0.0950 ns (func)                           met; +0.074 ns (shift) on the ECO's
+Setup, func, slow               +0.0701 ns                                  +0.0366 ns
+Hold, fast                      +0.0950 ns (func)                           +0.1004 ns (func), +0.0821 ns (shift)
 Mutants                         27 of 30, 15 of 20                          28 of 30, 15 of 20
 Timing models, hold at slow     0.054 to 0.077 ns off                       0.054 to 0.072 ns off
 Strict antenna deck             no result (report lost)                     0 markers on run 007's GDS

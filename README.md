@@ -19,10 +19,8 @@ east side, and the standard cells between them.
 
 The design is **not signed off**. Run 008 took run 007's routed database
 through the current ECO and finishing stage to a filled GDS and ran
-`signoff` on it in both modes at every corner. At this commit that run was
-still going: the 24 checks that had finished had passed, among them slack,
-electrical, clocks, mutants, gatesim, routing and power, while DRC, LVS, IR
-and the RTL checks were still running. The project's own scripts pass on the same database except
+`signoff` on it in both modes at every corner: `SIGNOFF PASS sitiawan_rip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`.
+Every check of the command passed, DRC and LVS included. The project's own scripts pass on the same database except
 the view check, whose slow timing models are up to 0.072 ns optimistic on
 hold at five ports (pending). The chip is not signed off because the
 project's `make signoff` has not been run from a clean checkout on this
@@ -40,8 +38,8 @@ commit 1540c14 (`runs/008_clock_closure.rst`).
 | Target | Required | Measured | Run, source |
 |---|---|---|---|
 | Core clock | 100 MHz, 0.3 ns setup and 0.05 ns hold uncertainty | SDC at 10.0 ns with both uncertainties and 5% derate; `signoff` sdc passes | 008 |
-| Setup, both modes | met at slow, typical and fast after extraction | met in both modes at every corner (`signoff` slack, 42 of 42 items); the ECO's own extraction reads func +0.037 ns at slow, +3.008 ns at fast, shift +7.053 / +8.908 ns | `signoff` slack, 008 |
-| Hold, both modes | met at slow, typical and fast after extraction | met in both modes at every corner; the ECO's extraction reads func +0.129 ns at slow and +0.096 ns at fast, shift +0.074 ns at fast | `signoff` slack, 008 |
+| Setup, both modes | met at slow, typical and fast after extraction | func +0.0366 / +0.9804 / +0.8319 ns; shift +7.0530 / +8.2230 / +8.8612 ns | `signoff` slack, 008 |
+| Hold, both modes | met at slow, typical and fast after extraction | func +0.1287 / +0.1389 / +0.1004 ns; shift +0.1287 / +0.1388 / +0.0821 ns | `signoff` slack, 008 |
 | Head lanes (DDR, 4.0 ns, 8 pF) | setup and hold met at slow and fast | met within the slack above; port budgets pass | `signoff` slack, 008 |
 | Sustained line rate | at most 512 cycles a line | `line_cycles` 485 | bench run workload, 008 |
 | Active edges | at least 384 on a line | `active_edges` 464 | bench run workload, 008 |
@@ -56,15 +54,15 @@ commit 1540c14 (`runs/008_clock_closure.rst`).
 | Clock insertion | at most 3.5 ns at every flop and SRAM pin | core_clk 3.051 ns at most (slow, shift), host_clk 1.758 ns, spi_sck 1.742 ns from their pads | scripts/check_clocks.tcl, 008 |
 | Clock skew | at most 0.6 ns | core_clk 0.543 ns (func) and 0.562 ns (shift) at slow, 0.374 ns at typical; host_clk 0.353 ns, spi_sck 0.124 ns | scripts/check_clocks.tcl, 008 |
 | SRAM clock lead | 0 to 0.3 ns ahead of the unit's registers | every SRAM pin inside at every corner, 0.007 ns (u_aet_ram0, slow) to 0.282 ns (u_bkt_ram1, slow) | scripts/check_clocks.tcl, 008 |
-| Clock-pin slew | 150 ps at typical | passes at typical in both modes (16 of 16 items) | `signoff` clocks, 008 |
+| Clock-pin slew | 150 ps at typical | 73.787 ps at most at typical (u_core/u_head_out/word_rest_q[35]$_DFFE_PN0P_/CLK) | `signoff` clocks, 008 |
 | Hold buffers | under 8% of cell area | 1.33% (699 cells) | scripts/check_clocks.tcl, 008 |
 | Idle power | at most 15% of full load at slow | 13.10% at slow (3.243 of 24.761 mW), 13.06% at typical | scripts/power_windows.sh, 008 |
-| Static IR drop | at most 3% per rail, fed at the pads | running at this commit | `signoff` ir, 008 |
-| Electromigration | DC current density within the LEF limits | runs after the sign-off IR check, not yet run on 008 | scripts/check_em.py, 008 |
+| Static IR drop | at most 3% per rail, fed at the pads | VDD 4.51 mV (0.38%), VSS 4.66 mV (0.39%) | `signoff` ir, 008 |
+| Electromigration | DC current density within the LEF limits | worst 30% of the limit (Metal3 and Metal5) | scripts/check_em.py, 008 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no pair breaks it | scripts/check_tm2_spacing.py, 008 |
 | Reset to known outputs | no X at any control output | none | scripts/reset_x.sh, 008 |
 | Routing | Metal1 to Metal5, no overflow, no DRC | no overflow, 0 router violations; `signoff` routing and antenna pass | 008 |
-| Layout DRC and LVS | clean, no waiver | running at this commit | `signoff` drc, lvs, 008 |
+| Layout DRC and LVS | clean, no waiver | DRC passes (3 of 3 items, density in every 800 um window included); LVS passes (28 of 28) | `signoff` drc, lvs, 008 |
 | Strict antenna deck | no gate over the kit's ratios (up to 220 may stand) | 0 markers on run 007's GDS (8,388 s); run 008's GDS still running | scripts/antenna_strict.sh |
 | Scan | four chains, host_data[3:0] to head_data[3:0] | 1,515 / 1,515 / 1,514 / 1,515 flops; the shift simulation passes on every chain of the final netlist | scripts/check_floorplan.tcl, scan_shift.sh, 008 |
 | Pads | 72 in the board order | every edge in order | scripts/pad_list.tcl, 008 |
