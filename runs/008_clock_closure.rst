@@ -245,7 +245,7 @@ scripts/reset_x.sh                          no control output unknown after rese
 scripts/pad_list.tcl                        72 pads in the board order                                  PASS
 scripts/check_views.tcl                     5 hold port groups at slow 0.054 to 0.072 ns off            FAIL
 scripts/check_em.py                         worst 0.300 of the limit (Metal3, Metal5)                   PASS
-scripts/antenna_strict.sh                   on run 008's GDS still running at this commit               -
+scripts/antenna_strict.sh                   0 markers on the GDS, none over 220 or 22 (7,530 s)         PASS
 ==========================================  ==========================================================  ======
 
 8.7 Before and after
@@ -267,7 +267,7 @@ Setup, func, slow               +0.0701 ns                                  +0.0
 Hold, fast                      +0.0950 ns (func)                           +0.1004 ns (func), +0.0821 ns (shift)
 Mutants                         27 of 30, 15 of 20                          28 of 30, 15 of 20
 Timing models, hold at slow     0.054 to 0.077 ns off                       0.054 to 0.072 ns off
-Strict antenna deck             no result (report lost)                     0 markers on run 007's GDS
+Strict antenna deck             no result (report lost)                     0 markers (7,530 s)
 ==============================  ==========================================  ==========================================
 
 8.8 Not run and open
@@ -279,7 +279,9 @@ trial on run 007's scan database (30 registers hung, 11 splits made, setup
 +0.18 ns and hold +0.08 ns on the estimate) and not through routing. HEAD's
 ``make signoff`` therefore builds a different tree from run 008's, and has
 not been run from a clean checkout. The views model check fails as before
-(pending). The first attempt at moving every tree buffer, and the sign-off
+(pending). The strict antenna deck ran on run 008's GDS beside the sign-off
+and found no marker, and on run 007's GDS, run again this session, none
+either (8,388 s). The first attempt at moving every tree buffer, and the sign-off
 and own scripts started by an overlapping driver on the database before the
 tidy step, were stopped and are not counted.
 

@@ -63,7 +63,7 @@ commit 1540c14 (`runs/008_clock_closure.rst`).
 | Reset to known outputs | no X at any control output | none | scripts/reset_x.sh, 008 |
 | Routing | Metal1 to Metal5, no overflow, no DRC | no overflow, 0 router violations; `signoff` routing and antenna pass | 008 |
 | Layout DRC and LVS | clean, no waiver | DRC passes (3 of 3 items, density in every 800 um window included); LVS passes (28 of 28) | `signoff` drc, lvs, 008 |
-| Strict antenna deck | no gate over the kit's ratios (up to 220 may stand) | 0 markers on run 007's GDS (8,388 s); run 008's GDS still running | scripts/antenna_strict.sh |
+| Strict antenna deck | no gate over the kit's ratios (up to 220 may stand) | 0 markers on run 008's GDS (7,530 s) and on run 007's | scripts/antenna_strict.sh, 008 |
 | Scan | four chains, host_data[3:0] to head_data[3:0] | 1,515 / 1,515 / 1,514 / 1,515 flops; the shift simulation passes on every chain of the final netlist | scripts/check_floorplan.tcl, scan_shift.sh, 008 |
 | Pads | 72 in the board order | every edge in order | scripts/pad_list.tcl, 008 |
 
@@ -76,7 +76,7 @@ at every corner and every SRAM clock lead, besides what run 007 closed (the
 inputs and FIFO read port, the host_clk and spi_sck trees, idle power at
 slow, static IR drop, current density, scan, the pad order, routing, DRC
 with the metal density of every 800 um window, and LVS). The stricter
-antenna deck found no marker on run 007's GDS.
+antenna deck found no marker on run 007's GDS or on run 008's.
 
 Open, each in `signoff/pending` with its figure and cause where it has a
 row:
@@ -84,8 +84,6 @@ row:
 * the slow timing models, up to 0.072 ns optimistic on hold at five ports,
   a limit of the model writer (three runs: 0.155 ns on setup before the
   board's input edge was set, then 0.077 and 0.072 ns on hold);
-* the stricter antenna deck on run 008's GDS, still running when this was
-  written;
 * `make signoff` from a clean checkout on this flow, and the release. Run
   008 reused run 007's routed database, and the tree stage's script has
   changed since (the registers on branch nets and the leaf splits), so
