@@ -232,3 +232,10 @@ list of the sign-off configuration.
 |      | with two gates, and lost its chain |          | and each buffer's name is read back from the | 008                      |
 |      | inside a unit's hierarchy          |          | instance                                     |                          |
 +------+------------------------------------+----------+----------------------------------------------+--------------------------+
+| L19  | The timing models give each input  | Minor    | Each input pin of the models carries the     | views check, run 008     |
+|      | pin the largest end of its pad's   |          | rise and fall capacitance ranges of the      | (record section 8.9)     |
+|      | capacitance ranges, so the board's |          | cells on its net, and the early input        |                          |
+|      | driver delays the early clock and  |          | edges are set beside the late ones           |                          |
+|      | data: 0.054 to 0.072 ns optimistic |          |                                              |                          |
+|      | on hold at slow                    |          |                                              |                          |
++------+------------------------------------+----------+----------------------------------------------+--------------------------+

@@ -285,3 +285,62 @@ either (8,388 s). The first attempt at moving every tree buffer, and the sign-of
 and own scripts started by an overlapping driver on the database before the
 tidy step, were stopped and are not counted.
 
+
+8.9 Views again, with the pads' capacitance ranges
+---------------------------------------------------
+
+The views of run 008's final database were written again by the views
+stage of the commit that adds input capacitance ranges to the models (one
+session a corner, as ``make views`` runs it), and ``scripts/check_views.tcl``
+was run on them against the same database. Nothing else of run 008 was
+rerun.
+
+The cause was read from one port at slow, ``host_valid``, timed flat and
+through the model with derates off (``report_checks -format
+full_clock_expanded``). Flat timing gives the board's driver (buf_4) the
+pad pin's early capacitance on early paths and its late one on late paths;
+the model has one capacitance, the largest:
+
+==================================  ==========================  ==========================
+Item at slow                        Flat                        Model before
+==================================  ==========================  ==========================
+host_clk at the capture, setup      0.1947 pF, 0.2296 ns        0.2440 pF, 0.2833 ns
+host_clk at the capture, hold       0.2440 pF, 0.2833 ns        0.2440 pF, 0.2833 ns
+host_valid launched, hold (rise)    0.1947 pF, 0.2296 ns        0.2440 pF, 0.2833 ns
+host_valid launched, setup (fall)   0.2328 pF, 0.2345 ns        0.2440 pF, 0.2450 ns
+Slack, setup / hold                 +1.4743 / +3.7320 ns        +1.5180 / +3.7866 ns
+==================================  ==========================  ==========================
+
+The kit's ``sg13g2_IOPadIn`` pad pin has a rising range of 0.194715 to
+0.244025 pF and a falling range of 0.196944 to 0.232784 pF at slow. Each
+input pin of the models now carries these ranges (summed over the cells on
+its net, with the net's wire), and the edge file gives early edges beside
+the late ones. The check's slow table on the new views:
+
+.. code-block:: text
+
+   Group            Check          Ports      Flat     Model Difference    OCV  Verdict
+   head_data        output setup      16     2.248     2.274     +0.026  0.744  PASS
+   head_data        output hold       16     2.281     2.285     +0.023  0.747  PASS
+   host_data        input setup       16     1.057     1.057     +0.000  0.321  PASS
+   host_data        input hold        16     3.223     3.223     +0.000  0.286  PASS
+   host_valid       input hold         1     3.732     3.732     +0.000  0.294  PASS
+   spi_cs_n         input hold         1     1.561     1.561     +0.000  0.224  PASS
+   spi_miso         output hold        1     6.671     6.689     +0.018  0.336  PASS
+   spi_mosi         input hold         1     2.291     2.291     -0.000  0.259  PASS
+   PASS views
+
+Every judged group at typical and fast passes as well (inputs within 0.001
+ns, outputs within 0.019 ns at typical and 0.016 ns at fast). The groups
+bounded only by ``set_max_delay`` are listed and not judged, as before. The
+``views_model`` row is removed from the pending list.
+
+=========================  ==============================  ==============================
+Class                      Views before                    Views with the ranges
+=========================  ==============================  ==============================
+Input hold, slow           0.054 to 0.070 ns optimistic    within 0.001 ns
+Input setup, slow          0.044 ns optimistic             within 0.001 ns
+spi_miso hold, slow        0.072 ns optimistic             0.018 ns optimistic
+Other outputs              within 0.026 ns                 within 0.026 ns
+scripts/check_views.tcl    FAIL                            PASS
+=========================  ==============================  ==============================

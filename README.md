@@ -20,12 +20,13 @@ east side, and the standard cells between them.
 The design is **not signed off**. Run 008 took run 007's routed database
 through the current ECO and finishing stage to a filled GDS and ran
 `signoff` on it in both modes at every corner: `SIGNOFF PASS sitiawan_rip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`.
-Every check of the command passed, DRC and LVS included. The project's own scripts pass on the same database except
-the view check, whose slow timing models are up to 0.072 ns optimistic on
-hold at five ports (pending). The chip is not signed off because the
-project's `make signoff` has not been run from a clean checkout on this
-flow (it rebuilds from synthesis and takes about seven hours), and because
-of that view check. Release 1.0 has not been made (see Release).
+Every check of the command passed, DRC and LVS included. The project's own
+scripts pass on the same database, the view check on views written again
+with the pads' input capacitance ranges (`runs/008_clock_closure.rst`,
+section 8.9). The chip is not signed off because the project's `make
+signoff` has not been run from a clean checkout on this flow (it rebuilds
+from synthesis and takes about seven hours). Release 1.0 has not been made
+(see Release).
 
 ## Targets and results
 
@@ -66,6 +67,7 @@ commit 1540c14 (`runs/008_clock_closure.rst`).
 | Strict antenna deck | no gate over the kit's ratios (up to 220 may stand) | 0 markers on run 008's GDS (7,530 s) and on run 007's | scripts/antenna_strict.sh, 008 |
 | Scan | four chains, host_data[3:0] to head_data[3:0] | 1,515 / 1,515 / 1,514 / 1,515 flops; the shift simulation passes on every chain of the final netlist | scripts/check_floorplan.tcl, scan_shift.sh, 008 |
 | Pads | 72 in the board order | every edge in order | scripts/pad_list.tcl, 008 |
+| Hand-off views | LEF, netlists, SPEF, SDC and Liberty read back; models within 0.05 ns of flat timing | every view reads back; models within 0.026 ns on every judged port group at every corner | scripts/check_views.tcl on views of run 008's database, section 8.9 |
 
 ## Closed and open
 
@@ -76,14 +78,14 @@ at every corner and every SRAM clock lead, besides what run 007 closed (the
 inputs and FIFO read port, the host_clk and spi_sck trees, idle power at
 slow, static IR drop, current density, scan, the pad order, routing, DRC
 with the metal density of every 800 um window, and LVS). The stricter
-antenna deck found no marker on run 007's GDS or on run 008's.
+antenna deck found no marker on run 007's GDS or on run 008's. The timing
+models match flat timing on every judged port group since each input pin
+carries its pad's capacitance ranges (views of run 008's database written
+again, section 8.9 of its record).
 
 Open, each in `signoff/pending` with its figure and cause where it has a
 row:
 
-* the slow timing models, up to 0.072 ns optimistic on hold at five ports,
-  a limit of the model writer (three runs: 0.155 ns on setup before the
-  board's input edge was set, then 0.077 and 0.072 ns on hold);
 * `make signoff` from a clean checkout on this flow, and the release. Run
   008 reused run 007's routed database, and the tree stage's script has
   changed since (the registers on branch nets and the leaf splits), so
