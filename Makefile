@@ -108,7 +108,7 @@ pad-list: build/flow/final/sitiawan_rip.odb
 signoff: gds views
 	status=0; $(SIGNOFF) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory -k reset-x check-floorplan scan-shift-final check-chains-final \
-	    check-clocks final-checks power-windows || status=1; \
+	    check-clocks check-views final-checks power-windows || status=1; \
 	exit $$status
 
 clean:

@@ -148,6 +148,6 @@ model with its standard library alone.
 | `make pad-list` | the pad list of the final database (`doc/pad_list.rst`), checked against the board order |
 | `make antenna-strict` | the stricter copy of the kit's antenna deck on the final GDS (about two hours) |
 | `make picture` | the routed picture of this README |
-| `make signoff` | the whole flow to GDS and the views, `signoff run`, then the project's own scripts on the final database |
+| `make signoff` | the whole flow to GDS and the views, `signoff run`, then the project's own scripts on the final database and its views |
 
 `.ci/run` calls `make ci`.
