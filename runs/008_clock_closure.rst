@@ -289,9 +289,9 @@ tidy step, were stopped and are not counted.
 8.9 Views again, with the pads' capacitance ranges
 ---------------------------------------------------
 
-The views of run 008's final database were written again by the views
-stage of the commit that adds input capacitance ranges to the models (one
-session a corner, as ``make views`` runs it), and ``scripts/check_views.tcl``
+The views of run 008's final database were written again by
+flow/views.tcl of commit 29631e4, which adds input capacitance ranges to the
+models (one session a corner, as ``make views`` runs it), and ``scripts/check_views.tcl``
 was run on them against the same database. Nothing else of run 008 was
 rerun.
 
