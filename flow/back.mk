@@ -9,14 +9,16 @@ SCAN_DB   ?= $(FLOW_BUILD)/scan/sitiawan_rip.odb
 CTS_DB    := $(FLOW_BUILD)/cts/sitiawan_rip.odb
 ROUTE_DB  := $(FLOW_BUILD)/route/sitiawan_rip.odb
 ECO_DB    := $(FLOW_BUILD)/eco/sitiawan_rip.odb
+FIX_DB    := $(FLOW_BUILD)/fix/sitiawan_rip.odb
 FINAL_DB  := $(FLOW_BUILD)/final/sitiawan_rip.odb
 FINAL_GDS := $(FLOW_BUILD)/final/sitiawan_rip.gds
 
-.PHONY: cts route eco gds check-clocks
+.PHONY: cts route eco fix gds check-clocks
 
 cts:   $(CTS_DB)
 route: $(ROUTE_DB)
 eco:   $(ECO_DB)
+fix:   $(FIX_DB)
 gds:   $(FINAL_GDS)
 
 # ============================================================================
@@ -32,8 +34,11 @@ $(FLOW_BUILD)/route/inputs.sha256: $(CTS_DB) FORCE
 $(FLOW_BUILD)/eco/inputs.sha256: $(ROUTE_DB) FORCE
 	$(call content_stamp,$(ROUTE_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_leaves.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES))
 
-$(FLOW_BUILD)/final/inputs.sha256: $(ECO_DB) FORCE
-	$(call content_stamp,$(ECO_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/fill.py)
+$(FLOW_BUILD)/fix/inputs.sha256: $(ECO_DB) FORCE
+	$(call content_stamp,$(ECO_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/fix.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES))
+
+$(FLOW_BUILD)/final/inputs.sha256: $(FIX_DB) FORCE
+	$(call content_stamp,$(FIX_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/fill.py)
 
 # ============================================================================
 # Clock tree and timing repair
@@ -89,6 +94,24 @@ $(ECO_DB): $(FLOW_BUILD)/eco/inputs.sha256
 	cat $(FLOW_BUILD)/eco/summary_clock.rpt $(FLOW_BUILD)/eco/summary_repair.rpt $(FLOW_BUILD)/eco/summary_shift.rpt $(FLOW_BUILD)/eco/summary_final.rpt \
 	    $(FLOW_BUILD)/eco/judge_route.rpt $(FLOW_BUILD)/eco/judge_eco.rpt \
 	    $(FLOW_BUILD)/eco/lead_eco_slow.rpt $(FLOW_BUILD)/eco/lead_eco_fast.rpt
+
+# ============================================================================
+# Last setup paths on the ECO's extracted parasitics
+# ============================================================================
+
+# Weak drivers of long wires on the setup paths within the margin take a
+# strong buffer (fix.tcl); the result is extracted and judged in every mode
+# at both corners by the ECO's own steps.
+$(FIX_DB): $(FLOW_BUILD)/fix/inputs.sha256
+	rm -f $@
+	FLOW_BUILD=$(FLOW_BUILD) $(BACK_OPENROAD) $(FLOW_DIR)/fix.tcl > $(FLOW_BUILD)/fix/fix.log 2>&1 \
+	    || { tail -40 $(FLOW_BUILD)/fix/fix.log; rm -f $@; exit 1; }
+	for step in extract judge; do \
+	    FLOW_BUILD=$(FLOW_BUILD) ECO_STEP=$$step ECO_STAGE=fix $(BACK_OPENROAD) $(FLOW_DIR)/eco.tcl \
+	        > $(FLOW_BUILD)/fix/$${step}.log 2>&1 \
+	        || { tail -40 $(FLOW_BUILD)/fix/$${step}.log; rm -f $@; exit 1; }; \
+	done
+	cat $(FLOW_BUILD)/fix/summary.rpt $(FLOW_BUILD)/eco/judge_fix.rpt
 
 # ============================================================================
 # Filler cells, seal ring and GDS

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count 6
-load_stage [stage_db eco]
+load_stage [stage_db fix]
 
 set final_dir $build_dir/final
 file mkdir $final_dir
