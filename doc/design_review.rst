@@ -239,3 +239,10 @@ list of the sign-off configuration.
 |      | data: 0.054 to 0.072 ns optimistic |          |                                              |                          |
 |      | on hold at slow                    |          |                                              |                          |
 +------+------------------------------------+----------+----------------------------------------------+--------------------------+
+| L20  | A nor2_2 left by the ECO's repair  | Serious  | A fix stage after the ECO gives each         | sign-off slack, run 009  |
+|      | drives 0.200 pF at 1.294 ns of     |          | weak driver of a long wire on a setup path   |                          |
+|      | slew on the read path of           |          | within 0.05 ns a buf_8 beside it, on the     |                          |
+|      | u_band_ram0 into u_head_out: setup |          | ECO's extracted SPEF                         |                          |
+|      | -0.237 ns at slow in the release   |          |                                              |                          |
+|      | run, with no repair move left      |          |                                              |                          |
++------+------------------------------------+----------+----------------------------------------------+--------------------------+

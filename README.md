@@ -142,7 +142,7 @@ model with its standard library alone.
 | `make scan`, `make check-chains`, `make scan-shift` | scan stitching, the chain targets, the shift simulation through every chain |
 | `make check-floorplan` | placed design against the floorplan targets |
 | `make cases` | regenerate `tests/cases/` from the model |
-| `make cts`, `make route`, `make eco`, `make gds` | clock tree, routing, the routed-database ECO on extracted parasitics (clock leaves, registers on branch nets, the trees' spread and SRAM leads; repair in both modes; antenna nets; a last pass on slew, capacitance and fanout), fill, seal ring and GDS |
+| `make cts`, `make route`, `make eco`, `make fix`, `make gds` | clock tree, routing, the routed-database ECO on extracted parasitics (clock leaves, registers on branch nets, the trees' spread and SRAM leads; repair in both modes; antenna nets; a last pass on slew, capacitance and fanout), a strong buffer for each weak driver of a long wire on the last setup paths, fill, seal ring and GDS |
 | `make views`, `make check-views` | hand-off LEF, netlists, SPEF and Liberty of each corner and the mode SDCs; the views read back and timed against flat timing |
 | `make check-clocks`, `make power-windows`, `make final-checks` | clock insertion, skew, SRAM leads and hold buffers with the clock plan; idle against full-load power at typical and slow; TopMetal2 spacing and current density |
 | `make pad-list` | the pad list of the final database (`doc/pad_list.rst`), checked against the board order |
