@@ -453,9 +453,13 @@ foreach entry $held {
 
     # Every tree net and buffer size, with a predicted latency
     set options {}
+    # The shift chains ahead of the test multiplexers are left out: a branch
+    # hung on one loaded its last buf_2 with 0.22 pF and made the host_clk
+    # tree 0.55 ns late in the shift mode (run 009).
     foreach net [tree_nets $root] {
         set driver [driver_iterm $net]
-        if {$driver eq "" || [string match clkbranch_* [[$driver getInst] getName]]} continue
+        if {$driver eq "" || [string match clkbranch_* [[$driver getInst] getName]]
+            || [string match *clkshift_* [[$driver getInst] getName]]} continue
         # The divider follows the falling edge, so its branch starts from
         # the falling arrival on the tree.
         if {$offset > 0.0} {
