@@ -246,3 +246,11 @@ list of the sign-off configuration.
 |      | -0.237 ns at slow in the release   |          |                                              |                          |
 |      | run, with no repair move left      |          |                                              |                          |
 +------+------------------------------------+----------+----------------------------------------------+--------------------------+
+| L21  | The tree stage hangs a held sink's | Serious  | The nets of the shift chains are left out of | clock check (open, run   |
+|      | branch on the last net of the      |          | the nets that a held sink's branch may hang  | after 009)               |
+|      | shift chain ahead of the host_clk  |          | on                                           |                          |
+|      | test multiplexer (0.22 pF on a     |          |                                              |                          |
+|      | buf_2): core_clk skew 1.148 ns and |          |                                              |                          |
+|      | insertion 3.611 ns in the shift    |          |                                              |                          |
+|      | mode at slow in run 009            |          |                                              |                          |
++------+------------------------------------+----------+----------------------------------------------+--------------------------+
