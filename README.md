@@ -110,8 +110,9 @@ counts (synthesis to the ECO 2 h 15 min, the fix stage to the end of the
 own scripts 2 h 3 min). The release needs the shift branch mended, which the
 tree stage's change after run 009 aims at, and one uninterrupted `make
 signoff` from a clean clone of that commit. Of the
-routed databases, run 009's is the one that `make` rebuilds from committed
-files; run 008's met the clock check too but reused run 007's tree and
+routed databases, run 009's is the one that `make` rebuilt from committed
+files (commits ab92c75 and 6ecc11e; the current tree stage differs from
+theirs); run 008's met the clock check too but reused run 007's tree and
 routing.
 
 ## RTL freeze
@@ -119,7 +120,7 @@ routing.
 The RTL is frozen at commit a61e70a, the RTL of every layout run since run
 003 (recorded in `runs/runs.rst`). After the freeze an RTL change needs a
 reason from a report, a review or a failing test. None of the misses of runs
-007 and 008 called for one: each was mended in the flow.
+007 to 009 called for one: each was mended in the flow.
 
 ## Layout of the repository
 
