@@ -39,8 +39,8 @@ Clock tree (four sessions)             21:52:10  22:01:08  9 min
 Routing                                22:01:08  22:31:54  31 min
 ECO (18 steps)                         22:31:54  00:03:07  91 min
 Finishing, stopped                     00:03:29  00:06
-Part 2 (6ecc11e)                       00:28
-Fix stage, extraction and judgement    00:28     00:37:44  9 min
+Part 2 (6ecc11e)                       00:29:33
+Fix stage, extraction and judgement    00:29:33  00:37:44  8 min
 Finishing (fill, seal ring, GDS)       00:37:49  00:49:10  11 min
 Views                                  00:49:10  00:52:16  3 min
 ``signoff run -j 12``                  00:52:41  02:15:51  83 min
