@@ -99,9 +99,11 @@ $(ECO_DB): $(FLOW_BUILD)/eco/inputs.sha256
 # Last setup paths on the ECO's extracted parasitics
 # ============================================================================
 
-# Weak drivers of long wires on the setup paths within the margin take a
-# strong buffer (fix.tcl); the result is extracted and judged in every mode
-# at both corners by the ECO's own steps.
+# core_clk skew is brought within its target (SRAM branches below the
+# window take a slower cell, registers on a leaf late by its input wire move
+# onto that wire), then weak drivers of long wires on the setup paths within
+# the margin take a strong buffer (fix.tcl); the result is extracted and
+# judged in every mode at both corners by the ECO's own steps.
 $(FIX_DB): $(FLOW_BUILD)/fix/inputs.sha256
 	rm -f $@
 	FLOW_BUILD=$(FLOW_BUILD) $(BACK_OPENROAD) $(FLOW_DIR)/fix.tcl > $(FLOW_BUILD)/fix/fix.log 2>&1 \

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# fix.tcl : last setup paths of the ECO, on its extracted parasitics
+# fix.tcl : core_clk skew and last setup paths of the ECO, on its extracted parasitics
 # ----------------------------------------------------------------------------
 
 # The ECO's repair steps time their own edits on wire-load estimates
@@ -11,7 +11,9 @@
 # path at slow within the margin, and gives each standard-cell driver on it
 # whose output edge is slower than the limit a strong buffer beside it, so
 # that the gate drives only the buffer and the buffer the wire. It then
-# legalises and reroutes what it touched, as the ECO's steps do.
+# legalises and reroutes what it touched, as the ECO's steps do. Before that
+# it brings core_clk skew within its target on the same parasitics (SRAM
+# branches and late leaf buffers, below).
 
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count 10
@@ -59,6 +61,262 @@ puts $summary [timing_line "eco, func"]
 flush $summary
 
 # ============================================================================
+# core_clk skew: SRAM clock pins early of the window
+# ============================================================================
+
+# The requirement caps skew at 0.6 ns over every flop and SRAM clock pin of
+# core_clk. The ECO retunes an SRAM branch only when its lead on its own
+# unit leaves the window, so a pin that leads its unit by 0.25 ns can still
+# sit below the latest register of another unit by more than the cap: in the
+# release run of commit ba65ca3 u_bkt_ram1's A_CLK arrived at 2.438 ns and
+# the latest registers at 3.056 ns at slow (0.619 ns). Here each SRAM pin
+# below the latest arrival less the target takes a slower branch cell,
+# timed in place, that brings it into the window while its leads stay
+# inside 0.05 to 0.25 ns at slow and from 0.02 ns at fast, and no setup path
+# from the macro or hold path into it falls below its margin.
+set skew_target   0.56
+set lead_floor    0.05
+set lead_ceiling  0.25
+set fast_floor    0.02
+set hold_margin   0.02
+set branch_cells {
+    sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
+    sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+}
+set half_period [expr {[get_property [get_clocks core_clk] period] / 2.0}]
+
+# Late arrival at slow less the edge it follows (a pin behind an inverter
+# follows the falling edge), as the clock check measures it
+proc core_arrival {pin} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} { return "" }
+    if {$arrival >= $::half_period} { set arrival [expr {$arrival - $::half_period}] }
+    return $arrival
+}
+proc on_core_clk {pin} {
+    return [expr {"core_clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]}]
+}
+
+set sram_pins {}
+set register_pins {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        foreach name {A_CLK B_CLK} {
+            set iterm [$inst findITerm $name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set pin [get_pins [$inst getName]/$name]
+            if {[on_core_clk $pin]} { lappend sram_pins $pin }
+        }
+    }
+}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"] {
+    if {![get_property $pin is_clock]} continue
+    if {[lsearch -exact $sram_pins $pin] >= 0 || ![on_core_clk $pin]} continue
+    lappend register_pins $pin
+}
+
+# Mean late (slow) and early (fast) arrival at the registers of each unit
+proc unit_of {pin} {
+    return [join [lrange [split [get_full_name $pin] /] 0 1] /]
+}
+proc unit_means {} {
+    set sums {}
+    foreach pin $::register_pins {
+        set late  [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {![string is double -strict $late] || ![string is double -strict $early]} continue
+        if {$late >= $::half_period} continue
+        set key [unit_of $pin]
+        lassign [expr {[dict exists $sums $key] ? [dict get $sums $key] : {0.0 0.0 0}}] late_sum early_sum count
+        dict set sums $key [list [expr {$late_sum + $late}] [expr {$early_sum + $early}] [incr count]]
+    }
+    set means {}
+    dict for {key sum} $sums {
+        lassign $sum late_sum early_sum count
+        dict set means $key [list [expr {$late_sum / $count}] [expr {$early_sum / $count}]]
+    }
+    return $means
+}
+proc skew_span {} {
+    set low 1e9
+    set high -1e9
+    foreach pin [concat $::register_pins $::sram_pins] {
+        set value [core_arrival $pin]
+        if {$value eq ""} continue
+        set low  [expr {min($low, $value)}]
+        set high [expr {max($high, $value)}]
+    }
+    return [list $low $high]
+}
+proc worst_slack {paths} {
+    set worst 1e9
+    foreach path $paths { set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}] }
+    return $worst
+}
+
+lassign [skew_span] low high
+set skew_report [open $fix_dir/skew.rpt w]
+puts $skew_report [format "core_clk at slow on the ECO's parasitics: %.3f to %.3f ns, skew %.3f ns (target %.2f)" \
+    $low $high [expr {$high - $low}] $skew_target]
+puts $summary [format "core_clk skew, slow         %.3f ns (%.3f to %.3f)" [expr {$high - $low}] $low $high]
+set floor [expr {$high - $skew_target}]
+set means [unit_means]
+set retuned {}
+foreach pin $sram_pins {
+    set arrival [core_arrival $pin]
+    if {$arrival eq "" || $arrival >= $floor} continue
+    set name [get_full_name $pin]
+    set key [unit_of $pin]
+    if {![dict exists $means $key]} { utl::error FLW 703 "No registers for the clock of $name" }
+    lassign [dict get $means $key] late_mean early_mean
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    set current [[$driver getMaster] getName]
+    puts $skew_report [format "\n%s at %.3f ns, below %.3f; leads %.3f slow, %.3f fast; branch %s %s" $name \
+        $arrival $floor [expr {$late_mean - $arrival}] \
+        [expr {$early_mean - [get_property $pin arrival_min_rise]}] [$driver getName] $current]
+    if {$current ni $branch_cells} {
+        puts $skew_report "  driver not retunable"
+        continue
+    }
+    set macro [sta::sta_to_db_pin $pin]
+    set macro_name [[$macro getInst] getName]
+    set data_in  {}
+    foreach macro_pin [get_pins -filter "direction == input" $macro_name/*] {
+        if {![get_property $macro_pin is_clock]} { lappend data_in $macro_pin }
+    }
+    set data_out [get_pins -filter "direction == output" $macro_name/*]
+    set best ""
+    set best_arrival 1e9
+    foreach master $branch_cells {
+        $driver swapMaster [[ord::get_db] findMaster $master]
+        set late  [core_arrival $pin]
+        set early [get_property $pin arrival_min_rise]
+        set slow_lead [expr {$late_mean - $late}]
+        set fast_lead [expr {$early_mean - $early}]
+        set setup [worst_slack [find_timing_paths -through $data_out -path_delay max -group_path_count 1]]
+        set hold  [worst_slack [find_timing_paths -to $data_in -path_delay min -group_path_count 1]]
+        set fits [expr {$late >= $floor && $slow_lead >= $lead_floor && $slow_lead <= $lead_ceiling \
+            && $fast_lead >= $fast_floor && $setup >= $setup_margin && $hold >= $hold_margin}]
+        puts $skew_report [format "  trial %-22s %.3f ns, leads %.3f slow, %.3f fast, setup from %.3f, hold into %.3f%s" \
+            $master $late $slow_lead $fast_lead $setup $hold [expr {$fits ? "" : ", out"}]]
+        if {$fits && $late < $best_arrival} { set best $master; set best_arrival $late }
+    }
+    $driver swapMaster [[ord::get_db] findMaster [expr {$best eq "" ? $current : $best}]]
+    if {$best eq ""} {
+        puts $skew_report "  no cell fits"
+    } elseif {$best ne $current} {
+        puts $skew_report "  branch $current to $best"
+        lappend retuned $driver
+    }
+}
+
+# Registers later than the earliest pin plus the target: their leaf buffer
+# takes the size, timed in place, that gives the smallest spread, while no
+# setup path into its registers or hold path from them falls below its
+# margin (or below its figure before, where that was less). In the same run
+# two registers of u_head_out hung on a split leaf 0.12 ns of wire away from
+# its parent and arrived at 3.056 ns, 36 ps after the next latest.
+set leaf_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+lassign [skew_span] low high
+set ceiling [expr {$low + $skew_target}]
+set leaves {}
+foreach pin $register_pins {
+    set arrival [core_arrival $pin]
+    if {$arrival eq "" || $arrival <= $ceiling} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [lsearch -exact $leaves [$iterm getInst]] < 0} {
+            lappend leaves [$iterm getInst]
+        }
+    }
+}
+if {[llength $leaves] > 10} {
+    puts $skew_report "\n[llength $leaves] leaf buffers drive registers later than [format %.3f $ceiling] ns; left as they are"
+    set leaves {}
+}
+set resized {}
+set bypassed {}
+set removed 0
+foreach leaf $leaves {
+    set current [[$leaf getMaster] getName]
+    set sinks {}
+    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} { lappend sinks [[$iterm getInst] getName] }
+    }
+    puts $skew_report [format "\n%s %s drives %d registers later than %.3f ns (%s)" [$leaf getName] $current \
+        [llength $sinks] $ceiling [join [lrange $sinks 0 2] ", "]]
+    if {$current ni $leaf_cells} {
+        puts $skew_report "  driver not resizable"
+        continue
+    }
+    set cells [get_cells $sinks]
+    set setup_before [worst_slack [find_timing_paths -to $cells -path_delay max -group_path_count 1]]
+    set hold_before  [worst_slack [find_timing_paths -from $cells -path_delay min -group_path_count 1]]
+    set best $current
+    lassign [skew_span] best_low best_high
+    set best_span [expr {$best_high - $best_low}]
+    foreach master $leaf_cells {
+        $leaf swapMaster [[ord::get_db] findMaster $master]
+        lassign [skew_span] trial_low trial_high
+        set setup [worst_slack [find_timing_paths -to $cells -path_delay max -group_path_count 1]]
+        set hold  [worst_slack [find_timing_paths -from $cells -path_delay min -group_path_count 1]]
+        set fits [expr {$setup >= min($setup_margin, $setup_before) && $hold >= min($hold_margin, $hold_before)}]
+        puts $skew_report [format "  trial %-16s %.3f to %.3f ns, setup into %.3f, hold from %.3f%s" \
+            $master $trial_low $trial_high $setup $hold [expr {$fits ? "" : ", out"}]]
+        if {$fits && $trial_high - $trial_low < $best_span - 0.001} {
+            set best $master
+            set best_span [expr {$trial_high - $trial_low}]
+        }
+    }
+    $leaf swapMaster [[ord::get_db] findMaster $best]
+
+    # Where the leaf's own input wire makes it late, its registers are taken
+    # onto that wire and the leaf is removed.
+    set in_net  [[$leaf findITerm A] getNet]
+    set out_net [[$leaf findITerm X] getNet]
+    set sink_iterms {}
+    foreach iterm [$out_net getITerms] {
+        if {![$iterm isOutputSignal]} { lappend sink_iterms $iterm }
+    }
+    foreach iterm $sink_iterms { $iterm disconnect; $iterm connect $in_net }
+    lassign [skew_span] trial_low trial_high
+    set setup [worst_slack [find_timing_paths -to $cells -path_delay max -group_path_count 1]]
+    set hold  [worst_slack [find_timing_paths -from $cells -path_delay min -group_path_count 1]]
+    set fits [expr {$setup >= min($setup_margin, $setup_before) && $hold >= min($hold_margin, $hold_before)}]
+    puts $skew_report [format "  trial %-16s %.3f to %.3f ns, setup into %.3f, hold from %.3f%s" \
+        "on [$in_net getName]" $trial_low $trial_high $setup $hold [expr {$fits ? "" : ", out"}]]
+    if {$fits && $trial_high - $trial_low < $best_span - 0.001} {
+        puts $skew_report "  registers onto [$in_net getName], leaf [$leaf getName] removed"
+        foreach iterm $sink_iterms { lappend bypassed [$iterm getInst] }
+        [$leaf findITerm A] disconnect
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $out_net
+        incr removed
+        continue
+    }
+    foreach iterm $sink_iterms { $iterm disconnect; $iterm connect $out_net }
+    if {$best ne $current} {
+        puts $skew_report "  leaf $current to $best"
+        lappend retuned $leaf
+        lappend resized $leaf
+    }
+}
+puts $summary "leaf buffers resized        [llength $resized]"
+puts $summary "leaf buffers removed        $removed"
+
+lassign [skew_span] low high
+puts $skew_report [format "\nAfter: %.3f to %.3f ns, skew %.3f ns" $low $high [expr {$high - $low}]]
+close $skew_report
+puts $summary "SRAM branches retuned       [expr {[llength $retuned] - [llength $resized]}]"
+puts $summary [format "core_clk skew, slow         %.3f ns (%.3f to %.3f), estimate" [expr {$high - $low}] $low $high]
+flush $summary
+
+# ============================================================================
 # Weak drivers on the paths within the margin
 # ============================================================================
 
@@ -90,7 +348,7 @@ foreach end $ends {
 set existing {}
 foreach inst [$block getInsts] {
     set location_before([$inst getName]) [$inst getLocation]
-    if {[$inst getPlacementStatus] eq "PLACED"} { lappend existing $inst }
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $retuned $inst] < 0} { lappend existing $inst }
 }
 global_route -start_incremental
 set added 0
@@ -117,7 +375,8 @@ check_placement -verbose
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![info exists location_before($name)] || $location_before($name) ne [$inst getLocation]} {
+    if {![info exists location_before($name)] || $location_before($name) ne [$inst getLocation]
+        || [lsearch -exact $retuned $inst] >= 0 || [lsearch -exact $bypassed $inst] >= 0} {
         lappend changed $inst
     }
 }
