@@ -2,9 +2,9 @@
 .. 010_release_run.rst : make signoff from a clean clone of ba65ca3, in one run
 .. ---------------------------------------------------------------------------
 
-=====================================================
+======================================================
 Run 010: release run from a clean clone, uninterrupted
-=====================================================
+======================================================
 
 Run 010 is ``make signoff THREADS=12`` in a fresh clone of commit ba65ca3
 with ``build/`` an empty folder and ``HOME`` an empty folder, run once from
