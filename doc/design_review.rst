@@ -246,11 +246,20 @@ list of the sign-off configuration.
 |      | -0.237 ns at slow in the release   |          |                                              |                          |
 |      | run, with no repair move left      |          |                                              |                          |
 +------+------------------------------------+----------+----------------------------------------------+--------------------------+
-| L21  | The tree stage hangs a held sink's | Serious  | The nets of the shift chains are left out of | clock check (open, run   |
-|      | branch on the last net of the      |          | the nets that a held sink's branch may hang  | after 009)               |
+| L21  | The tree stage hangs a held sink's | Serious  | The nets of the shift chains are left out of | clock check, run 010     |
+|      | branch on the last net of the      |          | the nets that a held sink's branch may hang  |                          |
 |      | shift chain ahead of the host_clk  |          | on                                           |                          |
 |      | test multiplexer (0.22 pF on a     |          |                                              |                          |
 |      | buf_2): core_clk skew 1.148 ns and |          |                                              |                          |
 |      | insertion 3.611 ns in the shift    |          |                                              |                          |
 |      | mode at slow in run 009            |          |                                              |                          |
++------+------------------------------------+----------+----------------------------------------------+--------------------------+
+| L22  | core_clk skew over every flop and  | Minor    | The fix stage measures the skew on the ECO's | clock check, runs 010    |
+|      | SRAM pin is 0.619 ns at slow in    |          | SPEF and brings it within 0.56 ns: early     | (trial) and 011          |
+|      | run 010: the ECO keeps an SRAM pin |          | SRAM branches take a slower cell with leads, |                          |
+|      | that leads its own unit by 0.247   |          | setup and hold kept; registers on a leaf     |                          |
+|      | ns however early it is on the      |          | late by its input wire move onto that wire   |                          |
+|      | whole tree, and a split leaf 0.12  |          |                                              |                          |
+|      | ns of wire from its parent makes   |          |                                              |                          |
+|      | its two registers the latest       |          |                                              |                          |
 +------+------------------------------------+----------+----------------------------------------------+--------------------------+
