@@ -220,8 +220,25 @@ foreach pin $sram_pins {
 # setup path into its registers or hold path from them falls below its
 # margin (or below its figure before, where that was less). In the same run
 # two registers of u_head_out hung on a split leaf 0.12 ns of wire away from
-# its parent and arrived at 3.056 ns, 36 ps after the next latest.
+# its parent and arrived at 3.056 ns, 36 ps after the next latest. Run 011
+# also tried taking such registers onto the leaf's input wire and removing
+# the leaf: the wire then reached them at 188 ps at typical, over the
+# sign-off's clock-pin cap, and the SPEF of the ECO cannot show that wire
+# before it is routed, so that move is not made.
 set leaf_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+# Clock-pin edge at slow that a move may leave; the sign-off's cap is 150 ps
+# at typical, and slow edges are the slower. Run 011 took two registers onto
+# the parent's wire without this guard and reached 188 ps at typical.
+set clock_slew_limit 0.15
+proc clock_pin_slew {cells} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects $cells] {
+        if {![get_property $pin is_clock]} continue
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
+    }
+    return $worst
+}
 lassign [skew_span] low high
 set ceiling [expr {$low + $skew_target}]
 set leaves {}
@@ -240,8 +257,6 @@ if {[llength $leaves] > 10} {
     set leaves {}
 }
 set resized {}
-set bypassed {}
-set removed 0
 foreach leaf $leaves {
     set current [[$leaf getMaster] getName]
     set sinks {}
@@ -265,9 +280,11 @@ foreach leaf $leaves {
         lassign [skew_span] trial_low trial_high
         set setup [worst_slack [find_timing_paths -to $cells -path_delay max -group_path_count 1]]
         set hold  [worst_slack [find_timing_paths -from $cells -path_delay min -group_path_count 1]]
-        set fits [expr {$setup >= min($setup_margin, $setup_before) && $hold >= min($hold_margin, $hold_before)}]
-        puts $skew_report [format "  trial %-16s %.3f to %.3f ns, setup into %.3f, hold from %.3f%s" \
-            $master $trial_low $trial_high $setup $hold [expr {$fits ? "" : ", out"}]]
+        set slew  [clock_pin_slew $cells]
+        set fits [expr {$setup >= min($setup_margin, $setup_before) && $hold >= min($hold_margin, $hold_before)
+            && $slew <= $clock_slew_limit}]
+        puts $skew_report [format "  trial %-16s %.3f to %.3f ns, setup into %.3f, hold from %.3f, clock edge %.3f%s" \
+            $master $trial_low $trial_high $setup $hold $slew [expr {$fits ? "" : ", out"}]]
         if {$fits && $trial_high - $trial_low < $best_span - 0.001} {
             set best $master
             set best_span [expr {$trial_high - $trial_low}]
@@ -275,31 +292,6 @@ foreach leaf $leaves {
     }
     $leaf swapMaster [[ord::get_db] findMaster $best]
 
-    # Where the leaf's own input wire makes it late, its registers are taken
-    # onto that wire and the leaf is removed.
-    set in_net  [[$leaf findITerm A] getNet]
-    set out_net [[$leaf findITerm X] getNet]
-    set sink_iterms {}
-    foreach iterm [$out_net getITerms] {
-        if {![$iterm isOutputSignal]} { lappend sink_iterms $iterm }
-    }
-    foreach iterm $sink_iterms { $iterm disconnect; $iterm connect $in_net }
-    lassign [skew_span] trial_low trial_high
-    set setup [worst_slack [find_timing_paths -to $cells -path_delay max -group_path_count 1]]
-    set hold  [worst_slack [find_timing_paths -from $cells -path_delay min -group_path_count 1]]
-    set fits [expr {$setup >= min($setup_margin, $setup_before) && $hold >= min($hold_margin, $hold_before)}]
-    puts $skew_report [format "  trial %-16s %.3f to %.3f ns, setup into %.3f, hold from %.3f%s" \
-        "on [$in_net getName]" $trial_low $trial_high $setup $hold [expr {$fits ? "" : ", out"}]]
-    if {$fits && $trial_high - $trial_low < $best_span - 0.001} {
-        puts $skew_report "  registers onto [$in_net getName], leaf [$leaf getName] removed"
-        foreach iterm $sink_iterms { lappend bypassed [$iterm getInst] }
-        [$leaf findITerm A] disconnect
-        odb::dbInst_destroy $leaf
-        odb::dbNet_destroy $out_net
-        incr removed
-        continue
-    }
-    foreach iterm $sink_iterms { $iterm disconnect; $iterm connect $out_net }
     if {$best ne $current} {
         puts $skew_report "  leaf $current to $best"
         lappend retuned $leaf
@@ -307,7 +299,6 @@ foreach leaf $leaves {
     }
 }
 puts $summary "leaf buffers resized        [llength $resized]"
-puts $summary "leaf buffers removed        $removed"
 
 lassign [skew_span] low high
 puts $skew_report [format "\nAfter: %.3f to %.3f ns, skew %.3f ns" $low $high [expr {$high - $low}]]
@@ -376,7 +367,7 @@ set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![info exists location_before($name)] || $location_before($name) ne [$inst getLocation]
-        || [lsearch -exact $retuned $inst] >= 0 || [lsearch -exact $bypassed $inst] >= 0} {
+        || [lsearch -exact $retuned $inst] >= 0} {
         lappend changed $inst
     }
 }
