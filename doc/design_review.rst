@@ -254,11 +254,11 @@ list of the sign-off configuration.
 |      | insertion 3.611 ns in the shift    |          |                                              |                          |
 |      | mode at slow in run 009            |          |                                              |                          |
 +------+------------------------------------+----------+----------------------------------------------+--------------------------+
-| L22  | core_clk skew over every flop and  | Minor    | The fix stage measures the skew on the ECO's | clock check, runs 010    |
-|      | SRAM pin is 0.619 ns at slow in    |          | SPEF and brings it within 0.56 ns: early     | (trial) and 011          |
-|      | run 010: the ECO keeps an SRAM pin |          | SRAM branches take a slower cell with leads, |                          |
-|      | that leads its own unit by 0.247   |          | setup and hold kept; registers on a leaf     |                          |
-|      | ns however early it is on the      |          | late by its input wire move onto that wire   |                          |
+| L22  | core_clk skew over every flop and  | Minor    | The fix stage measures the skew on the ECO's | clock check (open; run   |
+|      | SRAM pin is 0.619 ns at slow in    |          | SPEF and retunes toward 0.56 ns: early SRAM  | 011 moved registers onto |
+|      | run 010: the ECO keeps an SRAM pin |          | branches take a slower cell with leads,      | a leaf's input wire and  |
+|      | that leads its own unit by 0.247   |          | setup and hold kept; a late leaf takes the   | broke clock-pin slew;    |
+|      | ns however early it is on the      |          | size with the smallest spread                | that move is withdrawn)  |
 |      | whole tree, and a split leaf 0.12  |          |                                              |                          |
 |      | ns of wire from its parent makes   |          |                                              |                          |
 |      | its two registers the latest       |          |                                              |                          |

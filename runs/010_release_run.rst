@@ -204,7 +204,8 @@ The fix stage (commit 8603083) now brings core_clk skew within a target of
   plus the target takes the size that gives the smallest spread, or, where
   its own input wire makes it late, its registers move onto that wire and
   the leaf is removed, with no setup path into those registers or hold path
-  from them falling below its margin.
+  from them falling below its margin (the move onto the wire was withdrawn
+  after run 011).
 
 The stage ran on a copy of run 010's ECO database in a scratch folder, with
 the same commands as ``make fix`` (fix.tcl, then the ECO's extract and judge
@@ -250,9 +251,12 @@ every corner and mode) then passed, with no miss:
    PASS fast    func  sram lead                u_core/u_expander/u_aper_ram/u_macro/A_CLK 0.011 ns early on 1645 registers (0 to 0.30)
    PASS slow    func  hold buffer area         1.16% (606 cells, 9908 of 857511 um2), limit 8.0%
 
-The trial shows the fix on run 010's ECO database only; the stage has not
-yet run in an uninterrupted ``make signoff`` (run 011 runs it from the fix
-stage on, section 11 of its record).
+The trial shows the fix on run 010's ECO database only. Run 011 then ran
+the stage in ``make signoff`` from the fix stage on: the clock check passed,
+but the sign-off failed on the clock-pin slew of the two registers taken
+onto the leaf's input wire (188.3 ps at typical against 150 ps), which the
+ECO's SPEF could not show before the reroute; that move is withdrawn (run
+011 record, section 11.6).
 
 10.8 Against run 009 and the README's figures
 ----------------------------------------------
