@@ -6,16 +6,16 @@ sitiawan_rip,bench_line_cycles,485
 sitiawan_rip,bench_load_end_ns,320756
 sitiawan_rip,bench_load_start_ns,74356
 sitiawan_rip,bench_start_latency_cycles,4
-sitiawan_rip,cell_area_um2,866891
+sitiawan_rip,cell_area_um2,865226
 sitiawan_rip,core_area_um2,3.8039e+06
 sitiawan_rip,die_area_um2,7.0756e+06
 sitiawan_rip,excepted_endpoints,766
 sitiawan_rip,exceptions,16
-sitiawan_rip,hold_slack_ns,0.082125
+sitiawan_rip,hold_slack_ns,0.062821
 sitiawan_rip,max_delays_ns,10
 sitiawan_rip,period_ns,10
-sitiawan_rip,power_mw,76.4048
-sitiawan_rip,setup_slack_ns,0.036628
+sitiawan_rip,power_mw,76.3717
+sitiawan_rip,setup_slack_ns,0.120191
 sitiawan_rip,synth_cells,46363
 sitiawan_rip,timed_endpoints,37767
-sitiawan_rip,wire_length_um,2.74778e+06
+sitiawan_rip,wire_length_um,2.74408e+06
