@@ -183,8 +183,8 @@ list of the sign-off configuration.
 |      | their registers (204 ps of clock   |          |                                              |                          |
 |      | slew)                              |          |                                              |                          |
 +------+------------------------------------+----------+----------------------------------------------+--------------------------+
-| L8   | SRAM clock pins 5 to 17 ps late on | Minor    | Lead aimed at 0.25 ns, measured again on the | clock check, run 007     |
-|      | their registers at typical and     |          | extracted SPEF and retuned in the ECO        | (open)                   |
+| L8   | SRAM clock pins 5 to 17 ps late on | Minor    | Lead aimed at 0.25 ns, measured again on the | clock check, run 012     |
+|      | their registers at typical and     |          | extracted SPEF and retuned in the ECO        | (leads 0.011 to 0.209)   |
 |      | fast                               |          |                                              |                          |
 +------+------------------------------------+----------+----------------------------------------------+--------------------------+
 | L9   | Shift-mode hold at fast misses by  | Serious  | A shift-mode hold repair in the ECO, then    | sign-off slack, run 007  |
@@ -254,12 +254,12 @@ list of the sign-off configuration.
 |      | insertion 3.611 ns in the shift    |          |                                              |                          |
 |      | mode at slow in run 009            |          |                                              |                          |
 +------+------------------------------------+----------+----------------------------------------------+--------------------------+
-| L22  | core_clk skew over every flop and  | Minor    | The fix stage measures the skew on the ECO's | clock check (open; run   |
-|      | SRAM pin is 0.619 ns at slow in    |          | SPEF and retunes toward 0.56 ns: early SRAM  | 011 moved registers onto |
-|      | run 010: the ECO keeps an SRAM pin |          | branches take a slower cell with leads,      | a leaf's input wire and  |
-|      | that leads its own unit by 0.247   |          | setup and hold kept; a late leaf takes the   | broke clock-pin slew;    |
-|      | ns however early it is on the      |          | size with the smallest spread                | that move is withdrawn)  |
-|      | whole tree, and a split leaf 0.12  |          |                                              |                          |
+| L22  | core_clk skew over every flop and  | Minor    | The fix stage measures the skew on the ECO's | clock check, run 012     |
+|      | SRAM pin is 0.619 ns at slow in    |          | SPEF and retunes toward 0.56 ns: early SRAM  | (0.589 ns; run 011 moved |
+|      | run 010: the ECO keeps an SRAM pin |          | branches take a slower cell with leads,      | registers onto a leaf's  |
+|      | that leads its own unit by 0.247   |          | setup and hold kept; a late leaf takes the   | input wire and broke     |
+|      | ns however early it is on the      |          | size with the smallest spread, judged also   | clock-pin slew; that     |
+|      | whole tree, and a split leaf 0.12  |          | by its registers' clock edge                 | move is withdrawn)       |
 |      | ns of wire from its parent makes   |          |                                              |                          |
 |      | its two registers the latest       |          |                                              |                          |
 +------+------------------------------------+----------+----------------------------------------------+--------------------------+
