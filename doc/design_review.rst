@@ -263,3 +263,53 @@ list of the sign-off configuration.
 |      | ns of wire from its parent makes   |          |                                              |                          |
 |      | its two registers the latest       |          |                                              |                          |
 +------+------------------------------------+----------+----------------------------------------------+--------------------------+
+
+
+4. Review of the change for release 1.1
+=======================================
+
+Release 1.1 adds the FRAME_DONE status bit by ECO on release 1.0's routed
+database (Sitiawan-RIP Specification, section on the change after release
+1.0). Its plan was worked through against the requirements and release 1.0
+before any change was made. The findings are given below. The runs named in
+lowercase are runs of the patched testbench.
+
++------+------------------------------------+----------+----------------------------------------------+--------------------------+
+| ID   | Failing case                       | Severity | Fix                                          | Covered by               |
++======+====================================+==========+==============================================+==========================+
+| E1   | New registers hooked to the        | Serious  | The new registers hook only to a leaf of the | run frame_done (clear    |
+|      | nearest core_clk leaf land on a    |          | ungated branch that clocks u_spi_regs, found | with the output stage    |
+|      | gated leaf (parser or output       |          | from the clock net of its status registers;  | idle); clock check and   |
+|      | stage). After a frame the output   |          | the ECO stops if that branch is gated        | sign-off equivalence on  |
+|      | gate closes, so a write of 1 to    |          |                                              | the ECO's database       |
+|      | FRAME_DONE sees no clock edge and  |          |                                              |                          |
+|      | ``irq`` stays high; the            |          |                                              |                          |
+|      | equivalence check fails too        |          |                                              |                          |
++------+------------------------------------+----------+----------------------------------------------+--------------------------+
+| E2   | The latest core_clk sinks (two     | Minor    | The leaf is chosen by arrival as well as     | clock check at every     |
+|      | u_head_out registers, 3.051 to     |          | distance and room: only leaves 0.10 ns or    | corner and mode on the   |
+|      | 3.057 ns at slow) hang on one      |          | more before the latest sink at slow may take | ECO's database           |
+|      | buf_8 leaf; a 150 um hook there    |          | a new register                               |                          |
+|      | adds about 30 fF and 19 ps, so the |          |                                              |                          |
+|      | skew reaches about 0.607 ns        |          |                                              |                          |
+|      | against 0.6 ns                     |          |                                              |                          |
++------+------------------------------------+----------+----------------------------------------------+--------------------------+
+| E3   | "Set when BUSY falls" sets         | Minor    | Set only on a fall with no abort being       | run frame_done (abort in |
+|      | FRAME_DONE on an abort in          |          | handled; frames back to back give one        | mid-frame, two frames    |
+|      | mid-frame, and misses frame A when |          | FRAME_DONE when the chip drains; both cases  | back to back)            |
+|      | frame B's commands keep BUSY high  |          | are rows of the table of concurrent requests |                          |
++------+------------------------------------+----------+----------------------------------------------+--------------------------+
+| E4   | The claim that software written    | Minor    | The claim is dropped; both differences are   | Interface Specification, |
+|      | for release 1.0 sees no change is  |          | listed in the interface specification and    | section 10.4             |
+|      | false: STATUS[4] reads 1 after a   |          | the integration notes                        |                          |
+|      | frame, and a driver that writes    |          |                                              |                          |
+|      | ones to unused IRQ_ENABLE bits     |          |                                              |                          |
+|      | enables the new interrupt and      |          |                                              |                          |
+|      | never clears it                    |          |                                              |                          |
++------+------------------------------------+----------+----------------------------------------------+--------------------------+
+| E5   | Editing the RTL in place breaks    | Minor    | The RTL, testbench and model changes are     | make signoff: release    |
+|      | the rule for an ECO: make would    |          | patches in eco/ applied to a copy; the ECO   | 1.0's stages rebuilt     |
+|      | build the change into every stage  |          | is a script stage on release 1.0's final     | unchanged, then the ECO  |
+|      | and the frozen comparison would    |          | database, with its own sign-off              | and its frozen check     |
+|      | prove nothing                      |          | configuration, frozen table and targets      |                          |
++------+------------------------------------+----------+----------------------------------------------+--------------------------+

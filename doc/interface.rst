@@ -575,11 +575,11 @@ read-only registers are ignored.
 =======  ===================  ===========  ============  ==========================================
 Address  Name                 Access       Reset         Fields
 =======  ===================  ===========  ============  ==========================================
-0x00     ID                   RO           0x51A70001    Chip identity
+0x00     ID                   RO           0x51A70002    Chip identity (0x51A70001 in release 1.0)
 0x01     STATUS               RO, W1C      0             [0] ORDER, [1] BANK_FULL, [2] UNDERRUN,
-                              on [3:0]                   [3] LINE_START_ERR, [8] SETTINGS_PENDING,
-                                                         [9] BUSY
-0x02     IRQ_ENABLE           RW           0x0000000F    [3:0] one enable per sticky status bit
+                              on [4:0]                   [3] LINE_START_ERR, [4] FRAME_DONE,
+                                                         [8] SETTINGS_PENDING, [9] BUSY
+0x02     IRQ_ENABLE           RW           0x0000000F    [4:0] one enable per sticky status bit
 0x03     POLARITY             RW pending   0x0000000F    [3:0] layer l is dark when bit l is 1
 0x04     MATRIX_A             RW pending   0x00010000    [17:0] a
 0x05     MATRIX_B             RW pending   0             [17:0] b
@@ -619,6 +619,8 @@ Bit   Name                Set when
 1     BANK_FULL           A band had more than 480 filed edges. Sticky
 2     UNDERRUN            A line start found the next line not ready. Sticky
 3     LINE_START_ERR      A line start came while a line was being sent. Sticky
+4     FRAME_DONE          BUSY fell while no abort was being handled. Sticky. From
+                          release 1.1
 8     SETTINGS_PENDING    A setting was written and no FRAME has taken it yet
 9     BUSY                Any part of a frame is held between the FIFO output and the
                           head pads (a command, edge, band or unsent line)
@@ -626,9 +628,37 @@ Bit   Name                Set when
 
 The sticky bits are cleared only by writing 1 to them or by ``rst_n``. BUSY
 does not look at the FIFO, and it stays 1 until the head has taken the last
-line of the frame. ``irq`` is the OR of STATUS[3:0] AND IRQ_ENABLE[3:0],
+line of the frame. ``irq`` is the OR of STATUS[4:0] AND IRQ_ENABLE[4:0],
 registered in core_clk, so it follows a change of either register one
 core_clk cycle later and stays high until the cause is cleared or disabled.
+
+FRAME_DONE is set in the core_clk cycle after the first cycle in which BUSY
+reads 0, so ``irq`` rises two core_clk cycles after BUSY falls when
+IRQ_ENABLE[4] is 1. An abort is being handled from the cycle in which the
+core sees ``abort`` until the flush of section 12.3 ends, and a fall of BUSY
+in that time sets nothing. A frame whose successor's commands reach the
+parser before its last line is sent keeps BUSY at 1, so frames sent back to
+back give one FRAME_DONE, when the last of them has been sent. FRAME_DONE is
+not set while ``rst_n`` is low, nor by the first cycles after reset, since
+BUSY is 0 there.
+
+10.4 Changes from release 1.0
+-----------------------------
+
+Release 1.1 adds FRAME_DONE and its enable and changes the ID. Software
+written for release 1.0 sees the differences listed below. No other register,
+bit or timing changes.
+
+=============================================  ==============================================================
+Release 1.0 software                           Outcome in release 1.1
+=============================================  ==============================================================
+Reads ID                                       0x51A70002 in place of 0x51A70001
+Reads STATUS after a frame                     Bit 4 reads 1 until written with 1
+Compares STATUS with an expected value         Must mask bit 4, or clear it after each frame
+Writes ones to unused bits of IRQ_ENABLE       Bit 4 enables the FRAME_DONE interrupt, and ``irq`` stays high
+                                               after every frame until STATUS[4] is cleared
+Writes STATUS with all ones to clear it        Clears FRAME_DONE too
+=============================================  ==============================================================
 
 
 11. Frame example
@@ -740,7 +770,9 @@ spi_sck stopped                No effect on the outcome
 =============================  ==========================================================================
 
 Status events raised within three core_clk cycles of ``abort`` rising may or
-may not be recorded. After the abort the host starts again with FRAME.
+may not be recorded. BUSY falls during the flush, so an abort sets no
+FRAME_DONE, while a FRAME_DONE already set stays set. After the abort the
+host starts again with FRAME.
 
 
 13. Concurrent requests
@@ -772,6 +804,17 @@ fixed as given below.
 +----------------------------------------------+----------------------------------------------------------------+
 | Write to IRQ_ENABLE and an event in the same | ``irq`` follows both one cycle later                           |
 | cycle                                        |                                                                |
++----------------------------------------------+----------------------------------------------------------------+
+| W1C of FRAME_DONE in the first cycle in      | FRAME_DONE stays 1 (release 1.1)                               |
+| which BUSY reads 0 after a frame             |                                                                |
++----------------------------------------------+----------------------------------------------------------------+
+| BUSY falls while an abort is being handled   | FRAME_DONE is not set (release 1.1)                            |
++----------------------------------------------+----------------------------------------------------------------+
+| FRAME of the next frame before the last line | One FRAME_DONE, when the last frame's last line has been sent  |
+| of the previous one is sent                  | (release 1.1)                                                  |
++----------------------------------------------+----------------------------------------------------------------+
+| ``rst_n`` while FRAME_DONE is set            | FRAME_DONE is 0 from the assertion, and stays 0 after the      |
+|                                              | release until BUSY falls again (release 1.1)                   |
 +----------------------------------------------+----------------------------------------------------------------+
 | Line start and completion of the band        | A band that completes in the cycle in which the start is seen, |
 | holding the next line                        | or later, is not ready, so the start is an underrun            |

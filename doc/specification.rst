@@ -731,3 +731,85 @@ TopMetal2 spacing (TM2.bR)                   5 um between wide parallel lines
 Scan shift through every chain               passes
 Four-state reset simulation                  no control output unknown after reset
 ===========================================  ==============================================
+
+
+13. Release 1.1: FRAME_DONE by ECO
+==================================
+
+13.1 The change
+---------------
+
+Release 1.1 adds one functional change to release 1.0, which is signed off.
+STATUS[4] FRAME_DONE is set when BUSY falls while no abort is being handled,
+IRQ_ENABLE[4] enables it with a reset value of 0, ``irq`` covers STATUS[4:0],
+and the ID reads 0x51A70002. The Sitiawan-RIP Interface Specification gives
+the registers (sections 10.2 and 10.3), the differences that software written
+for release 1.0 sees (section 10.4) and the concurrent requests (section 13).
+
+The change sits in ``u_spi_regs``. It adds three registers: ``busy_q``, which
+holds BUSY one cycle so that its fall is seen, ``sticky_q[4]`` and
+``irq_enable_q[4]``. ``abort_clear`` becomes an input of the unit. The next
+state of ``irq`` and of ``read_hold_q[0]``, ``read_hold_q[1]`` and
+``read_hold_q[4]`` changes, and that of every other register stays.
+
+13.2 How the change is made
+---------------------------
+
+The change is made on release 1.0's own routed database, as a block takes a
+late change after sign-off, so that the placement, the clock tree and the
+closure of release 1.0 are kept. Release 1.0's RTL, testbench, model,
+constraints and flow scripts stay as they are, and make rebuilds release
+1.0's database from them. The RTL, testbench and model changes are patches in
+``eco/`` that make applies to a copy under ``build/eco/src``.
+
+The ECO stage then works in the steps given below.
+
+===  ==============================================================================
+No.  Step
+===  ==============================================================================
+1    Synthesise the patched copy with release 1.0's synthesis settings
+2    Find the registers whose next state differs from release 1.0's netlist, by
+     simulating both cones of every register of ``u_spi_regs`` on random vectors
+3    Copy the cones of the changed and new registers into release 1.0's final
+     database, read back to register outputs, unit ports and synchroniser
+     outputs, and remove the old cells that then drive nothing
+4    Place the new cells at the mean of the cells that they connect, with every
+     cell of release 1.0 locked, and legalise them into free sites
+5    Hook each new register to a leaf of the ungated core_clk branch that clocks
+     the unit's status registers (below)
+6    Insert each new register in the scan chain of the nearest scan register,
+     ahead of it
+7    Reroute the touched nets incrementally and repair antennas
+8    Extract, judge every mode at both corners, and repair only the change's
+     cells where a margin or limit is missed
+9    Place fillers, stream out and fill again, as release 1.0 does
+===  ==============================================================================
+
+The sign-off equivalence check proves the result against the patched
+synthesis, so a change that the random vectors of step 2 miss fails there.
+
+13.3 Clocking of the change
+---------------------------
+
+The new registers must be clocked whenever STATUS can be written. The output
+stage's gate closes after a frame, so a new register on a gated leaf would
+miss the write of 1 that clears FRAME_DONE. The ECO finds the clock net of the
+status registers, walks up the ungated core_clk tree through its buffers and
+takes the leaves below that branch, never a net behind a clock gate. A leaf may
+take a new register only while it has fewer than 8 sinks (the Liberty fanout
+limit) and only if its registers arrive 0.10 ns or more before the latest
+core_clk sink at slow, because release 1.0's skew has 11 ps of margin there.
+Each register then takes the nearest such leaf.
+
+13.4 Sign-off of release 1.1
+----------------------------
+
+Release 1.1 has a sign-off configuration of its own with the chip's limits, a
+``frozen`` table and targets for the change. The frozen table starts from
+release 1.0's final database built in the same run and keeps ports, pins, pin
+order, outline, placement and the clock tree, except for the three registers
+added to the tree and the old cone cells removed from placement. The targets
+bound the cells added (142, a quarter over the 114 cells of the synthesised
+cones and registers), the cells removed (95, the size of release 1.0's cones of
+the changed registers), the nets rerouted (426, three for each added cell)
+and hold the cells of release 1.0 unmoved and unresized.

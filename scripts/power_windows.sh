@@ -7,6 +7,7 @@
 #   DATABASE    database of that netlist for power (build/flow/final/sitiawan_rip.odb)
 #   PARASITICS  extract (routed database), views (SPEF of VIEWS_DIR) or placement
 #   VIEWS_DIR   hand-off views with one SPEF a corner (build/flow/views)
+#   BENCH_DIR   testbench whose workload run drives the netlist (tb)
 #   CORNERS     corners to measure (typ slow)
 #   ACTIVITY    work folder of an earlier run of this netlist to take activity from
 #   OUT         results folder (build/power_windows)
@@ -20,6 +21,7 @@ netlist=${NETLIST:-build/flow/final/sitiawan_rip.v}
 database=${DATABASE:-build/flow/final/sitiawan_rip.odb}
 parasitics=${PARASITICS:-extract}
 views_dir=${VIEWS_DIR:-build/flow/views}
+bench_dir=${BENCH_DIR:-tb}
 read -r -a corners <<< "${CORNERS:-typ slow}"
 activity=${ACTIVITY:-}
 out=${OUT:-build/power_windows}
@@ -98,7 +100,7 @@ awk '/^module sg13g2_IOPad(In|Out16mA|Out30mA) /{skip=1} !skip{print} /^endmodul
 # ============================================================================
 sources=(
   tests/power_windows/power_windows_top.sv
-  tb/sitiawan_rip_tb.sv
+  "$bench_dir/sitiawan_rip_tb.sv"
   "$netlist"
   "$work/cells.v"
   "$work/sg13g2_io_kit.v"
@@ -106,7 +108,7 @@ sources=(
   "${sram_files[@]}"
 )
 simulator=$work/obj/Vpower_windows_top
-stamp=$(cat "${sources[@]}" tb/sitiawan_rip_runs.svh | sha256sum | cut -d' ' -f1)
+stamp=$(cat "${sources[@]}" "$bench_dir/sitiawan_rip_runs.svh" | sha256sum | cut -d' ' -f1)
 
 # Activity of an earlier run serves only if that run simulated these sources.
 if [ -n "$activity" ]; then
@@ -130,7 +132,7 @@ elif [ ! -x "$simulator" ] || [ "$(cat "$work/build.sha256" 2>/dev/null)" != "$s
   timeout "$time_limit" verilator --binary --timing --trace-saif -DFUNCTIONAL \
     -j "$threads" --build-jobs "$threads" \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN \
-    --top-module power_windows_top --Mdir "$work/obj" -Itb \
+    --top-module power_windows_top --Mdir "$work/obj" "-I$bench_dir" \
     "${sources[@]}" > "$work/build.log" 2>&1 \
     || { tail -20 "$work/build.log"; fail "build, see $work/build.log"; }
   echo "$stamp" > "$work/build.sha256"
