@@ -93,8 +93,8 @@ scan-shift-final: build/flow/final/sitiawan_rip.odb
 	bash scripts/scan_shift.sh build/flow/final/sitiawan_rip.odb
 
 # The README's picture, from release 1.1's final database, reduced to 64 colours
-picture: build/eco/final/sitiawan_rip.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE=build/picture.png openroad -no_init -exit scripts/layout_picture.tcl
+picture: eco-final
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=build/eco/final/sitiawan_rip.odb PICTURE=build/picture.png openroad -no_init -exit scripts/layout_picture.tcl
 	convert build/picture.png -colors 64 PNG8:doc/images/sitiawan_rip_routed.png
 
 power-windows: build/flow/final/sitiawan_rip.odb
@@ -103,15 +103,15 @@ power-windows: build/flow/final/sitiawan_rip.odb
 check-chains-final: build/flow/final/sitiawan_rip.odb
 	PLACE_DB=build/flow/final/sitiawan_rip.odb FLOW_BUILD=build/flow openroad -no_init -exit scripts/check_floorplan.tcl
 
-# The stricter antenna deck on the final GDS, about two hours
+# The stricter antenna deck on release 1.1's final GDS, about two hours
 .PHONY: antenna-strict
-antenna-strict: build/flow/final/sitiawan_rip.gds
-	bash scripts/antenna_strict.sh build/antenna build/flow/final/sitiawan_rip.gds
+antenna-strict: eco-final
+	bash scripts/antenna_strict.sh build/eco/antenna build/eco/final/sitiawan_rip.gds
 
 # Pad list, checked against the board order, from the final database of
 # release 1.1. PAD_RUN names the run that built it and has no default.
 .PHONY: pad-list
-pad-list: build/eco/final/sitiawan_rip.odb
+pad-list: eco-final
 	@[ -n "$(PAD_RUN)" ] || { echo "PAD_RUN must name the run that built the final database"; exit 1; }
 	PAD_DB=build/eco/final/sitiawan_rip.odb PAD_RUN=$(PAD_RUN) PAD_LIST=doc/pad_list.rst \
 	    openroad -no_init -exit scripts/pad_list.tcl
@@ -128,8 +128,7 @@ signoff-1.0: gds views
 # Release 1.1: release 1.0's database, its clock check for comparison with
 # the release run of 1.0, the ECO and the ECO's sign-off and own checks.
 signoff: gds
-	status=0; $(MAKE) --no-print-directory check-clocks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	status=0; $(MAKE) --no-print-directory -j2 -k check-clocks eco-signoff || status=1; \
 	$(MAKE) --no-print-directory stage-sums || status=1; \
 	exit $$status
 

@@ -82,22 +82,54 @@ proc output_net {inst pin} {
     return $net
 }
 
-# Boundary signals: the net on a pin that read the signal in the old
-# netlist, or the parent's net of that name.
+# Boundary signals: the nets on pins that read the signal in the old
+# netlist, or else the parent's net of that name. Repair has split such a
+# signal into buffered nets, so each new load takes the one with the fewest
+# loads under the fanout limit, or a net further up its buffers.
+set max_fanout 8
 proc eco_signal {name flat anchors} {
+    set nets {}
     foreach anchor $anchors {
         lassign $anchor cell pin
         set inst [$::block findInst [db_name $::unit/$cell]]
         if {$inst eq "NULL"} continue
         set net [[$inst findITerm $pin] getNet]
-        if {$net ne "NULL"} {
-            set ::signal($name) $net
-            return
+        if {$net ne "NULL" && [lsearch -exact $nets $net] < 0} { lappend nets $net }
+    }
+    if {![llength $nets]} {
+        set net [$::block findNet [db_name $flat]]
+        if {$net eq "NULL"} { utl::error FLW 803 "Signal $name found neither on its readers nor as $flat" }
+        lappend nets $net
+    }
+    set ::signal($name) $nets
+}
+
+proc loads_of {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    return $count
+}
+
+proc signal_net {name} {
+    set nets $::signal($name)
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        set best ""
+        foreach net $nets {
+            if {[loads_of $net] < $::max_fanout && ($best eq "" || [loads_of $net] < [loads_of $best])} { set best $net }
+        }
+        if {$best ne ""} { return $best }
+        set driver ""
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            set upstream [[$driver findITerm A] getNet]
+            if {[lsearch -exact $nets $upstream] < 0} { lappend nets $upstream }
         }
     }
-    set net [$::block findNet [db_name $flat]]
-    if {$net eq "NULL"} { utl::error FLW 803 "Signal $name found neither on its readers nor as $flat" }
-    set ::signal($name) $net
+    utl::error FLW 812 "No net of signal $name has room for another load"
 }
 
 # New registers take the scan version of the synthesised cell, so that they
@@ -125,7 +157,7 @@ proc eco_cell {name master pins} {
 proc resolve {reference} {
     lassign $reference kind name pin
     switch $kind {
-        signal   { return $::signal($name) }
+        signal   { return [signal_net $name] }
         register { return [output_net [register_inst $name] $pin] }
         cell     { return [output_net $::copied($name) $pin] }
     }

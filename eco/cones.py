@@ -224,7 +224,7 @@ for net in boundary:
         flat = f"u_core/{outer}{index}" if outer else ""
     else:
         flat = f"u_core/u_spi_regs/{net}"
-    boundary[net] = (flat, anchors[:8])
+    boundary[net] = (flat, anchors[:40])
 
 # ============================================================================
 # Tcl patch and report

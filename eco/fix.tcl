@@ -49,11 +49,23 @@ proc violators {scene side} {
     return [llength [find_timing_paths -scenes $scene -path_delay $side -group_path_count 100000 \
         -endpoint_path_count 1 -slack_max 0.0]]
 }
+# report_check_types prints and returns nothing, so its report is read back.
+# As in release 1.0's tidy step, clock nets and the board side of the pads
+# are left out: the sign-off takes the board load through the pads' tables.
 proc electrical {} {
+    set file $::fix_dir/electrical.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+    set channel [open $file]
     set count 0
-    foreach check {-max_slew -max_capacitance -max_fanout} {
-        incr count [regexp -all -line {VIOLATED} [report_check_types $check -violators -format end]]
+    foreach line [split [read $channel] \n] {
+        if {![string match *VIOLATED* $line]} continue
+        set iterm [sta::sta_to_db_pin [get_pins [lindex $line 0]]]
+        if {$iterm eq "NULL" || $iterm eq ""} { utl::error FLW 822 "Unparsed electrical line: $line" }
+        set net [$iterm getNet]
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+        incr count
     }
+    close $channel
     return $count
 }
 proc timing_line {label} {

@@ -140,12 +140,13 @@ reason from a report, a review or a failing test. None of the misses of runs
 | `doc/` | specification, interface specification, design review, integration notes, pad list (generated) |
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them in order |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
-| `tb/` | self-checking top-level testbench (eleven runs) |
+| `tb/` | self-checking top-level testbench of release 1.0 (eleven runs; release 1.1's patch adds a twelfth) |
 | `tests/` | generated vectors (`cases/`) and the benches of the own checks |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | synthesis settings and the project's own Tcl stages |
 | `scripts/` | own checks: floorplan, clocks, power, pad list, views, TopMetal2 spacing, current density, four-state reset, scan shift, strict antenna deck, wire RC |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `eco/` | release 1.1: the RTL, testbench and model patches, the ECO stage scripts (`cones.py`, `change.tcl`, `fix.tcl`) and their make rules |
+| `signoff/` | sign-off configurations of release 1.0 (`sitiawan_rip`) and 1.1 (`sitiawan_rip_eco`), their locked limits and the pending list |
 | `runs/` | run table and run records |
 
 ## Tools
@@ -160,7 +161,7 @@ model with its standard library alone.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, vectors against the model, four-state reset simulation, `signoff` lock, design, bench, coverage and mutants, the flow through placement with its checks, scan stitching, `signoff --early` on the stitched placed database, the floorplan, chain and TopMetal2 checks and the scan shift simulation |
+| `make ci` | the test command: model tests, vectors against the model, four-state reset simulation, `signoff` lock, design, bench, coverage and mutants of release 1.0 and of release 1.1's patched copy, the patched model's tests, the flow through placement with its checks, scan stitching, `signoff --early` on the stitched placed database, the floorplan, chain and TopMetal2 checks and the scan shift simulation |
 | `make function` | `signoff` lock, design, bench, coverage and mutants |
 | `make synth`, `make floorplan`, `make place` | the flow's stages, each rerun when its inputs' content changes |
 | `make early` | `signoff --early` on the stitched placed database |
@@ -173,6 +174,13 @@ model with its standard library alone.
 | `make pad-list` | the pad list of the final database (`doc/pad_list.rst`), checked against the board order |
 | `make antenna-strict` | the stricter copy of the kit's antenna deck on the final GDS (about two hours) |
 | `make picture` | the routed picture of this README |
-| `make signoff` | the whole flow to GDS and the views, `signoff run`, then the project's own scripts on the final database and its views |
+| `make eco-source`, `make eco-synth` | release 1.1's patched copy of the RTL, testbench and model under `build/eco/src`, and its synthesis with release 1.0's settings |
+| `make eco-function`, `make eco-model-test` | `signoff` lock, design, bench, coverage and mutants on the patched copy (`sitiawan_rip_eco`), and the patched model's tests |
+| `make eco-change`, `make eco-fix`, `make eco-final`, `make eco-views` | the ECO on release 1.0's final database, its repair where needed, fill and GDS, and release 1.1's hand-off views |
+| `make eco-signoff`, `make eco-checks` | `signoff run` on `sitiawan_rip_eco`, then the project's own scripts on release 1.1's final database and views |
+| `make signoff` | release 1.1 from a clean checkout: release 1.0's flow to GDS and its clock check, the ECO, `signoff run` on `sitiawan_rip_eco` and every own script on the ECO's database, then the MD5 sums of every stage database (`build/stage_sums.txt`) |
+| `make signoff-1.0` | release 1.0's own sign-off: its views, `signoff run` on `sitiawan_rip` and the own scripts on its final database |
 
-`.ci/run` calls `make ci`.
+`.ci/run` calls `make ci`, which runs the function checks of release 1.0 and
+then those of release 1.1's patched copy (bench, coverage and mutants) beside
+the flow through placement.
