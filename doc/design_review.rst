@@ -281,14 +281,14 @@ lowercase are runs of the patched testbench.
 |      | nearest core_clk leaf land on a    |          | ungated branch that clocks u_spi_regs, found | with the output stage    |
 |      | gated leaf (parser or output       |          | from the clock net of its status registers;  | idle); clock check and   |
 |      | stage). After a frame the output   |          | the ECO stops if that branch is gated        | sign-off equivalence on  |
-|      | gate closes, so a write of 1 to    |          |                                              | the ECO's database       |
-|      | FRAME_DONE sees no clock edge and  |          |                                              |                          |
+|      | gate closes, so a write of 1 to    |          |                                              | the ECO's database, run  |
+|      | FRAME_DONE sees no clock edge and  |          |                                              | 013                      |
 |      | ``irq`` stays high; the            |          |                                              |                          |
 |      | equivalence check fails too        |          |                                              |                          |
 +------+------------------------------------+----------+----------------------------------------------+--------------------------+
 | E2   | The latest core_clk sinks (two     | Minor    | The leaf is chosen by arrival as well as     | clock check at every     |
 |      | u_head_out registers, 3.051 to     |          | distance and room: only leaves 0.10 ns or    | corner and mode on the   |
-|      | 3.057 ns at slow) hang on one      |          | more before the latest sink at slow may take | ECO's database           |
+|      | 3.057 ns at slow) hang on one      |          | more before the latest sink at slow may take | ECO's database, run 013  |
 |      | buf_8 leaf; a 150 um hook there    |          | a new register                               |                          |
 |      | adds about 30 fF and 19 ps, so the |          |                                              |                          |
 |      | skew reaches about 0.607 ns        |          |                                              |                          |

@@ -271,3 +271,29 @@ uninterrupted ``make signoff`` from a clean clone, which lists the MD5 sum of
 every stage database (``build/stage_sums.txt``) and runs release 1.0's clock
 check for comparison with run 012. Its stages from the ECO on should equal
 run 013's, since the flow's sessions repeat exactly at a fixed thread count.
+
+13.9 Stage databases
+--------------------
+
+The MD5 sums of the stage databases are listed below. Release 1.0's are run
+012's own, since run 013 worked in a copy of run 012's build, so the release
+run of 1.1 can compare its rebuilt stages with them byte for byte.
+
+.. code-block:: text
+
+   d9584911e0b85efb5f1944c9e816a3c4  build/flow/synth/sitiawan_rip.odb
+   07d88e1302596e61641f6f062ddea860  build/flow/floorplan/sitiawan_rip.odb
+   044be300d71bb9de10e36adf0f5552f2  build/flow/place/sitiawan_rip.odb
+   3a6e80db015d839c46a0af0186c500ca  build/flow/scan/sitiawan_rip.odb
+   ea19dcab0859468ca86f72f33c8083dd  build/flow/cts/sitiawan_rip.odb
+   3334ce0b18c766ea85df22c042d26812  build/flow/route/sitiawan_rip.odb
+   0352220aa16fe5e666729548c6f206ed  build/flow/eco_clock/sitiawan_rip.odb
+   109f72fe4930b72731bde4cb6638a09a  build/flow/eco_func/sitiawan_rip.odb
+   e5726105d206bd20de8675a1ff568589  build/flow/eco_shift/sitiawan_rip.odb
+   b6d77e312106b827cdb1becee6c0cffe  build/flow/eco/sitiawan_rip.odb
+   f07908b9b65f455fd406f65e1c596fa8  build/flow/fix/sitiawan_rip.odb
+   11a46e2b1241a500f9b2b23250780d61  build/flow/final/sitiawan_rip.odb
+   2fd28ab0b714b506d1bd2e703ef9ddaa  build/eco/synth/sitiawan_rip.odb
+   f5b18710197eb37707864360f6729abe  build/eco/change/sitiawan_rip.odb
+   f5b18710197eb37707864360f6729abe  build/eco/fix/sitiawan_rip.odb
+   59df7a665a1155dc1162fff8d86deeb5  build/eco/final/sitiawan_rip.odb
