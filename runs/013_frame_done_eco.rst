@@ -259,7 +259,15 @@ check_em.py                        PASS, worst 0.298 of the limit (Metal3, VSS)
 13.7 Strict antenna deck
 ------------------------
 
-ANTENNA_RESULT
+The strict antenna deck (``scripts/antenna_strict.sh``, two threads) ran on
+run 013's GDS beside the sign-off, from 19:12 to 21:21, and found no marker:
+
+.. code-block:: text
+
+   antenna_strict: deck took 7749 s
+   antenna_strict: PASS, 0 markers, none over 220 (metal) or 22 (via)
+
+The first try's deck was stopped with its sign-off.
 
 13.8 What run 013 does not show
 -------------------------------

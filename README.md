@@ -73,7 +73,7 @@ Releases section.
 | Reset to known outputs | no X at any control output | none, on the patched RTL | scripts/reset_x.sh, 013 |
 | Routing | Metal1 to Metal5, no overflow, no DRC | the ECO rerouted 222 nets with 0 router violations; `signoff` routing and antenna pass | 013 |
 | Layout DRC and LVS | clean, no waiver | DRC passes (3 of 3 items, density in every 800 um window included, 6,140 s); LVS passes (28 of 28) | `signoff` drc, lvs, 013 |
-| Strict antenna deck | no gate over the kit's ratios (up to 220 may stand) | ANTENNA_README | scripts/antenna_strict.sh on run 013's GDS |
+| Strict antenna deck | no gate over the kit's ratios (up to 220 may stand) | 0 markers, none over 220 (metal) or 22 (via) (7,749 s) | scripts/antenna_strict.sh on run 013's GDS |
 | Scan | four chains, host_data[3:0] to head_data[3:0] | 1,515 / 1,515 / 1,514 / 1,518 flops (the three new registers in chain 3); the shift simulation passes on every chain of the final netlist | scripts/check_floorplan.tcl, scan_shift.sh, 013 |
 | Pads | 72 in the board order | every edge in order | scripts/pad_list.tcl, 013 |
 | Hand-off views | LEF, netlists, SPEF, SDC and Liberty read back; models within 0.05 ns of flat timing | every view reads back; models within 0.026 ns on every judged port group at every corner | scripts/check_views.tcl, 013 |
@@ -185,7 +185,8 @@ FRAME_DONE. It is held as a patch applied to a copy, so `rtl/` stays release
 The project needs these installed tools: `signoff` (the project's sign-off,
 version 1.6d), OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 its built-in slang front end, Verilator 5, Icarus Verilog, KLayout, ImageMagick
-(for the picture) and the IHP SG13G2 kit (`$PDK_ROOT`). Python 3 runs the
+(for the picture), GNU patch and rsync (for release 1.1's patched copy) and
+the IHP SG13G2 kit (`$PDK_ROOT`). Python 3 runs the
 model with its standard library alone.
 
 ## Use
