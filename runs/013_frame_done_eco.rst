@@ -280,6 +280,15 @@ every stage database (``build/stage_sums.txt``) and runs release 1.0's clock
 check for comparison with run 012. Its stages from the ECO on should equal
 run 013's, since the flow's sessions repeat exactly at a fixed thread count.
 
+A check of that: ``make eco-views`` in a fresh clone of commit 7f004c7, with
+``build/`` holding only a copy of run 012's release 1.0 stages (stamps
+verified unchanged) and no ``build/eco``, ran from 21:23 to 21:59 (35 min,
+alone on the machine) and gave the same patched synthesis, change, fix and
+final databases as run 013, byte for byte (the MD5 sums of section 13.9), and
+the same change report. The two GDS files differ in their MD5 sums; a GDS
+records the time it was written in its header, and they were not compared
+further. The sign-off and own scripts were not run on that clone.
+
 13.9 Stage databases
 --------------------
 

@@ -92,7 +92,9 @@ Open, and what the hand-off should know:
 * Release 1.1 has no release run yet: one uninterrupted `make signoff` from
   a clean clone of the current commit (about five hours here: release 1.0's
   flow to its GDS about 2 h 20 min, the ECO about 35 min, the sign-off and
-  own scripts about 2 h).
+  own scripts about 2 h). A fresh clone's `make eco-views` on a copy of run
+  012's stages gave run 013's ECO databases byte for byte
+  (`runs/013_frame_done_eco.rst`, section 13.8).
 * core_clk skew at slow still has 11 ps of margin (0.589 ns against 0.6 ns),
   from `u_aet_ram1`'s clock pin (2.468 ns; no branch cell of the fix stage
   fits it) to two `u_head_out` registers on a leaf of their own (3.057 ns).
