@@ -12,7 +12,7 @@ on a 2,660 um die.
 
 ![Routed chip](doc/images/sitiawan_rip_routed.png)
 
-The picture shows the routed chip of release 1.1 from run 013 (`make
+The picture shows the routed chip of release 1.1 from run 014 (`make
 picture`), with Metal2 to Metal5 and without the supply grid: the pad ring,
 the bucket banks, aperture table and FIFO on the west side, the active tables
 and band bitmaps on the east side, and the standard cells between them.
@@ -22,79 +22,75 @@ and band bitmaps on the east side, and the standard cells between them.
 `SIGNOFF PASS sitiawan_rip` and every own script passed
 (`runs/012_release_run.rst`).
 
-**Release 1.1 is not signed off yet.** It adds STATUS[4] FRAME_DONE, its
-enable IRQ_ENABLE[4] and the ID 0x51A70002 (Sitiawan-RIP Interface
-Specification, sections 10.2 to 10.4), made by ECO on release 1.0's own
-routed database (Sitiawan-RIP Specification, section 13). Run 013 made the
-ECO on run 012's database at commit e0d8a23 and gave
-`SIGNOFF PASS sitiawan_rip_eco: 30 passed; not applicable: rebuilt, levels, faults, record` on the ECO's configuration `sitiawan_rip_eco`, with every
-own script passing on its final database and views
-(`runs/013_frame_done_eco.rst`). Run 013 started from run 012's build and
-was run stage by stage, so it is not the release run: release 1.1 is made by
-one uninterrupted `make signoff` from a clean clone, which builds release
-1.0's database, the ECO and its sign-off, and that run has not been made.
+**Release 1.1 is signed off** (commit 44ccb14): run 014, one uninterrupted
+`make signoff` from a fresh clone with `build/` and `HOME` empty, rebuilt
+release 1.0's database byte for byte, made the ECO on it and gave
+`SIGNOFF PASS sitiawan_rip_eco: 31 passed; not applicable: rebuilt, levels, faults`
+on the ECO's configuration `sitiawan_rip_eco`, and every own script passed
+on the ECO's final database and views (`runs/014_release_run.rst`). It adds
+STATUS[4] FRAME_DONE, its enable IRQ_ENABLE[4] and the ID 0x51A70002
+(Sitiawan-RIP Interface Specification, sections 10.2 to 10.4), made by ECO
+on release 1.0's own routed database (Sitiawan-RIP Specification, section
+13). Software written for release 1.0 sees the differences listed in the
+interface specification, section 10.4.
 
 ## Targets and results
 
 Each figure names the run and the commit it comes from. Runs are recorded in
-`runs/`. Every figure below is release 1.1's from run 013 (the ECO of commit
-e0d8a23 on run 012's database, release 1.0's RTL of a61e70a with the patches
-in `eco/`), unless another run is named. Release 1.0's figures are in the
+`runs/`. Every figure below is release 1.1's from run 014 (the release run of
+commit 44ccb14: release 1.0's RTL of a61e70a with the patches in `eco/`, the
+ECO on release 1.0's database rebuilt in the same run), unless another run
+is named. Run 013, the ECO's development run at commit e0d8a23, gave the same
+databases and figures. Release 1.0's figures are in the
 Releases section.
 
 | Target | Required | Measured | Run, source |
 |---|---|---|---|
-| Core clock | 100 MHz, 0.3 ns setup and 0.05 ns hold uncertainty | SDC at 10.0 ns with both uncertainties and 5% derate; `signoff` sdc passes | 013 |
-| Setup, both modes | met at slow, typical and fast after extraction | func +0.1202 / +0.9170 / +0.8053 ns; shift +7.1074 / +8.2578 / +8.8821 ns | `signoff` slack, 013 |
-| Hold, both modes | met at slow, typical and fast after extraction | func +0.2067 / +0.1142 / +0.0628 ns; shift +0.2066 / +0.1141 / +0.0628 ns | `signoff` slack, 013 |
-| Head lanes (DDR, 4.0 ns, 8 pF) | setup and hold met at slow and fast | met within the slack above; port budgets pass | `signoff` slack, clocks, 013 |
-| Sustained line rate | at most 512 cycles a line | `line_cycles` 485 | bench run workload, 013 |
-| Active edges | at least 384 on a line | `active_edges` 464 | bench run workload, 013 |
-| Start latency | at most 8 core cycles | `start_latency_cycles` 4 in every run | bench, 013 |
-| Die outline | 7.03 to 7.12 mm2 (locked at RTL freeze) | 2,660 um square, 7.076 mm2 | `signoff` goals, 013 |
-| Starting utilization | 52% | 51.95% at the floorplan | scripts/check_floorplan.tcl, 013 |
-| Cell count | synthesised size within the specification's ceiling | 42,724 logic cells in the patched synthesis; `signoff` size passes | 013 |
-| Testbench, RTL and netlists | every run passes | all twelve runs of the patched bench (run frame_done added) on RTL, synthesised and final netlists | `signoff` bench, gatesim, 013 |
-| Coverage | 90% of lines and branches | 99.78% of lines, 99.60% of branches | `signoff` coverage, 013 |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30 and 15 of 20 caught (93.3% and 75.0%); no survivor in the new logic | `signoff` mutants, 013 |
-| Equivalence | final netlist equal to the patched synthesis | proved, register by register | `signoff` equiv, rtl, 013 |
-| ECO kept release 1.0 | ports, pins, pin order, outline, placement and clock tree unchanged but for the change | frozen passes: 114 cells added (target 142), 45 removed (95), 301 nets rerouted (426), none resized or moved | `signoff` frozen, goals, 013 |
-| Slew, capacitance, fanout | within the Liberty limits at every corner | no pin over at slow, typical or fast in either mode (run 013's first try had one net at fanout 10, mended) | `signoff` electrical, 013 |
-| Clock insertion | at most 3.5 ns at every flop and SRAM pin | core_clk 3.057 ns at slow in both modes; host_clk 1.821 ns and spi_sck 1.703 ns from their pads; host_clk registers 2.976 ns through the test multiplexer in the shift mode | scripts/check_clocks.tcl, 013 |
-| Clock skew | at most 0.6 ns | core_clk 0.589 ns at slow in both modes (2.468 to 3.057 ns, as in run 012), 0.405 ns at typical, 0.303 and 0.313 ns at fast (func, shift); host_clk 0.475 ns, spi_sck 0.121 ns at slow | scripts/check_clocks.tcl, 013 |
-| New registers on the ungated clock | never on a gated leaf | three leaves of u_spi_regs's ungated branch, 0.41 ns or more before the latest sink | `eco/change.tcl` report, clock check, 013 |
-| SRAM clock lead | 0 to 0.3 ns ahead of the unit's registers | every SRAM pin inside at every corner | scripts/check_clocks.tcl, 013 |
-| Clock-pin slew | 150 ps at typical | 80.306 ps at most at typical | `signoff` clocks, 013 |
-| Hold buffers | under 8% of cell area | 1.15% (606 cells) | scripts/check_clocks.tcl, 013 |
-| Idle power | at most 15% of full load at slow | 13.10% at slow (3.243 of 24.753 mW), 13.06% at typical, from the patched bench's workload | scripts/power_windows.sh, 013 |
-| Static IR drop | at most 3% per rail, fed at the pads | VDD 4.21 mV (0.35%), VSS 4.66 mV (0.39%) | `signoff` ir, 013 |
-| Electromigration | DC current density within the LEF limits | worst 29.8% of the limit (Metal3, VSS) | scripts/check_em.py, 013 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no pair breaks it | scripts/check_tm2_spacing.py, 013 |
-| Reset to known outputs | no X at any control output | none, on the patched RTL | scripts/reset_x.sh, 013 |
-| Routing | Metal1 to Metal5, no overflow, no DRC | the ECO rerouted 222 nets with 0 router violations; `signoff` routing and antenna pass | 013 |
-| Layout DRC and LVS | clean, no waiver | DRC passes (3 of 3 items, density in every 800 um window included, 6,140 s); LVS passes (28 of 28) | `signoff` drc, lvs, 013 |
-| Strict antenna deck | no gate over the kit's ratios (up to 220 may stand) | 0 markers, none over 220 (metal) or 22 (via) (7,749 s) | scripts/antenna_strict.sh on run 013's GDS |
-| Scan | four chains, host_data[3:0] to head_data[3:0] | 1,515 / 1,515 / 1,514 / 1,518 flops (the three new registers in chain 3); the shift simulation passes on every chain of the final netlist | scripts/check_floorplan.tcl, scan_shift.sh, 013 |
-| Pads | 72 in the board order | every edge in order | scripts/pad_list.tcl, 013 |
-| Hand-off views | LEF, netlists, SPEF, SDC and Liberty read back; models within 0.05 ns of flat timing | every view reads back; models within 0.026 ns on every judged port group at every corner | scripts/check_views.tcl, 013 |
+| Core clock | 100 MHz, 0.3 ns setup and 0.05 ns hold uncertainty | SDC at 10.0 ns with both uncertainties and 5% derate; `signoff` sdc passes | 014 |
+| Setup, both modes | met at slow, typical and fast after extraction | func +0.1202 / +0.9170 / +0.8053 ns; shift +7.1074 / +8.2578 / +8.8821 ns | `signoff` slack, 014 |
+| Hold, both modes | met at slow, typical and fast after extraction | func +0.2067 / +0.1142 / +0.0628 ns; shift +0.2066 / +0.1141 / +0.0628 ns | `signoff` slack, 014 |
+| Head lanes (DDR, 4.0 ns, 8 pF) | setup and hold met at slow and fast | met within the slack above; port budgets pass | `signoff` slack, clocks, 014 |
+| Sustained line rate | at most 512 cycles a line | `line_cycles` 485 | bench run workload, 014 |
+| Active edges | at least 384 on a line | `active_edges` 464 | bench run workload, 014 |
+| Start latency | at most 8 core cycles | `start_latency_cycles` 4 in every run | bench, 014 |
+| Die outline | 7.03 to 7.12 mm2 (locked at RTL freeze) | 2,660 um square, 7.076 mm2 | `signoff` goals, 014 |
+| Starting utilization | 52% | 51.95% at the floorplan | scripts/check_floorplan.tcl, 014 |
+| Cell count | synthesised size within the specification's ceiling | 42,724 logic cells in the patched synthesis; `signoff` size passes | 014 |
+| Testbench, RTL and netlists | every run passes | all twelve runs of the patched bench (run frame_done added) on RTL, synthesised and final netlists | `signoff` bench, gatesim, 014 |
+| Coverage | 90% of lines and branches | 99.78% of lines, 99.60% of branches | `signoff` coverage, 014 |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30 and 15 of 20 caught (93.3% and 75.0%); no survivor in the new logic | `signoff` mutants, 014 |
+| Equivalence | final netlist equal to the patched synthesis | proved, register by register | `signoff` equiv, rtl, 014 |
+| ECO kept release 1.0 | ports, pins, pin order, outline, placement and clock tree unchanged but for the change | frozen passes: 114 cells added (target 142), 45 removed (95), 301 nets rerouted (426), none resized or moved | `signoff` frozen, goals, 014 |
+| Slew, capacitance, fanout | within the Liberty limits at every corner | no pin over at slow, typical or fast in either mode (run 013's first try had one net at fanout 10, mended) | `signoff` electrical, 014 |
+| Clock insertion | at most 3.5 ns at every flop and SRAM pin | core_clk 3.057 ns at slow in both modes; host_clk 1.821 ns and spi_sck 1.703 ns from their pads; host_clk registers 2.976 ns through the test multiplexer in the shift mode | scripts/check_clocks.tcl, 014 |
+| Clock skew | at most 0.6 ns | core_clk 0.589 ns at slow in both modes (2.468 to 3.057 ns, as in run 012), 0.405 ns at typical, 0.303 and 0.313 ns at fast (func, shift); host_clk 0.475 ns, spi_sck 0.121 ns at slow | scripts/check_clocks.tcl, 014 |
+| New registers on the ungated clock | never on a gated leaf | three leaves of u_spi_regs's ungated branch, 0.41 ns or more before the latest sink | `eco/change.tcl` report, clock check, 014 |
+| SRAM clock lead | 0 to 0.3 ns ahead of the unit's registers | every SRAM pin inside at every corner | scripts/check_clocks.tcl, 014 |
+| Clock-pin slew | 150 ps at typical | 80.306 ps at most at typical | `signoff` clocks, 014 |
+| Hold buffers | under 8% of cell area | 1.15% (606 cells) | scripts/check_clocks.tcl, 014 |
+| Idle power | at most 15% of full load at slow | 13.10% at slow (3.243 of 24.753 mW), 13.06% at typical, from the patched bench's workload | scripts/power_windows.sh, 014 |
+| Static IR drop | at most 3% per rail, fed at the pads | VDD 4.21 mV (0.35%), VSS 4.66 mV (0.39%) | `signoff` ir, 014 |
+| Electromigration | DC current density within the LEF limits | worst 29.8% of the limit (Metal3, VSS) | scripts/check_em.py, 014 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no pair breaks it | scripts/check_tm2_spacing.py, 014 |
+| Reset to known outputs | no X at any control output | none, on the patched RTL | scripts/reset_x.sh, 014 |
+| Routing | Metal1 to Metal5, no overflow, no DRC | the ECO rerouted 222 nets with 0 router violations; `signoff` routing and antenna pass | 014 |
+| Layout DRC and LVS | clean, no waiver | DRC passes (3 of 3 items, density in every 800 um window included, 6,776 s); LVS passes (28 of 28) | `signoff` drc, lvs, 014 |
+| Strict antenna deck | no gate over the kit's ratios (up to 220 may stand) | 0 markers, none over 220 (metal) or 22 (via) (8,166 s) | scripts/antenna_strict.sh on run 014's GDS |
+| Scan | four chains, host_data[3:0] to head_data[3:0] | 1,515 / 1,515 / 1,514 / 1,518 flops (the three new registers in chain 3); the shift simulation passes on every chain of the final netlist | scripts/check_floorplan.tcl, scan_shift.sh, 014 |
+| Pads | 72 in the board order | every edge in order | scripts/pad_list.tcl, 014 |
+| Hand-off views | LEF, netlists, SPEF, SDC and Liberty read back; models within 0.05 ns of flat timing | every view reads back; models within 0.026 ns on every judged port group at every corner | scripts/check_views.tcl, 014 |
 
 ## Closed and open
 
-Closed for release 1.1 in run 013, each by the check named in the table:
-the change itself (bench, coverage, mutants, equivalence with the patched
-synthesis, the frozen comparison with release 1.0 and the change's targets),
-timing in both modes at every corner, the electrical limits, the clock tree
-with the three new registers, the own scripts on the ECO's database and
-views, DRC and LVS. `signoff/pending` holds no row.
+Closed for release 1.1 in run 014, its release run, each by the check named
+in the table: the change itself (bench, coverage, mutants, equivalence with
+the patched synthesis, the frozen comparison with release 1.0 and the
+change's targets), timing in both modes at every corner, the electrical
+limits, the clock tree with the three new registers, the own scripts on the
+ECO's database and views, DRC and LVS. `signoff/pending` holds no row.
 
 Open, and what the hand-off should know:
 
-* Release 1.1 has no release run yet: one uninterrupted `make signoff` from
-  a clean clone of the current commit (about five hours here: release 1.0's
-  flow to its GDS about 2 h 20 min, the ECO about 35 min, the sign-off and
-  own scripts about 2 h). A fresh clone's `make eco-views` on a copy of run
-  012's stages gave run 013's ECO databases byte for byte
-  (`runs/013_frame_done_eco.rst`, section 13.8).
 * core_clk skew at slow still has 11 ps of margin (0.589 ns against 0.6 ns),
   from `u_aet_ram1`'s clock pin (2.468 ns; no branch cell of the fix stage
   fits it) to two `u_head_out` registers on a leaf of their own (3.057 ns).
@@ -120,7 +116,7 @@ Open, and what the hand-off should know:
 | Release | Commit | Change | Verdict | How to build |
 |---|---|---|---|---|
 | 1.0 | e41e368 | first release | signed off: run 012, `SIGNOFF PASS sitiawan_rip: 30 passed`, every own script passes | `make signoff` at e41e368, or `make signoff-1.0` at the current commit |
-| 1.1 | not yet made | FRAME_DONE by ECO on 1.0's database | run 013 (development run, commit e0d8a23): `SIGNOFF PASS sitiawan_rip_eco: 30 passed`; no release run yet | `make signoff` at the current commit |
+| 1.1 | 44ccb14 | FRAME_DONE by ECO on 1.0's database | signed off: run 014, `SIGNOFF PASS sitiawan_rip_eco: 31 passed`, every own script passes | `make signoff` at 44ccb14 or at the current commit |
 
 Release 1.0 is commit e41e368. Run 012, one uninterrupted `make signoff
 THREADS=12` from a fresh clone of that commit with `build/` and `HOME` empty,
@@ -137,6 +133,27 @@ Its figures:
 * DRC 3 of 3 (6,845 s), LVS 28 of 28, record 22 of 22; strict antenna deck
   0 markers, none over 220 (metal) or 22 (via) (8,401 s).
 
+Release 1.1 is commit 44ccb14. Run 014, one uninterrupted `make signoff
+THREADS=12` from a fresh clone of that commit with `build/` and `HOME` empty,
+ran from 22:16 UTC on 26 December to 03:42 on 27 December 2026 (5 h 26 min).
+It rebuilt release 1.0's database (every stage's MD5 sum equal to run 012's)
+and release 1.0's clock check passed on it with run 012's figures; it then
+made the ECO (114 cells added, 45 removed, 301 nets rerouted, no release 1.0
+cell resized or moved, three registers added on leaves of `u_spi_regs`'s
+ungated core_clk branch and joined to scan chain 3) and gave
+`SIGNOFF PASS sitiawan_rip_eco: 31 passed; not applicable: rebuilt, levels, faults`
+(`runs/014_release_run.rst`); every own script passed on the ECO's final
+database and views. Its ECO databases are byte for byte those of run 013,
+the development run at commit e0d8a23. Its figures:
+
+* setup func +0.1202 / +0.9170 / +0.8053 ns and shift +7.1074 / +8.2578 / +8.8821 ns, hold func +0.2067 / +0.1142 / +0.0628 ns and shift +0.2066 / +0.1141 / +0.0628 ns
+  (slow / typical / fast);
+* cell area 865,913 um2, clock-pin slew 80.306 ps at typical, core_clk skew
+  0.589 / 0.405 / 0.303 ns (func) and insertion 3.057 ns at most, as release 1.0;
+* IR drop VDD 4.21 mV (0.35%), VSS 4.66 mV (0.39%), idle power 13.10% at slow (3.243 of 24.753 mW), 13.06% at typical;
+* DRC 3 of 3 (6,776 s), LVS 28 of 28, record 22 of 22; strict antenna deck
+  0 markers, none over 220 (metal) or 22 (via) (8,166 s).
+
 At the current commit release 1.0's RTL, testbench, model, constraints and
 flow scripts are those of e41e368, so make rebuilds its database, and
 `make signoff-1.0` runs its own sign-off and scripts. `make signoff` builds
@@ -151,8 +168,8 @@ in `build/eco/final` and `build/eco/views`; release 1.0's in
 `build/flow/final` and `build/flow/views`.
 
 `runs/signoff.csv` holds release 1.0's figures of run 012 under
-`sitiawan_rip` and release 1.1's of run 013 under `sitiawan_rip_eco`,
-written by `signoff run --record`.
+`sitiawan_rip` and release 1.1's under `sitiawan_rip_eco`, written by
+`signoff run --record` in run 013 and renewed unchanged on run 014's build.
 
 ## RTL freeze
 
