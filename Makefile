@@ -54,12 +54,6 @@ tm2-spacing: build/flow/place/sitiawan_rip.odb
 -include flow/Makefile
 -include flow/back.mk
 
-# The ECO's rules, but not in the sessions that run release 1.0's rules on the
-# ECO's build folder
-ifneq ($(FLOW_BUILD),build/eco)
--include eco/eco.mk
-endif
-
 check-chains: build/flow/scan/sitiawan_rip.odb
 	PLACE_DB=build/flow/scan/sitiawan_rip.odb FLOW_BUILD=build/flow openroad -no_init -exit scripts/check_floorplan.tcl
 
@@ -74,10 +68,9 @@ scan-shift: build/flow/scan/sitiawan_rip.odb
 # ----------------------------------------------------------------------------
 flow-ci: place check-floorplan tm2-spacing scan check-chains early scan-shift
 
-# Release 1.0's function checks, then release 1.1's on the patched copy
+# Bench, coverage and mutants
 function-ci:
 	$(MAKE) --no-print-directory function
-	$(MAKE) --no-print-directory eco-function eco-model-test
 
 ci: model-test check-cases reset-x
 	$(MAKE) --no-print-directory -j2 --output-sync=target function-ci flow-ci
@@ -92,9 +85,9 @@ final-checks: build/flow/final/sitiawan_rip.odb
 scan-shift-final: build/flow/final/sitiawan_rip.odb
 	bash scripts/scan_shift.sh build/flow/final/sitiawan_rip.odb
 
-# The README's picture, from release 1.1's final database, reduced to 64 colours
-picture: eco-final
-	QT_QPA_PLATFORM=offscreen PICTURE_DB=build/eco/final/sitiawan_rip.odb PICTURE=build/picture.png openroad -no_init -exit scripts/layout_picture.tcl
+# The README's picture, from the final database, reduced to 64 colours
+picture: build/flow/final/sitiawan_rip.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=build/flow/final/sitiawan_rip.odb PICTURE=build/picture.png openroad -no_init -exit scripts/layout_picture.tcl
 	convert build/picture.png -colors 64 PNG8:doc/images/sitiawan_rip_routed.png
 
 power-windows: build/flow/final/sitiawan_rip.odb
@@ -103,38 +96,36 @@ power-windows: build/flow/final/sitiawan_rip.odb
 check-chains-final: build/flow/final/sitiawan_rip.odb
 	PLACE_DB=build/flow/final/sitiawan_rip.odb FLOW_BUILD=build/flow openroad -no_init -exit scripts/check_floorplan.tcl
 
-# The stricter antenna deck on release 1.1's final GDS, about two hours
+# The stricter antenna deck on the final GDS, about two hours
 .PHONY: antenna-strict
-antenna-strict: eco-final
-	bash scripts/antenna_strict.sh build/eco/antenna build/eco/final/sitiawan_rip.gds
+antenna-strict: build/flow/final/sitiawan_rip.gds
+	bash scripts/antenna_strict.sh build/antenna build/flow/final/sitiawan_rip.gds
 
 # Pad list, checked against the board order, from the final database of
-# release 1.1. PAD_RUN names the run that built it and has no default.
+# the design. PAD_RUN names the run that built it and has no default.
 .PHONY: pad-list
-pad-list: eco-final
+pad-list: build/flow/final/sitiawan_rip.odb
 	@[ -n "$(PAD_RUN)" ] || { echo "PAD_RUN must name the run that built the final database"; exit 1; }
-	PAD_DB=build/eco/final/sitiawan_rip.odb PAD_RUN=$(PAD_RUN) PAD_LIST=doc/pad_list.rst \
+	PAD_DB=build/flow/final/sitiawan_rip.odb PAD_RUN=$(PAD_RUN) PAD_LIST=doc/pad_list.rst \
 	    openroad -no_init -exit scripts/pad_list.tcl
 
-# Release 1.0's own sign-off on its database. The command first, since the
-# current density check reads its IR results.
-.PHONY: signoff-1.0 stage-sums
-signoff-1.0: gds views
+# The sign-off of the design: the flow to the GDS and views, the command,
+# then every own script. The command runs first, since the current density
+# check reads its IR results; every own script runs even if one fails.
+.PHONY: own-checks stage-sums
+signoff: gds views
 	status=0; $(SIGNOFF) -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory -k reset-x check-floorplan scan-shift-final check-chains-final \
-	    check-clocks check-views final-checks power-windows || status=1; \
-	exit $$status
-
-# Release 1.1: release 1.0's database, its clock check for comparison with
-# the release run of 1.0, the ECO and the ECO's sign-off and own checks.
-signoff: gds
-	status=0; $(MAKE) --no-print-directory -j2 -k check-clocks eco-signoff || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory stage-sums || status=1; \
 	exit $$status
 
+own-checks:
+	$(MAKE) --no-print-directory -k reset-x check-floorplan scan-shift-final check-chains-final \
+	    check-clocks check-views final-checks power-windows
+
 # MD5 sums of every stage database, for the run record
 stage-sums:
-	md5sum build/flow/*/sitiawan_rip.odb build/eco/*/sitiawan_rip.odb | tee build/stage_sums.txt
+	md5sum build/flow/*/sitiawan_rip.odb | tee build/stage_sums.txt
 
 clean:
 	rm -rf build/*

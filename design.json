@@ -18,6 +18,7 @@
     "rtl/slope_divider.sv",
     "rtl/clk_rst.sv",
     "rtl/host_if.sv",
+    "rtl/revision_straps.sv",
     "rtl/spi_regs.sv",
     "rtl/cmd_parser.sv",
     "rtl/xform.sv",
@@ -78,7 +79,8 @@
       "+test=reset_cross +seed=8",
       "+test=spi +seed=9",
       "+test=head +seed=10",
-      "+test=scan +seed=11"
+      "+test=scan +seed=11",
+      "+test=frame_done +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -17,7 +17,7 @@ BIN_PIXELS = 1024
 BINS = 8
 LAYERS = 4
 
-ID_VALUE = 0x51A70001
+ID_VALUE = 0x51A70002
 
 OP_NOP = 0x0
 OP_FRAME = 0x1
@@ -32,6 +32,10 @@ FLAG_ORDER = 0x1
 FLAG_BANK_FULL = 0x2
 FLAG_UNDERRUN = 0x4
 FLAG_LINE_START_ERR = 0x8
+FLAG_FRAME_DONE = 0x10
+
+STICKY_MASK = 0x1F
+IRQ_ENABLE_RESET = 0x0F
 
 
 class ModelError(Exception):
@@ -492,6 +496,53 @@ class Chip:
     def line_budget(self):
         """Most cycles a line may take by the throughput budget."""
         return max((s.table + s.new + self.window_depth + 16 for s in self.line_stats), default=0)
+
+
+# ----------------------------------------------------------------------------
+# FRAME_DONE and irq, from release 1.1
+# ----------------------------------------------------------------------------
+class Cycle:
+    """What the status register sees in one core cycle."""
+
+    def __init__(self, busy=False, aborting=False, clear=False, reset=False):
+        self.busy = busy
+        self.aborting = aborting
+        self.clear = clear
+        self.reset = reset
+
+
+def frame_done_trace(cycles):
+    """FRAME_DONE as read in each cycle.
+
+    The first cycle in which BUSY reads 0 sets the bit for the next cycle,
+    unless an abort is being handled. A write of 1 in that same cycle loses
+    to the set. rst_n clears the bit, and BUSY is 0 in reset, so leaving
+    reset sets nothing.
+    """
+    done = False
+    busy_before = False
+    trace = []
+    for cycle in cycles:
+        if cycle.reset:
+            done = False
+            busy_before = False
+            trace.append(done)
+            continue
+        trace.append(done)
+        if busy_before and not cycle.busy and not cycle.aborting:
+            done = True
+        elif cycle.clear:
+            done = False
+        busy_before = cycle.busy
+    return trace
+
+
+def irq_trace(status, enable):
+    """irq in each cycle from STATUS and IRQ_ENABLE in the cycle before."""
+    trace = [False]
+    for flags, mask in zip(status[:-1], enable[:-1]):
+        trace.append(bool(flags & mask & STICKY_MASK))
+    return trace
 
 
 # ----------------------------------------------------------------------------

@@ -15,6 +15,7 @@ rtl/record_queue.sv
 rtl/slope_divider.sv
 rtl/clk_rst.sv
 rtl/host_if.sv
+rtl/revision_straps.sv
 rtl/spi_regs.sv
 rtl/cmd_parser.sv
 rtl/xform.sv

@@ -139,6 +139,7 @@ module rip_core
     .rst_n                (core_rst_n),
     .spi_rst_n            (spi_rst_n),
     .test_mode            (test_mode),
+    .abort_clear          (abort_clear),
     .set_a                (set_a),
     .set_b                (set_b),
     .set_c                (set_c),

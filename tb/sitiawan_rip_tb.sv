@@ -26,15 +26,16 @@ module sitiawan_rip_tb;
   localparam logic [6:0] REG_LINE_CYCLES = 7'h0B;
   localparam logic [6:0] REG_ACTIVE_PEAK = 7'h0C;
 
-  localparam logic [31:0] ID_VALUE       = 32'h51A7_0001;
+  localparam logic [31:0] ID_VALUE       = 32'h51A7_0002;
 
   localparam logic [3:0] ORDER           = 4'h1;
   localparam logic [3:0] BANK_FULL       = 4'h2;
   localparam logic [3:0] UNDERRUN        = 4'h4;
   localparam logic [3:0] LINE_START_ERR  = 4'h8;
 
-  localparam int STATUS_PENDING = 8;
-  localparam int STATUS_BUSY    = 9;
+  localparam int STATUS_FRAME_DONE = 4;
+  localparam int STATUS_PENDING    = 8;
+  localparam int STATUS_BUSY       = 9;
 
   // --------------------------------------------------------------------------
   // Chip
@@ -339,6 +340,50 @@ module sitiawan_rip_tb;
     spi_write(REG_STATUS, {28'h0, flags});
   endtask
 
+  // irq edges by core cycle. Cycle k begins at the rising core_clk edge that
+  // makes core_cycles k, and irq is read at the falling edge inside it.
+  int      irq_rises      = 0;
+  int      irq_falls      = 0;
+  longint  irq_rise_cycle = -1;
+  longint  irq_fall_cycle = -1;
+  realtime irq_rise_time  = 0;
+  logic    irq_last       = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (irq === 1'b1 && irq_last !== 1'b1) begin
+      irq_rises++;
+      irq_rise_cycle = core_cycles;
+      irq_rise_time  = $realtime;
+    end
+    if (irq !== 1'b1 && irq_last === 1'b1) begin
+      irq_falls++;
+      irq_fall_cycle = core_cycles;
+    end
+    irq_last = irq;
+  end
+
+  // Return just after the rising core_clk edge that begins cycle target
+  task automatic at_cycle(input longint target, input real phase, input string what);
+    if (core_cycles >= target) fail($sformatf("bench: %s: cycle %0d already passed", what, target));
+    while (core_cycles < target - 1) @(negedge core_clk);
+    @(posedge core_clk);
+    #(phase);
+  endtask
+
+  // SPI write whose edge 39 falls SPI_EDGE_PHASE ns into cycle edge_cycle.
+  // Edge 39 comes 79 half periods of spi_sck after chip select falls.
+  localparam real SPI_EDGE_PHASE = 3.0;
+
+  task automatic spi_write_at(input longint edge_cycle, input logic [6:0] address,
+                              input logic [31:0] data, input string what);
+    logic [31:0] unused;
+    longint lead;
+    lead = longint'(79.0 * spi_half / period);
+    at_cycle(edge_cycle - lead, SPI_EDGE_PHASE, what);
+    spi_transfer(1'b0, address, data, 48, unused);
+    #(2.0 * spi_half);
+  endtask
+
   task automatic wait_settings_taken(input string what);
     logic [31:0] data;
     int tries = 0;
@@ -512,7 +557,7 @@ module sitiawan_rip_tb;
 
   task automatic reset_values(input string what);
     expect_register(REG_ID,          32'hFFFF_FFFF, ID_VALUE,      what);
-    expect_register(REG_STATUS,      32'h0000_030F, 32'h0,         what);
+    expect_register(REG_STATUS,      32'h0000_031F, 32'h0,         what);
     expect_register(REG_IRQ_ENABLE,  32'hFFFF_FFFF, 32'hF,         what);
     expect_register(REG_POLARITY,    32'hFFFF_FFFF, 32'hF,         what);
     expect_register(REG_MATRIX_A,    32'hFFFF_FFFF, 32'h1_0000,    what);
@@ -581,6 +626,7 @@ module sitiawan_rip_tb;
       "spi":         run_spi();
       "head":        run_head();
       "scan":        run_scan();
+      "frame_done":  run_frame_done();
       default:       fail({"unknown test ", test_name});
     endcase
 

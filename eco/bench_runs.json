@@ -1,1 +1,0 @@
-{"added": ["+test=frame_done +seed=12"]}
