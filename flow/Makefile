@@ -14,17 +14,19 @@ SYNTH_DB     := $(FLOW_BUILD)/synth/sitiawan_rip.odb
 FLOORPLAN_DB := $(FLOW_BUILD)/floorplan/sitiawan_rip.odb
 PLACE_DB     := $(FLOW_BUILD)/place/sitiawan_rip.odb
 SCAN_DB      := $(FLOW_BUILD)/scan/sitiawan_rip.odb
+SPARES_DB    := $(FLOW_BUILD)/spares/sitiawan_rip.odb
 ORFS_WORK    := $(FLOW_BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/sitiawan_rip/base
 
 SDC_FILES    := constraints/sitiawan_rip_func.sdc constraints/sitiawan_rip_shift.sdc
 
-.PHONY: synth floorplan place scan check-place check-floorplan clean-flow FORCE
+.PHONY: synth floorplan place scan spares check-place check-floorplan clean-flow FORCE
 
 synth:     $(SYNTH_DB)
 floorplan: $(FLOORPLAN_DB)
 place:     $(PLACE_DB) check-place
 scan:      $(SCAN_DB)
+spares:    $(SPARES_DB)
 
 # ============================================================================
 # Content stamps
@@ -50,6 +52,9 @@ $(FLOW_BUILD)/place/inputs.sha256: $(FLOORPLAN_DB) FORCE
 
 $(FLOW_BUILD)/scan/inputs.sha256: $(PLACE_DB) FORCE
 	$(call content_stamp,$(PLACE_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/scan.tcl)
+
+$(FLOW_BUILD)/spares/inputs.sha256: $(SCAN_DB) FORCE
+	$(call content_stamp,$(SCAN_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES))
 
 # ============================================================================
 # Synthesis (ORFS)
@@ -94,6 +99,15 @@ $(SCAN_DB): $(FLOW_BUILD)/scan/inputs.sha256
 	FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD) $(FLOW_DIR)/scan.tcl > $(FLOW_BUILD)/scan/scan.log 2>&1 \
 	    || { tail -40 $(FLOW_BUILD)/scan/scan.log; exit 1; }
 	cat $(FLOW_BUILD)/scan/chains.rpt
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+$(SPARES_DB): $(FLOW_BUILD)/spares/inputs.sha256
+	FLOW_BUILD=$(FLOW_BUILD) $(OPENROAD) $(FLOW_DIR)/spares.tcl > $(FLOW_BUILD)/spares/spares.log 2>&1 \
+	    || { tail -40 $(FLOW_BUILD)/spares/spares.log; rm -f $@; exit 1; }
+	head -5 $(FLOW_BUILD)/spares/spares.rpt
 
 # ============================================================================
 # Checks

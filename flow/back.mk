@@ -5,7 +5,7 @@
 BACK_THREADS  := 10
 BACK_OPENROAD := openroad -no_init -threads $(BACK_THREADS) -exit
 
-SCAN_DB   ?= $(FLOW_BUILD)/scan/sitiawan_rip.odb
+SPARES_DB ?= $(FLOW_BUILD)/spares/sitiawan_rip.odb
 CTS_DB    := $(FLOW_BUILD)/cts/sitiawan_rip.odb
 ROUTE_DB  := $(FLOW_BUILD)/route/sitiawan_rip.odb
 ECO_DB    := $(FLOW_BUILD)/eco/sitiawan_rip.odb
@@ -25,8 +25,8 @@ gds:   $(FINAL_GDS)
 # Content stamps
 # ============================================================================
 
-$(FLOW_BUILD)/cts/inputs.sha256: $(SCAN_DB) FORCE
-	$(call content_stamp,$(SCAN_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_leaves.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES))
+$(FLOW_BUILD)/cts/inputs.sha256: $(SPARES_DB) FORCE
+	$(call content_stamp,$(SPARES_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_leaves.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES))
 
 $(FLOW_BUILD)/route/inputs.sha256: $(CTS_DB) FORCE
 	$(call content_stamp,$(CTS_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/route.tcl $(FLOW_DIR)/wire_rc.tcl $(FLOW_DIR)/layer_rc.tcl $(SDC_FILES))

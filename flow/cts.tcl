@@ -96,7 +96,7 @@ if {[info exists ::env(CTS_STEP)] && $::env(CTS_STEP) in {slow fast}} {
 # Design
 # ============================================================================
 
-load_stage [stage_db scan]
+load_stage [stage_db spares]
 read_sdc $sdc_func
 source $project_root/flow/wire_rc.tcl
 

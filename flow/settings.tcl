@@ -121,3 +121,17 @@ set repair_slew_margin 20
 set repair_cap_margin  20
 set min_routing_layer  Metal2
 set max_routing_layer  Metal5
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# Bins of about 200 um; a bin whose standard cells fill at least a tenth of
+# its free area gets one module. Plan figures, see the specification's
+# section on spare cells.
+set spare_bin_count      10
+set spare_bin_fill       0.10
+set spare_module_plan    70
+set spare_cell_plan      1600
+set spare_plan_tolerance 0.2
+set spare_reach_limit    150.0
