@@ -758,9 +758,10 @@ state of ``irq`` and of ``read_hold_q[0]``, ``read_hold_q[1]`` and
 The change is made on release 1.0's own routed database, as a block takes a
 late change after sign-off, so that the placement, the clock tree and the
 closure of release 1.0 are kept. Release 1.0's RTL, testbench, model,
-constraints and flow scripts stay as they are, and make rebuilds release
-1.0's database from them. The RTL, testbench and model changes are patches in
-``eco/`` that make applies to a copy under ``build/eco/src``.
+constraints and flow scripts stayed as they were, and make rebuilt release
+1.0's database from them. The RTL, testbench and model changes were patches in
+``eco/`` that make applied to a copy under ``build/eco/src`` (commit 44ccb14).
+Release 2.0 takes the patched sources as its own (section 14).
 
 The ECO stage then works in the steps given below.
 
@@ -813,3 +814,117 @@ bound the cells added (142, a quarter over the 114 cells of the synthesised
 cones and registers), the cells removed (95, the size of release 1.0's cones of
 the changed registers), the nets rerouted (426, three for each added cell)
 and hold the cells of release 1.0 unmoved and unresized.
+
+14. Release 2.0: a base for metal-only changes
+==============================================
+
+14.1 Sources and identity
+-------------------------
+
+Release 2.0 implements release 1.1's function afresh, on the same floorplan,
+pads, grid, clock plan, constraints and budgets, with a population of spare
+cells and a metal-programmable revision field, so that later fixes can be
+made in the metal layers alone. Release 1.1's patched RTL, testbench and model
+are the sources in ``rtl/``, ``tb/`` and ``model/``. Every later 2.x release
+is one cumulative metal change on release 2.0's final database.
+
+From release 2.0 on, the ID register holds three fields, given in the table
+below. Release 2.0 reads 0x51A70200. The earlier IDs, 0x51A70001 and
+0x51A70002, are whole release numbers and not these fields.
+
+==========  =================  =======================================
+Bits        Field              Release 2.0
+==========  =================  =======================================
+ID[31:16]   Part number        0x51A7
+ID[15:8]    Base revision      0x02, set in the RTL
+ID[7:0]     Metal revision     0x00, set by the revision straps
+==========  =================  =======================================
+
+14.2 Revision straps
+--------------------
+
+Each bit of the metal revision comes from its own pair of tie cells, one
+``sg13g2_tiehi`` and one ``sg13g2_tielo``, in the module ``revision_straps``
+(instance ``u_core/u_spi_regs/u_revision_straps``). The bit's net is joined to
+one cell of the pair, and a metal-only change flips the bit by moving the net
+to the other cell. The module is kept whole through synthesis, and the flow
+marks its cells and nets dont_touch from the floorplan on, so that no constant
+is folded into the read multiplexer and the tie repair leaves the pairs alone.
+The spare stage places the eight pairs abutted in one row, in bit order, at
+the centre of ``u_spi_regs``'s cells.
+
+14.3 Spare cells
+----------------
+
+A spare module holds the 17 cells listed below and its own tie cells. The
+delay cells and the diode are there because a metal-only change can add no
+cell. A new path into an SRAM input needs 0.5 to 0.7 ns of hold delay at the
+slow corner, which one spare gate (about 0.12 ns) does not give, and a long
+new route may need a diode.
+
+=================  ======  ==========================================
+Cell               Count   Use
+=================  ======  ==========================================
+``inv_2``          2       Inversion, small repeater
+``nand2_2``        2       Logic
+``nor2_2``         2       Logic
+``dlygate4sd3_1``  2       Hold delay on a new path
+``and2_2``         1       Logic
+``or2_2``          1       Logic
+``xor2_1``         1       Logic
+``mux2_2``         1       Select
+``a21oi_2``        1       Logic
+``o21ai_1``        1       Logic
+``buf_4``          1       Repeater of a long new net
+``antennanp``      1       Antenna diode of a long new net
+``sdfrbpq_1``      1       Register
+``tielo``          4       Ties of the gate and flop inputs
+``tiehi``          1       Tie of the flop's reset
+=================  ======  ==========================================
+
+Every gate input, the diode and the flop's D, SCD and SCE are tied low, and
+the flop's RESET_B high, each tie cell driving at most eight pins (the
+Liberty fanout limit). The outputs are left open. The gates and ties are
+dont_touch. The flop is not, because the tree builder stops on a dont_touch
+flop. The flop stays out of the scan chains.
+
+The core is divided into 10 by 10 bins of 195 um. A bin receives one module
+when the area of its standard cells is at least 10% of its free area (the
+bin less the macros and their 10 um halos). The stage reads both from the
+placed database after scan stitching, places the module's cells at the
+centroid of the bin's cells and legalises them with the rest. The plan
+expected about 70 modules, about 1,600 cells with their ties and a module
+within about 150 um of every logic cell.
+
+A later change finds the spares by name, in the netlist or the database.
+Module ``spare_CC_RR`` serves bin column CC and row RR, counted from the
+core's lower left corner, and its cells are named ``spare_CC_RR_KIND_N``
+(``spare_04_04_nand2_2_1``, for example). The stage's report
+``build/flow/spares/spares.tsv`` gives each module's bin, centroid, unit and
+clock net, and a query such as ``get_cells spare_*_sdfrbpq_1_*`` lists the
+spare flops.
+
+14.4 Clocking of the spare flops
+--------------------------------
+
+Before the clock tree is built, each spare flop's clock pin is connected to
+the clock net of the unit that fills its bin, that is, the unit with the most
+cell area in the bin among those with core_clk registers. The net is found
+from the clock pins of the unit's registers, behind the unit's root gate, so
+the flop idles with its unit and a register added to a gated unit holds while
+the unit's gate is closed. Only the bins of ``u_spi_regs`` and ``u_clk_rst``
+use the ungated core_clk net. The host_clk and spi_sck domains have no spare
+flop of their own. The tree builder then hangs the spare flops on the unit's
+branch as ordinary sinks, so they count in core_clk's skew, insertion and
+idle power.
+
+14.5 What a metal-only change may do
+------------------------------------
+
+A metal-only change connects spare gates, spare flops and revision straps,
+and reroutes nets on Metal1 to Metal5. It keeps every cell, fill cell and
+position of the base, which the sign-off's ``frozen`` table checks with
+``base_layers``, and it has its own sign-off configuration with the chip's
+limits. A new register in a gated unit uses a spare flop of one of that unit's
+bins.
+

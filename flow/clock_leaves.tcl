@@ -7,8 +7,11 @@
 # five or six registers that each buffer drives, so their clock pins saw up
 # to 204 ps of slew at the typical corner. Each leaf buffer goes to the
 # centre of its registers, and where they lie in two groups apart, to the
-# larger group, with a new buffer beside the other. The long wire then lies
-# on a buffer's input, where the slew is not judged.
+# larger group, with a copy of the leaf buffer beside the other. The long
+# wire then lies on a buffer's input, where the slew is not judged. The copy
+# is driven from the leaf's own parent net: a buffer below the leaf put its
+# registers one stage late, 0.13 to 0.19 ns behind their neighbours at slow,
+# and made the leaf a branch net whose other registers took a stage too.
 set leaf_distance 100.0
 proc distance {a b} {
     return [expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / double($::dbu)}]
@@ -74,7 +77,7 @@ proc place_clock_leaves {prefix} {
             if {[$iterm isOutputSignal]} {
                 set driver $inst
             } elseif {[$master isSequential] && ![$master isBlock]} {
-                lappend sinks [concat [$inst getLocation] [list [pin_of $iterm]]]
+                lappend sinks [concat [$inst getLocation] [list [pin_of $iterm] $iterm]]
             } elseif {![string match clkload* [$inst getName]] && [$master getName] ne "sg13g2_antennanp"} {
                 set leaf 0
             }
@@ -93,7 +96,7 @@ proc place_clock_leaves {prefix} {
             lappend plans [list move $driver $middle [llength $main]]
         }
         if {[llength $other]} {
-            lappend plans [list split $net [centre $other] [lmap sink $other {lindex $sink 2}]]
+            lappend plans [list split $driver [centre $other] [lmap sink $other {lindex $sink 3}]]
         }
     }
     foreach plan $plans {
@@ -104,9 +107,21 @@ proc place_clock_leaves {prefix} {
             $object setLocation {*}$place
             lappend moved $object
         } else {
-            insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [sta_pins $detail] \
-                -location [lmap value $place {expr {$value / double($dbu)}}] -buffer_name ${prefix}_[incr split]
-            puts [format "Leaf net %-40s %d registers apart on ${prefix}_%d" [$object getName] [llength $detail] $split]
+            set leaf_net [[$object findITerm X] getNet]
+            set copy [odb::dbInst_create $block [$object getMaster] ${prefix}_[incr split]]
+            set copy_net [odb::dbNet_create $block ${prefix}_net_$split]
+            $copy_net setSigType CLOCK
+            [$copy findITerm A] connect [[$object findITerm A] getNet]
+            [$copy findITerm X] connect $copy_net
+            [$copy findITerm VDD] connect [$block findNet VDD]
+            [$copy findITerm VSS] connect [$block findNet VSS]
+            foreach sink $detail {
+                $sink disconnect
+                $sink connect $copy_net
+            }
+            $copy setLocation {*}$place
+            $copy setPlacementStatus PLACED
+            puts [format "Leaf net %-40s %d registers apart on ${prefix}_%d" [$leaf_net getName] [llength $detail] $split]
         }
     }
     return [list $moved $split]

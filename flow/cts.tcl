@@ -304,6 +304,7 @@ estimate_parasitics -placement
 
 lassign [place_clock_leaves clkleaf] leaves_moved leaves_added
 puts "Leaf buffers moved: [llength $leaves_moved], added: $leaves_added"
+estimate_parasitics -placement
 set branch_leaves [hang_branch_registers clkregister]
 puts "Leaf buffers for registers on branch nets: $branch_leaves"
 detailed_placement
