@@ -63,10 +63,15 @@ density-map: build/flow/scan/sitiawan_rip.odb
 scan-shift: build/flow/scan/sitiawan_rip.odb
 	bash scripts/scan_shift.sh
 
+# Testbench ID read on the synthesised and final netlists
+.PHONY: netlist-id netlist-id-final
+netlist-id: build/flow/synth/sitiawan_rip.odb
+	bash scripts/netlist_id.sh build/flow/synth/sitiawan_rip.v
+
 # ----------------------------------------------------------------------------
 # Continuous integration: the function checks run beside the flow
 # ----------------------------------------------------------------------------
-flow-ci: place check-floorplan tm2-spacing scan check-chains early scan-shift
+flow-ci: place check-floorplan tm2-spacing scan check-chains early scan-shift netlist-id
 
 # Bench, coverage and mutants
 function-ci:
@@ -84,6 +89,9 @@ final-checks: build/flow/final/sitiawan_rip.odb
 
 scan-shift-final: build/flow/final/sitiawan_rip.odb
 	bash scripts/scan_shift.sh build/flow/final/sitiawan_rip.odb
+
+netlist-id-final: build/flow/final/sitiawan_rip.odb
+	bash scripts/netlist_id.sh build/flow/final/sitiawan_rip.v
 
 # The README's picture, from the final database, reduced to 64 colours
 picture: build/flow/final/sitiawan_rip.odb
@@ -121,7 +129,7 @@ signoff: gds views
 
 own-checks:
 	$(MAKE) --no-print-directory -k reset-x check-floorplan scan-shift-final check-chains-final \
-	    check-clocks check-views final-checks power-windows
+	    check-clocks check-views final-checks power-windows netlist-id netlist-id-final
 
 # MD5 sums of every stage database, for the run record
 stage-sums:

@@ -313,3 +313,56 @@ lowercase are runs of the patched testbench.
 |      | and the frozen comparison would    |          | database, with its own sign-off              | and its frozen check     |
 |      | prove nothing                      |          | configuration, frozen table and targets      |                          |
 +------+------------------------------------+----------+----------------------------------------------+--------------------------+
+
+
+5. Review of the base for release 2.0
+=====================================
+
+Release 2.0 implements release 1.1 afresh with spare cells and a
+metal-programmable revision field (Sitiawan-RIP Specification, section 14).
+Its plan was worked through against the requirements, the plan of release
+1.1 and release 1.1's results before the flow was changed. The findings are
+given below.
+
++------+------------------------------------+----------+----------------------------------------------+--------------------------+
+| ID   | Failing case                       | Severity | Fix                                          | Covered by               |
++======+====================================+==========+==============================================+==========================+
+| S1   | About 70 spare flops on the        | Serious  | Each spare flop hangs on the clock net of    | spare check (clock net   |
+|      | ungated core_clk net, each on a    |          | the unit that fills its bin, behind the      | of every spare flop),    |
+|      | leaf of its own, burn about        |          | unit's root gate; only the bins of           | clock check (spare flops |
+|      | 8.5 uW each at slow, 0.60 mW in    |          | ``u_spi_regs`` and ``u_clk_rst`` use the     | among the core_clk       |
+|      | all against 0.553 mW of room in    |          | ungated net                                  | sinks) and power check   |
+|      | release 1.1's idle figure, so idle |          |                                              | (idle figure with the    |
+|      | reaches about 15.2% of full load;  |          |                                              | spares) on release       |
+|      | a spare flop on the ungated net    |          |                                              | 2.0's final database     |
+|      | used as a register of a gated unit |          |                                              |                          |
+|      | keeps loading while the unit's     |          |                                              |                          |
+|      | gate is closed, which the          |          |                                              |                          |
+|      | equivalence check fails            |          |                                              |                          |
++------+------------------------------------+----------+----------------------------------------------+--------------------------+
+| S2   | A metal-only 2.1 takes release     | Minor    | Every 2.x release is one cumulative metal    | the release run's        |
+|      | 2.0's flow (159 minutes in run     |          | change on release 2.0's final database; the  | timeline                 |
+|      | 014, 79 of them the recovery ECO), |          | setup lost between global and detailed       |                          |
+|      | its own route, fill, GDS, views,   |          | routing is fixed at its cause so that the    |                          |
+|      | the sign-off and the own scripts,  |          | flow takes about 2 hours                     |                          |
+|      | about 5 h 25 min, and a 2.2        |          |                                              |                          |
+|      | stacked on 2.1 about 6 h           |          |                                              |                          |
++------+------------------------------------+----------+----------------------------------------------+--------------------------+
+| S3   | A metal-only change can add no     | Minor    | Each module holds two ``dlygate4sd3_1`` and  | spare report and spare   |
+|      | delay cell or diode: a bucket      |          | one ``antennanp``                            | check                    |
+|      | bank's address bit through one     |          |                                              |                          |
+|      | spare gate gets about 0.12 ns      |          |                                              |                          |
+|      | against 0.5 to 0.7 ns of SRAM      |          |                                              |                          |
+|      | input hold at slow, and antenna    |          |                                              |                          |
+|      | repair of the base needed 167      |          |                                              |                          |
+|      | diodes and jumpers                 |          |                                              |                          |
++------+------------------------------------+----------+----------------------------------------------+--------------------------+
+| S4   | The new ID fields would read       | Minor    | The fields apply from 0x51A70200 on, the     | testbench ID read on the |
+|      | release 1.1's 0x51A70002 as base   |          | earlier IDs are whole release numbers, and   | RTL and on the           |
+|      | revision 0 and metal revision 2,   |          | FRAME_DONE is present at every ID from       | synthesised and final    |
+|      | though 1.1 changed base layers,    |          | 0x51A70002 up                                | netlists; Interface      |
+|      | and a driver that checks ID[7:0]   |          |                                              | Specification, ID        |
+|      | for FRAME_DONE leaves it off on    |          |                                              | register                 |
+|      | release 2.0                        |          |                                              |                          |
++------+------------------------------------+----------+----------------------------------------------+--------------------------+
+

@@ -50,8 +50,9 @@ Signal                                     Requirement
 ``head_data``, ``head_valid``              Valid 4.0 ns before each edge of ``head_clk`` and held
                                            until that edge at least
 ``spi_sck``                                Period 40 ns at least
-``spi_mosi``, ``spi_cs_n``                 Change between 0 ns and 18 ns after a rising edge of
+``spi_mosi``                               Changes between 0 ns and 18 ns after a rising edge of
                                            ``spi_sck``
+``spi_cs_n``                               Falls and rises as section 10.1 gives
 ``spi_miso``                               Valid 18 ns before the next rising edge of ``spi_sck``,
                                            held until that edge at least
 ``head_line_start``                        High and low for 20 ns each at least
@@ -558,8 +559,9 @@ Edges        Write                               Read
 Bit 31 of read data is launched after edge 15 and bit 0 after edge 46.
 ``spi_miso`` is 0 at all other times. Edges after the last of a transaction
 are ignored until ``spi_cs_n`` rises. ``spi_cs_n`` falls at least 22 ns before
-edge 0, rises no earlier than 20 ns after the last edge and stays high for
-40 ns at least.
+edge 0 and rises at least 20 ns after the last edge of the transaction, which
+is edge 39 of a write, edge 47 of a read or the last edge before a cut.
+Between transactions it stays high for the minimum of section 12.1.
 
 A write takes effect in core_clk within 5 core_clk cycles after edge 39. A
 read returns the register as it was in the core_clk cycle that copied it,
@@ -575,7 +577,8 @@ read-only registers are ignored.
 =======  ===================  ===========  ============  ==========================================
 Address  Name                 Access       Reset         Fields
 =======  ===================  ===========  ============  ==========================================
-0x00     ID                   RO           0x51A70002    Chip identity (0x51A70001 in release 1.0)
+0x00     ID                   RO           0x51A70200    [31:16] part number, [15:8] base revision,
+                                                         [7:0] metal revision
 0x01     STATUS               RO, W1C      0             [0] ORDER, [1] BANK_FULL, [2] UNDERRUN,
                               on [4:0]                   [3] LINE_START_ERR, [4] FRAME_DONE,
                                                          [8] SETTINGS_PENDING, [9] BUSY
@@ -607,6 +610,24 @@ input, and saturates at 0xFFFF. ACTIVE_PEAK holds the largest number of
 records merged on one line (stream A and stream N together). A write of any
 value clears either register.
 
+From release 2.0 on, ID holds the part number 0x51A7, a base revision and a
+metal revision. The base revision changes with a release that changes base
+layers. The metal revision changes with a release made by a metal-only change
+of that base, which keeps ID[31:8]. The IDs of earlier releases are whole
+release numbers and carry no fields. The IDs are listed below.
+
+============  =======  ===============  ===============  ==========
+ID            Release  Base revision    Metal revision   FRAME_DONE
+============  =======  ===============  ===============  ==========
+0x51A70001    1.0      none             none             absent
+0x51A70002    1.1      none             none             present
+0x51A70200    2.0      0x02             0x00             present
+============  =======  ===============  ===============  ==========
+
+FRAME_DONE and IRQ_ENABLE[4] are present at every ID from 0x51A70002 up.
+Software decides whether they are present from the whole ID, never from
+ID[7:0] alone.
+
 10.3 Status and interrupt
 -------------------------
 
@@ -626,15 +647,30 @@ Bit   Name                Set when
                           head pads (a command, edge, band or unsent line)
 ====  ==================  ============================================================
 
-The sticky bits are cleared only by writing 1 to them or by ``rst_n``. BUSY
-does not look at the FIFO, and it stays 1 until the head has taken the last
-line of the frame. ``irq`` is the OR of STATUS[4:0] AND IRQ_ENABLE[4:0],
-registered in core_clk, so it follows a change of either register one
-core_clk cycle later and stays high until the cause is cleared or disabled.
+The sticky bits are cleared only by writing 1 to them or by ``rst_n``.
+``irq`` is the OR of STATUS[4:0] AND IRQ_ENABLE[4:0], registered in core_clk,
+so it follows a change of either register one core_clk cycle later and stays
+high until the cause is cleared or disabled.
 
-FRAME_DONE is set in the core_clk cycle after the first cycle in which BUSY
-reads 0, so ``irq`` rises two core_clk cycles after BUSY falls when
-IRQ_ENABLE[4] is 1. An abort is being handled from the cycle in which the
+BUSY does not look at the FIFO. It stays 1 until the head has taken the last
+line of the frame and then falls in a fixed core_clk cycle, provided that no
+later entry has left the FIFO by then. Let L be the cycle in which word 511 of
+that line is at the ``head_data`` pads (section 9.1). BUSY, FRAME_DONE and
+``irq`` then change in the cycles given below. The output stage and the status
+registers are both in the core_clk domain, so these cycles do not vary.
+
+=====  ==============================================================
+Cycle  Outcome
+=====  ==============================================================
+L      Word 511 of the frame's last line on ``head_data``
+L+1    ``head_valid`` is 0
+L+2    BUSY reads 0, for the first time
+L+3    FRAME_DONE reads 1
+L+4    ``irq`` is 1, when IRQ_ENABLE[4] is 1
+=====  ==============================================================
+
+An SPI read sees these values in the cycle that copies the register
+(section 10.1). An abort is being handled from the cycle in which the
 core sees ``abort`` until the flush of section 12.3 ends, and a fall of BUSY
 in that time sets nothing. A frame whose successor's commands reach the
 parser before its last line is sent keeps BUSY at 1, so frames sent back to
@@ -642,8 +678,11 @@ back give one FRAME_DONE, when the last of them has been sent. FRAME_DONE is
 not set while ``rst_n`` is low, nor by the first cycles after reset, since
 BUSY is 0 there.
 
-10.4 Changes from release 1.0
------------------------------
+10.4 Changes from earlier releases
+----------------------------------
+
+Release 2.0 changes only the ID, which reads 0x51A70200 with the fields of
+section 10.2. Every other register, bit and timing is that of release 1.1.
 
 Release 1.1 adds FRAME_DONE and its enable and changes the ID. Software
 written for release 1.0 sees the differences listed below. No other register,

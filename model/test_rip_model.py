@@ -172,7 +172,7 @@ def bits(trace):
 class FrameDone(unittest.TestCase):
 
     def test_values_of_release(self):
-        self.assertEqual(ID_VALUE, 0x51A70002)
+        self.assertEqual(ID_VALUE, 0x51A70200)
         self.assertEqual(IRQ_ENABLE_RESET & FLAG_FRAME_DONE, 0)
 
     def test_set_after_first_idle_cycle(self):

@@ -60,6 +60,16 @@
   endtask
 
   // --------------------------------------------------------------------------
+  // Identity alone, for gate-level netlists
+  // --------------------------------------------------------------------------
+  task automatic run_id();
+    logic [31:0] data;
+    spi_read(REG_ID, data);
+    $display("id: ID reads 0x%08h", data);
+    check_id(data, "ID after reset");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Lines with one and two edges, band boundary and frame end
   // --------------------------------------------------------------------------
   task automatic run_lines();
@@ -288,7 +298,8 @@
     fork
       spi_write(REG_OFFSET_X, 32'h0012_3456);
       begin
-        #(61.0 * spi_half);
+        wait (spi_cs_n === 1'b0);
+        #(spi_edge_time(30));
         abort = 1'b1;
         #(3.0 * period);
         abort = 1'b0;
@@ -354,7 +365,7 @@
     // SPI access from the first moment after the release
     spi_window();
     spi_read(REG_ID, data);
-    if (data !== ID_VALUE) fail($sformatf("reset: ID reads %08h right after the release", data));
+    check_id(data, "reset: ID right after the release");
     spi_write(REG_IRQ_ENABLE, 32'h5);
     expect_register(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h5, "write after reset");
     spi_write(REG_IRQ_ENABLE, 32'hF);
@@ -521,7 +532,8 @@
       fork
         spi_transfer(1'b0, REG_POLARITY, 32'h3, 48, unused);
         begin
-          #(79.0 * spi_half + 0.5 + real'(k) * period);
+          wait (spi_cs_n === 1'b0);
+          #(spi_edge_time(39) + 0.5 + real'(k) * period);
           chip_reset(50.0);
         end
       join
@@ -531,12 +543,13 @@
       fork
         spi_transfer(1'b1, REG_ID, 32'h0, 48, unused);
         begin
-          #(15.0 * spi_half + 0.5 + real'(k) * period);
+          wait (spi_cs_n === 1'b0);
+          #(spi_edge_time(7) + 0.5 + real'(k) * period);
           chip_reset(50.0);
         end
       join
       spi_window();
-      expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, $sformatf("rst_n %0d cycles after a read request", k));
+      expect_id($sformatf("rst_n %0d cycles after a read request", k));
     end
 
     // rst_n in each cycle after a line start
@@ -596,19 +609,20 @@
     end
     spi_write(REG_ID, 32'h0);
     spi_write(REG_LINES_SENT, 32'hFFFF);
-    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "write to ID");
+    expect_id("write to ID");
     expect_register(REG_LINES_SENT, 32'hFFFF_FFFF, 32'h0, "write to LINES_SENT");
     chip_reset(50.0);
     spi_window();
     reset_values("spi after second reset");
 
-    // Chip select high cuts a write and a read; the next access starts at once
+    // Chip select high cuts a write and a read; each next access follows at
+    // the shortest chip select high time
     spi_transfer(1'b0, REG_IRQ_ENABLE, 32'h5, 20, unused);
     spi_transfer(1'b0, REG_IRQ_ENABLE, 32'h5, 39, unused);
     expect_register(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'hF, "write cut by chip select");
     spi_transfer(1'b1, REG_ID, 32'h0, 30, unused);
     spi_transfer(1'b1, REG_ID, 32'h0, 48, data);
-    if (data !== ID_VALUE) fail($sformatf("read after a cut read gives %08h", data));
+    check_id(data, "read after a cut read");
     spi_transfer(1'b0, REG_IRQ_ENABLE, 32'h6, 48, unused);
     spi_transfer(1'b1, REG_IRQ_ENABLE, 32'h0, 48, data);
     if (data !== 32'h6) fail($sformatf("back-to-back write and read give %08h", data));
@@ -640,7 +654,7 @@
       spi_transfer(1'b1, REG_STATUS, 32'h0, 48, data);
       if (data[3:0] !== 4'h0 || data[STATUS_PENDING] !== 1'b0)
         fail($sformatf("STATUS reads %08h during the lines", data));
-      #(1.0 + 3.0 * real'(lines_done % 5));
+      #(SPI_CS_HIGH + 1.0 + 3.0 * real'(lines_done % 5));
     end
     cycles(600);
     cycles(HEAD_WORDS);
@@ -844,8 +858,15 @@
   localparam logic [31:0] FRAME_DONE = 32'h0000_0010;
   localparam logic [31:0] ENABLE_ALL = 32'h0000_001F;
   localparam logic [31:0] ENABLE_OLD = 32'h0000_000F;
-  localparam int          DRAIN_MAX  = 16;
 
+  // Cycles after the one with word 511 of a frame's last line at the pads:
+  // BUSY reads 0 from the second and irq is high from the fourth. A read
+  // copies its register within SPI_COPY_CYCLES after edge 7.
+  localparam int BUSY_FALL_CYCLES = 2;
+  localparam int IRQ_RISE_CYCLES  = 4;
+  localparam int SPI_COPY_CYCLES  = 4;
+
+  longint last_word_delay  = -1;
   longint frame_done_delay = -1;
   longint write_delay      = -1;
 
@@ -881,6 +902,24 @@
     if (irq_rises != rises + 1 || irq_rise_cycle != rise_cycle)
       fail($sformatf("%s: irq rose %0d times, last in cycle %0d, expected once in cycle %0d",
                      what, irq_rises - rises, irq_rise_cycle, rise_cycle));
+  endtask
+
+  // Word 511 where the aligned line start puts it, and irq once, after it
+  task automatic expect_frame_irq(input int rises, input longint start, input string what);
+    if (word_last_cycle != start + last_word_delay)
+      fail($sformatf("%s: word 511 of the last line in cycle %0d, expected %0d",
+                     what, word_last_cycle, start + last_word_delay));
+    expect_rise(rises, word_last_cycle + IRQ_RISE_CYCLES, what);
+  endtask
+
+  // STATUS read with edge 7 in cycle edge_cycle; BUSY must hold value in
+  // every cycle that may be copied
+  task automatic expect_busy_at(input longint edge_cycle, input logic value, input string what);
+    logic [31:0] data;
+    spi_read_at(edge_cycle, REG_STATUS, data, what);
+    if (data[STATUS_BUSY] !== value)
+      fail($sformatf("%s: BUSY reads %b with edge 7 in cycle %0d, expected %b",
+                     what, data[STATUS_BUSY], edge_cycle, value));
   endtask
 
   task automatic expect_fall(input int falls, input longint fall_cycle, input string what);
@@ -953,7 +992,7 @@
     expect_frame_done(1'b0, "before any frame");
     if (irq !== 1'b0) fail("irq high before any frame");
 
-    // First frame: irq after the last word, the cycle taken as reference
+    // First frame: its last word at the pads sets the reference
     rises = irq_rises;
     play_frame(single, "first frame");
     settle();
@@ -962,11 +1001,11 @@
     aligned_line_start(start, target);
     wait_line(target, "first frame");
     cycles(40);
-    if (irq_rises != rises + 1) fail($sformatf("first frame: irq rose %0d times", irq_rises - rises));
-    frame_done_delay = irq_rise_cycle - start;
-    if (irq_rise_time < line_end_time || irq_rise_time > line_end_time + DRAIN_MAX * period)
-      fail($sformatf("first frame: irq at %0.1f ns, last word over at %0.1f ns", irq_rise_time, line_end_time));
-    $display("frame_done: irq rises %0d cycles after the last line start", frame_done_delay);
+    last_word_delay  = word_last_cycle - start;
+    frame_done_delay = last_word_delay + IRQ_RISE_CYCLES;
+    expect_rise(rises, word_last_cycle + IRQ_RISE_CYCLES, "first frame");
+    $display("frame_done: word 511 of the last line %0d cycles after its line start, irq %0d cycles after that word",
+             last_word_delay, irq_rise_cycle - word_last_cycle);
     expect_frame_done(1'b1, "first frame");
 
     // Write latency from edge 39 to irq: disable and enable the set bit
@@ -993,7 +1032,6 @@
     falls = irq_falls;
     spi_write(REG_STATUS, 32'hFFFF_FFEF);
     spi_transfer(1'b0, REG_STATUS, FRAME_DONE, 39, unused);
-    #(2.0 * spi_half);
     cycles(8);
     expect_no_edge(rises, falls, "write of other bits");
     expect_frame_done(1'b1, "write of other bits");
@@ -1017,7 +1055,7 @@
       spi_write_at(expected - write_delay + offset, REG_STATUS, FRAME_DONE, what);
       wait_line(target, what);
       cycles(40);
-      expect_rise(rises, expected, what);
+      expect_frame_irq(rises, start, what);
       if (offset <= 0) begin
         expect_no_edge(rises + 1, falls, what);
         expect_frame_done(1'b1, what);
@@ -1036,7 +1074,7 @@
     spi_write_at(expected - write_delay, REG_IRQ_ENABLE, ENABLE_ALL, "enable with the event");
     wait_line(target, "enable with the event");
     cycles(40);
-    expect_rise(rises, expected, "enable with the event");
+    expect_frame_irq(rises, start, "enable with the event");
     clear_frame_done("enable with the event");
 
     rises = irq_rises;
@@ -1063,9 +1101,11 @@
     request_lines(frame_lines(single) + frame_lines(follow) - 1, "back to back");
     if (irq_rises != rises) fail("back to back: FRAME_DONE before the last frame drained");
     aligned_line_start(start, target);
+    expect_busy_at(start + last_word_delay + BUSY_FALL_CYCLES - 1 - SPI_COPY_CYCLES, 1'b1,
+                   "back to back, before the fall");
     wait_line(target, "back to back");
     cycles(40);
-    expect_rise(rises, start + frame_done_delay, "back to back");
+    expect_frame_irq(rises, start, "back to back");
     expect_frame_done(1'b1, "back to back");
     clear_frame_done("back to back");
 
@@ -1075,6 +1115,7 @@
     at_cycle(start + 100, 2.0, "next frame in the last line");
     host_send(frame_host[follow], frame_end(follow));
     expect_frame(follow, 0, frame_lines(follow));
+    expect_busy_at(start + last_word_delay + BUSY_FALL_CYCLES, 1'b1, "next frame in the last line");
     wait_line(target, "next frame in the last line");
     host_wait(4000);
     cycles(40);
@@ -1082,9 +1123,10 @@
     settle();
     request_lines(frame_lines(follow) - 1, "next frame in the last line");
     aligned_line_start(start, target);
+    expect_busy_at(start + last_word_delay + BUSY_FALL_CYCLES, 1'b0, "next frame drained");
     wait_line(target, "next frame in the last line");
     cycles(40);
-    expect_rise(rises, start + frame_done_delay, "next frame in the last line");
+    expect_frame_irq(rises, start, "next frame in the last line");
     clear_frame_done("next frame in the last line");
 
     // Abort in the last line: BUSY falls in the flush and sets nothing
@@ -1106,7 +1148,7 @@
     if (irq_rises != rises) fail("abort in the last line: FRAME_DONE set");
     wait_line(target, "frame after the abort");
     cycles(40);
-    expect_rise(rises, start + frame_done_delay, "frame after the abort");
+    expect_frame_irq(rises, start, "frame after the abort");
 
     // Abort in mid-frame with FRAME_DONE set: it stays set
     rises = irq_rises;
@@ -1159,7 +1201,7 @@
     host_fast = 1'b0;
     wait_line(target, "frame after rst_n");
     cycles(40);
-    expect_rise(rises, start + frame_done_delay, "frame after rst_n");
+    expect_frame_irq(rises, start, "frame after rst_n");
 
     // rst_n and abort together with FRAME_DONE set
     if (irq !== 1'b1) fail("irq low before rst_n and abort with FRAME_DONE set");

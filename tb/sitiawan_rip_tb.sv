@@ -26,7 +26,10 @@ module sitiawan_rip_tb;
   localparam logic [6:0] REG_LINE_CYCLES = 7'h0B;
   localparam logic [6:0] REG_ACTIVE_PEAK = 7'h0C;
 
-  localparam logic [31:0] ID_VALUE       = 32'h51A7_0002;
+  localparam logic [15:0] PART_NUMBER    = 16'h51A7;
+  localparam logic [7:0]  BASE_REVISION  = 8'h02;
+  localparam logic [7:0]  METAL_REVISION = 8'h00;
+  localparam logic [31:0] ID_VALUE       = {PART_NUMBER, BASE_REVISION, METAL_REVISION};
 
   localparam logic [3:0] ORDER           = 4'h1;
   localparam logic [3:0] BANK_FULL       = 4'h2;
@@ -269,8 +272,13 @@ module sitiawan_rip_tb;
   // SPI master, mode 0
   // --------------------------------------------------------------------------
   localparam real SPI_AFTER_RESET = 100.0;
+  localparam real SPI_CS_LEAD     = 22.0;
+  localparam real SPI_CS_LAG      = 20.0;
+  localparam real SPI_CS_HIGH     = 40.0;
+  localparam real SPI_CHANGE      = 18.0;
 
   realtime spi_allowed  = 0;
+  realtime spi_cs_rise  = 0;
   bit      spi_in_reset = 1'b0;
 
   // First moment a transaction may start after a reset release
@@ -278,43 +286,54 @@ module sitiawan_rip_tb;
     if ($realtime < spi_allowed) #(spi_allowed - $realtime);
   endtask
 
-  // The master shares the board reset, so rst_n low ends its transaction
-  // and spi_cs_n is high again before rst_n rises.
+  // Rising edge edge_number, in ns after chip select falls
+  function automatic real spi_edge_time(input int edge_number);
+    return SPI_CS_LEAD + real'(edge_number) * 2.0 * spi_half;
+  endfunction
+
+  // Each chip select limit is met at its minimum, so spi_cs_n rises with the
+  // falling spi_sck edge after the last edge. The master shares the board
+  // reset, so rst_n low ends its transaction and spi_cs_n is high again
+  // before rst_n rises.
   task automatic spi_transfer(input bit read, input logic [6:0] address, input logic [31:0] data,
                               input int edges_max, output logic [31:0] result);
     logic [47:0] shift;
     int edges;
+    realtime last_edge;
+    if ($realtime < spi_cs_rise + SPI_CS_HIGH) #(spi_cs_rise + SPI_CS_HIGH - $realtime);
     if (!spi_in_reset && (rst_n !== 1'b1 || !core_on || $realtime < spi_allowed))
       fail("bench: SPI transaction started in reset or less than 100 ns after the release");
     edges  = read ? 48 : 40;
     shift  = {read, address, read ? 40'h0 : {data, 8'h00}};
     result = 32'h0;
+    last_edge = -1.0;
     spi_cs_n = 1'b0;
+    spi_mosi = shift[47];
+    #(SPI_CS_LEAD);
     for (int e = 0; e < edges && e < edges_max; e++) begin
-      if (rst_n !== 1'b1) break;
-      spi_mosi = shift[47 - e];
-      #(spi_half);
+      if (e > 0) #(spi_half);
       if (rst_n !== 1'b1) break;
       if (read && e >= 16) result = {result[30:0], spi_miso};
       spi_sck = 1'b1;
-      #(spi_half);
+      last_edge = $realtime;
+      #(SPI_CHANGE);
+      spi_mosi = e < 47 ? shift[46 - e] : 1'b0;
+      #(spi_half - SPI_CHANGE);
       spi_sck = 1'b0;
     end
-    #(spi_half);
+    if (last_edge >= 0 && $realtime < last_edge + SPI_CS_LAG) #(last_edge + SPI_CS_LAG - $realtime);
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
-    #(spi_half);
+    spi_cs_rise = $realtime;
   endtask
 
   task automatic spi_write(input logic [6:0] address, input logic [31:0] data);
     logic [31:0] unused;
     spi_transfer(1'b0, address, data, 48, unused);
-    #(2.0 * spi_half);
   endtask
 
   task automatic spi_read(input logic [6:0] address, output logic [31:0] data);
     spi_transfer(1'b1, address, 32'h0, 48, data);
-    #(2.0 * spi_half);
   endtask
 
   task automatic expect_register(input logic [6:0] address, input logic [31:0] mask,
@@ -324,6 +343,22 @@ module sitiawan_rip_tb;
     if ((data & mask) !== (value & mask))
       fail($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h (mask 0x%08h)",
                      what, address, data, value, mask));
+  endtask
+
+  // Identity fields, each checked on its own
+  task automatic check_id(input logic [31:0] data, input string what);
+    if (data[31:16] !== PART_NUMBER)
+      fail($sformatf("%s: ID 0x%08h, part number 0x%04h, expected 0x%04h", what, data, data[31:16], PART_NUMBER));
+    if (data[15:8] !== BASE_REVISION)
+      fail($sformatf("%s: ID 0x%08h, base revision 0x%02h, expected 0x%02h", what, data, data[15:8], BASE_REVISION));
+    if (data[7:0] !== METAL_REVISION)
+      fail($sformatf("%s: ID 0x%08h, metal revision 0x%02h, expected 0x%02h", what, data, data[7:0], METAL_REVISION));
+  endtask
+
+  task automatic expect_id(input string what);
+    logic [31:0] data;
+    spi_read(REG_ID, data);
+    check_id(data, what);
   endtask
 
   // Sticky bits, and irq as IRQ_ENABLE masks them
@@ -346,14 +381,12 @@ module sitiawan_rip_tb;
   int      irq_falls      = 0;
   longint  irq_rise_cycle = -1;
   longint  irq_fall_cycle = -1;
-  realtime irq_rise_time  = 0;
   logic    irq_last       = 1'b0;
 
   always @(negedge core_clk) begin
     if (irq === 1'b1 && irq_last !== 1'b1) begin
       irq_rises++;
       irq_rise_cycle = core_cycles;
-      irq_rise_time  = $realtime;
     end
     if (irq !== 1'b1 && irq_last === 1'b1) begin
       irq_falls++;
@@ -370,18 +403,33 @@ module sitiawan_rip_tb;
     #(phase);
   endtask
 
-  // SPI write whose edge 39 falls SPI_EDGE_PHASE ns into cycle edge_cycle.
-  // Edge 39 comes 79 half periods of spi_sck after chip select falls.
+  // SPI transaction whose rising edge edge_number falls SPI_EDGE_PHASE ns
+  // into cycle edge_cycle
   localparam real SPI_EDGE_PHASE = 3.0;
+
+  task automatic spi_transfer_at(input longint edge_cycle, input int edge_number, input bit read,
+                                 input logic [6:0] address, input logic [31:0] data,
+                                 output logic [31:0] result, input string what);
+    longint lead;
+    real phase;
+    lead  = longint'($ceil((spi_edge_time(edge_number) - SPI_EDGE_PHASE) / period));
+    phase = SPI_EDGE_PHASE + real'(lead) * period - spi_edge_time(edge_number);
+    at_cycle(edge_cycle - lead, phase, what);
+    if ($realtime < spi_cs_rise + SPI_CS_HIGH)
+      fail($sformatf("bench: %s: chip select high for less than %0.1f ns", what, SPI_CS_HIGH));
+    spi_transfer(read, address, data, 48, result);
+  endtask
 
   task automatic spi_write_at(input longint edge_cycle, input logic [6:0] address,
                               input logic [31:0] data, input string what);
     logic [31:0] unused;
-    longint lead;
-    lead = longint'(79.0 * spi_half / period);
-    at_cycle(edge_cycle - lead, SPI_EDGE_PHASE, what);
-    spi_transfer(1'b0, address, data, 48, unused);
-    #(2.0 * spi_half);
+    spi_transfer_at(edge_cycle, 39, 1'b0, address, data, unused, what);
+  endtask
+
+  // Read whose edge 7, which requests the copy, falls in cycle edge_cycle
+  task automatic spi_read_at(input longint edge_cycle, input logic [6:0] address,
+                             output logic [31:0] data, input string what);
+    spi_transfer_at(edge_cycle, 7, 1'b1, address, 32'h0, data, what);
   endtask
 
   task automatic wait_settings_taken(input string what);
@@ -413,7 +461,10 @@ module sitiawan_rip_tb;
   int lines_done    = 0;
   int lines_cut     = 0;
   int line_errors   = 0;
-  realtime line_end_time = 0;
+
+  // Core cycle of word 511 of the latest line at the pads, counted as the
+  // irq edges are
+  longint word_last_cycle = -1;
 
   bit      start_pending = 1'b0;
   int      start_cycles  = 0;
@@ -440,7 +491,6 @@ module sitiawan_rip_tb;
 
   task automatic end_line();
     in_line = 1'b0;
-    line_end_time = $realtime;
     if (word_index == HEAD_WORDS) begin
       lines_done++;
       lines_total++;
@@ -469,6 +519,7 @@ module sitiawan_rip_tb;
                            expected, head_data));
         end
       end
+      if (word_index == HEAD_WORDS - 1) word_last_cycle = core_cycles;
       word_index++;
     end else begin
       if (head_valid !== 1'b0) fail($sformatf("head_valid is %b", head_valid));
@@ -556,7 +607,7 @@ module sitiawan_rip_tb;
   endtask
 
   task automatic reset_values(input string what);
-    expect_register(REG_ID,          32'hFFFF_FFFF, ID_VALUE,      what);
+    expect_id(what);
     expect_register(REG_STATUS,      32'h0000_031F, 32'h0,         what);
     expect_register(REG_IRQ_ENABLE,  32'hFFFF_FFFF, 32'hF,         what);
     expect_register(REG_POLARITY,    32'hFFFF_FFFF, 32'hF,         what);
@@ -614,21 +665,22 @@ module sitiawan_rip_tb;
     checking = 1'b1;
     spi_window();
 
-    case (test_name)
-      "workload":    run_workload();
-      "lines":       run_lines();
-      "order":       run_order();
-      "transform":   run_transform();
-      "bank":        run_bank();
-      "abort":       run_abort();
-      "reset":       run_reset();
-      "reset_cross": run_reset_cross();
-      "spi":         run_spi();
-      "head":        run_head();
-      "scan":        run_scan();
-      "frame_done":  run_frame_done();
-      default:       fail({"unknown test ", test_name});
-    endcase
+    // An if chain, because Icarus, which runs the netlist ID read, does not
+    // match strings in a case statement
+    if      (test_name == "workload")    run_workload();
+    else if (test_name == "lines")       run_lines();
+    else if (test_name == "order")       run_order();
+    else if (test_name == "transform")   run_transform();
+    else if (test_name == "bank")        run_bank();
+    else if (test_name == "abort")       run_abort();
+    else if (test_name == "reset")       run_reset();
+    else if (test_name == "reset_cross") run_reset_cross();
+    else if (test_name == "spi")         run_spi();
+    else if (test_name == "head")        run_head();
+    else if (test_name == "scan")        run_scan();
+    else if (test_name == "frame_done")  run_frame_done();
+    else if (test_name == "id")          run_id();
+    else                                 fail({"unknown test ", test_name});
 
     if (in_line) cycles(HEAD_WORDS + 8);
     if (expected_lines.size() != 0) fail($sformatf("%0d model lines never reached the head", expected_lines.size()));
