@@ -32,10 +32,10 @@ $(FLOW_BUILD)/route/inputs.sha256: $(CTS_DB) FORCE
 	$(call content_stamp,$(CTS_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/route.tcl $(FLOW_DIR)/wire_rc.tcl $(FLOW_DIR)/layer_rc.tcl $(SDC_FILES))
 
 $(FLOW_BUILD)/eco/inputs.sha256: $(ROUTE_DB) FORCE
-	$(call content_stamp,$(ROUTE_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_leaves.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES))
+	$(call content_stamp,$(ROUTE_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/clock_leaves.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES))
 
 $(FLOW_BUILD)/fix/inputs.sha256: $(ECO_DB) FORCE
-	$(call content_stamp,$(ECO_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/fix.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES))
+	$(call content_stamp,$(ECO_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/fix.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/wire_rc.tcl $(SDC_FILES))
 
 $(FLOW_BUILD)/final/inputs.sha256: $(FIX_DB) FORCE
 	$(call content_stamp,$(FIX_DB) $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/fill.py)
@@ -100,8 +100,8 @@ $(ECO_DB): $(FLOW_BUILD)/eco/inputs.sha256
 # ============================================================================
 
 # core_clk skew is brought within its target (SRAM branches below the
-# window take a slower cell, registers on a leaf late by its input wire move
-# onto that wire), then weak drivers of long wires on the setup paths within
+# window take a slower cell, late leaf buffers a stronger one), then weak
+# drivers of long wires on the setup paths within
 # the margin take a strong buffer (fix.tcl); the result is extracted and
 # judged in every mode at both corners by the ECO's own steps.
 $(FIX_DB): $(FLOW_BUILD)/fix/inputs.sha256

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
+source $project_root/flow/eco_procs.tcl
 set_thread_count 10
 
 set report_dir $build_dir/eco
@@ -147,56 +148,16 @@ if {[regexp {^lead-(slow|fast)$} $step -> corner]} {
 # ============================================================================
 
 # The clock step works on the routed database and the repair step on the
-# clock step's. The head lanes are judged one corner at a time (cts.tcl):
-# with both corners loaded their strobe is timed at the fast corner, so the
-# lanes are left out of these sessions.
+# clock step's.
 set source_stage [dict get {clock route repair eco_clock shift eco_func final eco_shift tidy eco} $step]
 set target_stage [dict get {clock eco_clock repair eco_func shift eco_shift final eco tidy eco} $step]
 set mode [expr {$step eq "shift" ? "shift" : "func"}]
-load_stage [stage_db $source_stage]
-set ::clock_tree_built 1
-if {$mode eq "shift"} {
-    read_sdc $sdc_shift
-} else {
-    read_sdc $sdc_func
-    set_false_path -to [get_ports {head_data[*] head_valid}]
-}
-source $project_root/flow/wire_rc.tcl
-foreach corner [dict keys $corners] { read_spef -corner $corner $report_dir/${source_stage}_$corner.spef }
+open_stage $source_stage $mode
 
-set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set summary [open_summary $report_dir/summary_$step.rpt "$source_stage, $mode"]
 
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-
-proc worst {scene side} {
-    set path [lindex [find_timing_paths -scenes $scene -path_delay $side -sort_by_slack] 0]
-    return [sta::time_sta_ui [$path slack]]
-}
-proc violators {scene side} {
-    return [llength [find_timing_paths -scenes $scene -path_delay $side -group_path_count 100000 \
-        -endpoint_path_count 1 -slack_max 0.0]]
-}
-proc timing_line {label} {
-    return [format "%-26s setup slow %7.3f  hold slow %7.3f (%d)  hold fast %7.3f (%d)" $label \
-        [worst slow max] [worst slow min] [violators slow min] [worst fast min] [violators fast min]]
-}
-
-set summary [open $report_dir/summary_$step.rpt w]
-puts $summary [timing_line "$source_stage, $mode"]
-flush $summary
-
-# Cells that exist now are locked through legalisation, so that only moved,
-# new and resized cells move.
-set existing {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master_before($name)   [[$inst getMaster] getName]
-    set location_before($name) [$inst getLocation]
-    if {[$inst getPlacementStatus] eq "PLACED"} { lappend existing $inst }
-}
-global_route -start_incremental
+# Cells before the edits
+set existing [start_edits]
 
 # ============================================================================
 # Clock step: leaf buffers beside their registers
@@ -243,13 +204,7 @@ if {$step eq "clock"} {
 # take another buffer or delay cell. Each candidate is timed in place, late
 # arrival for the slow corner and early for the fast one, since a table of
 # cell delays missed by up to 0.1 ns in run 007.
-set branch_cells {
-    sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
-    sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
-}
 set corner_weight {slow 1.0 fast 0.5}
-set lead_floor    0.05
-set lead_ceiling  0.25
 set retuned 0
 set rewired {}
 if {$step eq "clock"} {
@@ -338,8 +293,7 @@ if {$step eq "clock"} {
 # Repair steps: hold and setup in each mode
 # ============================================================================
 
-set hold_margin  0.10
-set setup_margin 0.05
+set hold_margin 0.10
 if {$step eq "repair"} {
     repair_design -slew_margin 10 -cap_margin 10
     puts $summary [timing_line "design repaired, func"]
@@ -466,9 +420,7 @@ if {$step eq "tidy"} {
             insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [sta_pins [lmap load $far {lindex $load 2}]] \
                 -location [lmap value [centre $far] {expr {$value / double($dbu)}}] -buffer_name tidy_[incr tidied]
         } else {
-            insert_buffer -buffer_cell sg13g2_buf_8 -net $name \
-                -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
-                -buffer_name tidy_[incr tidied]
+            buffer_beside $name $box sg13g2_buf_8 tidy_[incr tidied]
         }
         puts [format "Tidy %-10s %-50s %d loads" $section $name [llength $loads]]
     }
@@ -485,62 +437,12 @@ if {$step eq "tidy"} {
 # Legalisation and incremental routing
 # ============================================================================
 
-# Cells that repair resized may overlap their neighbours, so they move too.
-foreach inst $existing {
-    if {[lsearch -exact $moved $inst] < 0
-        && $master_before([$inst getName]) eq [[$inst getMaster] getName]} { $inst setPlacementStatus LOCKED }
-}
-detailed_placement
-foreach inst $existing { $inst setPlacementStatus PLACED }
-check_placement -verbose
+legalise $existing $moved
 
-# Nets whose pins moved lose their wires, so the router takes them afresh.
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![info exists master_before($name)] || $master_before($name) ne [[$inst getMaster] getName]
-        || $location_before($name) ne [$inst getLocation] || $name in $rewired} {
-        lappend changed $inst
-    }
-}
-# The incremental global route has already released the wires of nets that
-# it saw change, so every net of a changed cell is counted.
-set rerouted {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        lappend rerouted [$net getName]
-    }
-}
-set rerouted [llength [lsort -unique $rerouted]]
+set changed  [changed_cells $rewired]
+set rerouted [release_nets $changed]
 puts "Cells added, resized or moved: [llength $changed]"
 puts "Nets rerouted: $rerouted"
-global_route -end_incremental -congestion_report_file $report_dir/congestion_$step.rpt
+route_edits $changed $report_dir _$step
 
-# A step that changed nothing keeps the routes as they are.
-set diode_master sg13g2_antennanp
-set route_args [list -output_drc $report_dir/drc_$step.rpt -droute_end_iter 40 -verbose 1]
-file delete $report_dir/drc_$step.rpt
-if {[llength $changed]} {
-    detailed_route {*}$route_args
-    for {set round 0} {$round < 2} {incr round} {
-        if {![repair_antennas $diode_master -iterations 1 -ratio_margin 10]} break
-        detailed_route {*}$route_args
-    }
-}
-check_antennas -report_file $report_dir/antenna_$step.rpt
-
-file mkdir [file dirname [stage_db $target_stage]]
-write_db [stage_db $target_stage]
-
-set violations 0
-if {[file exists $report_dir/drc_$step.rpt]} {
-    set channel [open $report_dir/drc_$step.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-}
-puts $summary "detailed route             router violations $violations, nets rerouted $rerouted"
-close $summary
-report_design_area
+write_stage $target_stage $report_dir _$step $summary $rerouted

@@ -16,49 +16,20 @@
 # branches and late leaf buffers, below).
 
 source [file join [file dirname [info script]] settings.tcl]
+source $project_root/flow/eco_procs.tcl
 set_thread_count 10
 
 set fix_dir $build_dir/fix
 file mkdir $fix_dir
 
-load_stage [stage_db eco]
-set ::clock_tree_built 1
-read_sdc $sdc_func
-set_false_path -to [get_ports {head_data[*] head_valid}]
-source $project_root/flow/wire_rc.tcl
-foreach corner [dict keys $corners] {
-    set spef $build_dir/eco/eco_$corner.spef
-    if {![file exists $spef]} { utl::error FLW 701 "No ECO parasitics $spef" }
-    read_spef -corner $corner $spef
-}
-set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+open_stage eco func
 
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-
-# Setup margin as in the ECO's repair steps; a clean stage's output edge is
-# 0.3 ns at most on this design at slow, so 0.4 ns marks a weak driver.
-set setup_margin 0.05
+# A clean stage's output edge is 0.3 ns at most on this design at slow, so
+# 0.4 ns marks a weak driver.
 set slew_limit   0.4
 set buffer_cell  sg13g2_buf_8
 
-proc worst {scene side} {
-    set path [lindex [find_timing_paths -scenes $scene -path_delay $side -sort_by_slack] 0]
-    return [sta::time_sta_ui [$path slack]]
-}
-proc violators {scene side} {
-    return [llength [find_timing_paths -scenes $scene -path_delay $side -group_path_count 100000 \
-        -endpoint_path_count 1 -slack_max 0.0]]
-}
-proc timing_line {label} {
-    return [format "%-26s setup slow %7.3f  hold slow %7.3f (%d)  hold fast %7.3f (%d)" $label \
-        [worst slow max] [worst slow min] [violators slow min] [worst fast min] [violators fast min]]
-}
-
-set summary [open $fix_dir/summary.rpt w]
-puts $summary [timing_line "eco, func"]
-flush $summary
+set summary [open_summary $fix_dir/summary.rpt "eco, func"]
 
 # ============================================================================
 # core_clk skew: SRAM clock pins early of the window
@@ -75,14 +46,8 @@ flush $summary
 # inside 0.05 to 0.25 ns at slow and from 0.02 ns at fast, and no setup path
 # from the macro or hold path into it falls below its margin.
 set skew_target   0.56
-set lead_floor    0.05
-set lead_ceiling  0.25
 set fast_floor    0.02
 set hold_margin   0.02
-set branch_cells {
-    sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
-    sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
-}
 set half_period [expr {[get_property [get_clocks core_clk] period] / 2.0}]
 
 # Late arrival at slow less the edge it follows (a pin behind an inverter
@@ -336,18 +301,10 @@ foreach end $ends {
 
 # Cells that exist now stay locked through legalisation, so that only the
 # new buffers move; the incremental global route records the edits.
-set existing {}
-foreach inst [$block getInsts] {
-    set location_before([$inst getName]) [$inst getLocation]
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $retuned $inst] < 0} { lappend existing $inst }
-}
-global_route -start_incremental
+set existing [start_edits $retuned]
 set added 0
 dict for {name iterm} $nets {
-    set box [$iterm getBBox]
-    insert_buffer -buffer_cell $buffer_cell -net $name \
-        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
-        -buffer_name fix_[incr added]
+    buffer_beside $name [$iterm getBBox] $buffer_cell fix_[incr added]
     puts $report "Buffered $name"
 }
 close $report
@@ -358,53 +315,12 @@ puts $summary [timing_line "buffered, func (estimate)"]
 # Legalisation and incremental routing, as in the ECO's steps
 # ============================================================================
 
-foreach inst $existing { $inst setPlacementStatus LOCKED }
-detailed_placement
-foreach inst $existing { $inst setPlacementStatus PLACED }
-check_placement -verbose
+legalise $existing {}
 
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![info exists location_before($name)] || $location_before($name) ne [$inst getLocation]
-        || [lsearch -exact $retuned $inst] >= 0} {
-        lappend changed $inst
-    }
-}
-set rerouted {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        lappend rerouted [$net getName]
-    }
-}
-set rerouted [llength [lsort -unique $rerouted]]
+set changed  [changed_cells [lmap inst $retuned {$inst getName}]]
+set rerouted [release_nets $changed]
 puts "Cells added or moved: [llength $changed]"
 puts "Nets rerouted: $rerouted"
+route_edits $changed $fix_dir ""
 
-set route_args [list -output_drc $fix_dir/drc.rpt -droute_end_iter 40 -verbose 1]
-file delete $fix_dir/drc.rpt
-global_route -end_incremental -congestion_report_file $fix_dir/congestion.rpt
-if {[llength $changed]} {
-    detailed_route {*}$route_args
-    for {set round 0} {$round < 2} {incr round} {
-        if {![repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10]} break
-        detailed_route {*}$route_args
-    }
-}
-check_antennas -report_file $fix_dir/antenna.rpt
-
-file mkdir [file dirname [stage_db fix]]
-write_db [stage_db fix]
-
-set violations 0
-if {[file exists $fix_dir/drc.rpt]} {
-    set channel [open $fix_dir/drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-}
-puts $summary "detailed route             router violations $violations, nets rerouted $rerouted"
-close $summary
-report_design_area
+write_stage fix $fix_dir "" $summary $rerouted
