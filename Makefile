@@ -104,6 +104,14 @@ power-windows: build/flow/final/sitiawan_rip.odb
 check-chains-final: build/flow/final/sitiawan_rip.odb
 	PLACE_DB=build/flow/final/sitiawan_rip.odb FLOW_BUILD=build/flow openroad -no_init -exit scripts/check_floorplan.tcl
 
+# Spare modules on the spares stage's database and on the final one
+.PHONY: check-spares check-spares-final
+check-spares: $(FLOW_BUILD)/spares/sitiawan_rip.odb
+	SPARES_STAGE=spares FLOW_BUILD=$(FLOW_BUILD) openroad -no_init -exit scripts/check_spares.tcl
+
+check-spares-final: $(FLOW_BUILD)/final/sitiawan_rip.odb
+	SPARES_STAGE=final FLOW_BUILD=$(FLOW_BUILD) openroad -no_init -exit scripts/check_spares.tcl
+
 # The stricter antenna deck on the final GDS, about two hours
 .PHONY: antenna-strict
 antenna-strict: build/flow/final/sitiawan_rip.gds
@@ -129,7 +137,7 @@ signoff: gds views
 
 own-checks:
 	$(MAKE) --no-print-directory -k reset-x check-floorplan scan-shift-final check-chains-final \
-	    check-clocks check-views final-checks power-windows netlist-id netlist-id-final
+	    check-spares-final check-clocks check-views final-checks power-windows netlist-id netlist-id-final
 
 # MD5 sums of every stage database, for the run record
 stage-sums:

@@ -141,7 +141,7 @@ set logic_centres {}
 foreach inst [$block getInsts] {
     if {![is_logic $inst]} continue
     lassign [center $inst] x y
-    lappend logic_centres [list $x $y]
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} { lappend logic_centres [list $x $y] }
     set key [bin_of $x $y]
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight]}]
@@ -200,24 +200,19 @@ set tie_use {}
 set tie_cells {}
 set modules {}
 set spare_flops {}
-set column_rows {}
-for {set row 0} {$row < $spare_bin_count} {incr row} {
-    for {set column 0} {$column < $spare_bin_count} {incr column} { lappend column_rows [list $column $row] }
+
+proc bin_box {key} {
+    global core_llx core_lly bin_width bin_height
+    lassign $key column row
+    return [list [expr {round($core_llx + $column * $bin_width)}] [expr {round($core_lly + $row * $bin_height)}] \
+        [expr {round($core_llx + ($column + 1) * $bin_width)}] [expr {round($core_lly + ($row + 1) * $bin_height)}]]
 }
 
-foreach key $column_rows {
+# One module at the centroid of a bin's cells, its flop on the clock net of
+# the unit that fills the bin (by area, of those with a core_clk net).
+proc add_module {key fill rule} {
+    global block bin_units unit_clock bin_cells bin_sum_x bin_sum_y module_cells tie_cells modules spare_flops
     lassign $key column row
-    set llx [expr {round($core_llx + $column * $bin_width)}]
-    set lly [expr {round($core_lly + $row * $bin_height)}]
-    set urx [expr {round($core_llx + ($column + 1) * $bin_width)}]
-    set ury [expr {round($core_lly + ($row + 1) * $bin_height)}]
-    set free [expr {double($urx - $llx) * ($ury - $lly)}]
-    foreach box $macro_boxes { set free [expr {$free - [overlap $llx $lly $urx $ury {*}$box]}] }
-    set area [expr {[dict exists $bin_area $key] ? [dict get $bin_area $key] : 0.0}]
-    set fill [expr {$free > 0 ? $area / $free : 0.0}]
-    if {$fill < $spare_bin_fill} continue
-
-    # The unit that fills the bin, by area, of those with a core_clk net.
     set ranked [lsort -real -decreasing -stride 2 -index 1 [dict get $bin_units $key]]
     set unit ""
     foreach {candidate candidate_area} $ranked {
@@ -263,8 +258,64 @@ foreach key $column_rows {
         $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
         $inst setPlacementStatus PLACED
     }
-    lappend modules [dict create name $module column $column row $row box [list $llx $lly $urx $ury] \
-        fill $fill unit $unit filler $filler_unit clock [$clock_net getName] x $x y $y cells [llength $cells]]
+    lappend modules [dict create name $module column $column row $row box [bin_box $key] \
+        fill $fill rule $rule unit $unit filler $filler_unit clock [$clock_net getName] x $x y $y cells [llength $cells]]
+    return [list $x $y]
+}
+
+# Every bin that standard cells fill to spare_bin_fill of its free area
+set bin_fill {}
+for {set row 0} {$row < $spare_bin_count} {incr row} {
+    for {set column 0} {$column < $spare_bin_count} {incr column} {
+        set key [list $column $row]
+        lassign [bin_box $key] llx lly urx ury
+        set free [expr {double($urx - $llx) * ($ury - $lly)}]
+        foreach box $macro_boxes { set free [expr {$free - [overlap $llx $lly $urx $ury {*}$box]}] }
+        set area [expr {[dict exists $bin_area $key] ? [dict get $bin_area $key] : 0.0}]
+        dict set bin_fill $key [expr {$free > 0 ? $area / $free : 0.0}]
+        if {[dict get $bin_fill $key] >= $spare_bin_fill} { add_module $key [dict get $bin_fill $key] fill }
+    }
+}
+
+# The fill rule leaves the sparse logic along the SRAM pin rows with no
+# module near it (480 um on the first run). While a logic cell lies farther
+# than spare_reach_limit from every module, its bin gets one as well, if it
+# has none and holds cells of a unit with a core_clk net for the flop. The
+# host_clk logic by the pads has no such unit, so it may stay farther.
+proc eligible {key} {
+    if {$key in $::taken || ![dict exists $::bin_units $key]} { return 0 }
+    foreach unit [dict keys [dict get $::bin_units $key]] {
+        if {[dict exists $::unit_clock $unit]} { return 1 }
+    }
+    return 0
+}
+set nearest {}
+foreach centre $logic_centres {
+    lassign $centre x y
+    set best 1e30
+    foreach module $modules {
+        set best [expr {min($best, hypot($x - [dict get $module x], $y - [dict get $module y]))}]
+    }
+    lappend nearest $best
+}
+set reach_limit [um $spare_reach_limit]
+set taken [lmap module $modules {list [dict get $module column] [dict get $module row]}]
+while {1} {
+    set worst 0.0
+    set worst_key ""
+    foreach centre $logic_centres distance $nearest {
+        if {$distance <= $reach_limit || $distance <= $worst} continue
+        set key [bin_of {*}$centre]
+        if {![eligible $key]} continue
+        set worst $distance
+        set worst_key $key
+    }
+    if {$worst_key eq ""} break
+    lassign [add_module $worst_key [dict get $bin_fill $worst_key] reach] x y
+    lappend taken $worst_key
+    set nearest [lmap centre $logic_centres distance $nearest {
+        expr {min($distance, hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y))}
+    }]
 }
 puts "Spare modules: [llength $modules]"
 
@@ -352,12 +403,12 @@ set cell_total 0
 foreach module $modules { incr cell_total [dict get $module cells] }
 
 set tsv [open $report_dir/spares.tsv w]
-puts $tsv [join {module column row bin_llx bin_lly bin_urx bin_ury fill unit clock_net x y cells} \t]
+puts $tsv [join {module column row bin_llx bin_lly bin_urx bin_ury fill rule unit clock_net x y cells} \t]
 foreach module $modules {
     lassign [dict get $module box] llx lly urx ury
     puts $tsv [join [list [dict get $module name] [dict get $module column] [dict get $module row] \
         [microns $llx] [microns $lly] [microns $urx] [microns $ury] [format %.3f [dict get $module fill]] \
-        [dict get $module unit] [dict get $module clock] [format %.2f [microns [dict get $module x]]] \
+        [dict get $module rule] [dict get $module unit] [dict get $module clock] [format %.2f [microns [dict get $module x]]] \
         [format %.2f [microns [dict get $module y]]] [dict get $module cells]] \t]
 }
 close $tsv
@@ -366,17 +417,20 @@ set rpt [open $report_dir/spares.rpt w]
 puts $rpt "Spare cells"
 puts $rpt [format "Bins: %d by %d of %.1f by %.1f um, a module where standard cells fill at least %.0f%% of the free area" \
     $spare_bin_count $spare_bin_count [microns $bin_width] [microns $bin_height] [expr {100 * $spare_bin_fill}]]
-puts $rpt [format "Modules: %d (plan %d)" [llength $modules] $spare_module_plan]
+set reach_modules [llength [lsearch -all -index 1 [lmap module $modules {list x [dict get $module rule]}] reach]]
+puts $rpt [format "Modules: %d (plan %d), %d by fill and %d for reach" [llength $modules] $spare_module_plan \
+    [expr {[llength $modules] - $reach_modules}] $reach_modules]
 puts $rpt [format "Cells with ties: %d (plan %d), spare flops %d" $cell_total $spare_cell_plan [llength $spare_flops]]
 puts $rpt [format "Largest distance from a logic cell to its nearest module: %.1f um (plan %.1f), at %.1f %.1f" \
     $reach $spare_reach_limit [microns [lindex $reach_cell 0]] [microns [lindex $reach_cell 1]]]
 puts $rpt ""
 puts $rpt "Modules by bin"
-puts $rpt [format "%-13s %6s %6s %9s %9s  %-26s %-26s %5s" module column row x y "unit (by area)" "clock unit" cells]
+puts $rpt [format "%-13s %6s %6s %6s %-6s %9s %9s  %-26s %-26s %5s" module column row fill rule x y "unit (by area)" "clock unit" cells]
 foreach module $modules {
-    puts $rpt [format "%-13s %6d %6d %9.1f %9.1f  %-26s %-26s %5d" [dict get $module name] \
-        [dict get $module column] [dict get $module row] [microns [dict get $module x]] \
-        [microns [dict get $module y]] [dict get $module filler] [dict get $module unit] [dict get $module cells]]
+    puts $rpt [format "%-13s %6d %6d %5.1f%% %-6s %9.1f %9.1f  %-26s %-26s %5d" [dict get $module name] \
+        [dict get $module column] [dict get $module row] [expr {100 * [dict get $module fill]}] [dict get $module rule] \
+        [microns [dict get $module x]] [microns [dict get $module y]] [dict get $module filler] [dict get $module unit] \
+        [dict get $module cells]]
 }
 puts $rpt ""
 puts $rpt "Spare flops"

@@ -7,7 +7,8 @@
 # writes the clock plan and exits non-zero on any miss. CHECK_DB names the
 # database (default: the final one). CHECK_SPEF_DIR names a folder of SPEF
 # files named by sign-off's corners (its parasitics folder), which are read
-# in place of the session's own extraction.
+# in place of the session's own extraction. CHECK_THREADS sets each
+# session's threads (default 4).
 
 set project_root [file normalize [file join [file dirname [info script]] ..]]
 set kit_root     $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -15,6 +16,7 @@ set sram_root    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set build_dir    [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "$project_root/build/flow"}]
 set database     [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/final/sitiawan_rip.odb"}]
 set out_dir      [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "$build_dir/final"}]
+set threads      [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 4}]
 
 # ============================================================================
 # Limits (specification, clock tree caps)
@@ -80,7 +82,7 @@ if {![info exists ::env(CHECK_CORNER)]} {
             file delete $data
             set status [catch {
                 exec env CHECK_CORNER=$corner CHECK_MODE=$mode CHECK_DB=$database CHECK_OUT=$out_dir \
-                    openroad -no_init -threads 4 -exit [info script] > $log 2>@1
+                    openroad -no_init -threads $threads -exit [info script] > $log 2>@1
             }]
             if {![file exists $data]} {
                 puts "FAIL $corner $mode: the session ended without results (see $log)"
@@ -353,6 +355,28 @@ verdict [expr {$count > 0 && $untimed == 0}] "sinks timed" "$count sinks, $untim
 verdict [expr {$high <= $insertion_limit}] "insertion" [format "%.3f ns max (%s), limit %.2f" $high $worst_pin $insertion_limit]
 verdict [expr {$high - $low <= $skew_limit}] "skew" [format "%.3f ns (%.3f to %.3f), limit %.2f" [expr {$high - $low}] $low $high $skew_limit]
 set core_caps [list $low $high $count]
+
+# Spare flops are core_clk sinks like any register, so they count above.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_[0-9]{2}_[0-9]{2}_} [$inst getName]] && [[$inst getMaster] isSequential]} {
+        dict set spare_flops "[$inst getName]/CLK" 1
+    }
+}
+set spare_low 1e9
+set spare_high -1e9
+set spare_sinks 0
+foreach pin $sinks {
+    if {![dict exists $spare_flops [get_full_name $pin]] || [clock_of $pin] ne "core_clk"} continue
+    set value [insertion $pin core_clk]
+    if {$value eq ""} continue
+    incr spare_sinks
+    set spare_low  [expr {min($spare_low, $value)}]
+    set spare_high [expr {max($spare_high, $value)}]
+}
+verdict [expr {$spare_sinks == [dict size $spare_flops]}] "spare sinks" \
+    [expr {$spare_sinks ? [format "%d of %d spare flops among the %d core_clk sinks, %.3f to %.3f ns" $spare_sinks \
+        [dict size $spare_flops] $count $spare_low $spare_high] : "$spare_sinks of [dict size $spare_flops] spare flops timed on core_clk"}]
 
 # ============================================================================
 # SRAM clock pins against the registers of their unit
@@ -645,23 +669,30 @@ if {![dict size $limits]} {
 # ============================================================================
 
 # Hold repair names its cells hold<N>; cell area leaves out pads, macros,
-# bond pads and fill.
+# bond pads and fill. The spare delay cells are the same master as hold
+# buffers but are counted apart.
 set cell_area 0.0
 set hold_area 0.0
 set hold_cells 0
+set spare_delay_area 0.0
+set spare_delay_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isPad] || [$master isFiller] || [$master getType] ne "CORE"} continue
     set area [expr {[$master getWidth] * [$master getHeight] / double([$block getDbUnitsPerMicron])**2}]
     set cell_area [expr {$cell_area + $area}]
-    if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+    if {[regexp {^spare_[0-9]{2}_[0-9]{2}_dlygate4sd3_} [$inst getName]]} {
+        set spare_delay_area [expr {$spare_delay_area + $area}]
+        incr spare_delay_cells
+    } elseif {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
         set hold_area [expr {$hold_area + $area}]
         incr hold_cells
     }
 }
 set hold_pct [expr {100.0 * $hold_area / $cell_area}]
 verdict [expr {$hold_pct < $hold_area_limit}] "hold buffer area" \
-    [format "%.2f%% (%d cells, %.0f of %.0f um2), limit %.1f%%" $hold_pct $hold_cells $hold_area $cell_area $hold_area_limit]
+    [format "%.2f%% (%d cells, %.0f of %.0f um2), limit %.1f%%, spare delay cells apart (%d cells, %.0f um2)" \
+        $hold_pct $hold_cells $hold_area $cell_area $hold_area_limit $spare_delay_cells $spare_delay_area]
 
 # ============================================================================
 # Results for the driver

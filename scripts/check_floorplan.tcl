@@ -241,15 +241,23 @@ verdict [expr {![llength $high]}] "signal pin layers" "[llength $high] above [li
 # ============================================================================
 
 # Every register is a scan flop, and every root clock gate takes scan_en.
+# Spare flops are scan flops that must stay out of every chain.
 set plain {}
 set scan_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master isBlock] || [$master isPad]} continue
     if {[$master findMTerm SCD] eq "NULL" && ![string match sg13g2_*lgcp* [$master getName]]} { lappend plain [$inst getName] }
-    if {[$master findMTerm SCD] ne "NULL"} { lappend scan_flops $inst }
+    if {[$master findMTerm SCD] eq "NULL"} continue
+    if {[regexp {^spare_[0-9]{2}_[0-9]{2}_} [$inst getName]]} {
+        lappend spare_flops $inst
+    } else {
+        lappend scan_flops $inst
+    }
 }
-verdict [expr {![llength $plain]}] "scan flops" "[llength $scan_flops] scan, [llength $plain] plain [lrange $plain 0 4]"
+verdict [expr {![llength $plain]}] "scan flops" \
+    "[llength $scan_flops] scan, [llength $spare_flops] spare, [llength $plain] plain [lrange $plain 0 4]"
 
 proc pad_net {port side} {
     set net [[$::block findBTerm $port] getNet]
@@ -304,7 +312,7 @@ proc next_flop {net} {
     return NULL
 }
 set stitched 0
-foreach flop $scan_flops {
+foreach flop [concat $scan_flops $spare_flops] {
     set net [[$flop findITerm SCD] getNet]
     if {$net ne "NULL" && [llength [$net getITerms]] > 1} { incr stitched }
 }
@@ -312,13 +320,18 @@ if {$stitched == 0} {
     puts [format "NOTE %-26s %s" "scan chains" "not stitched yet: [llength $scan_flops] scan inputs undriven, chains unchecked"]
 } else {
     set chained 0
+    set spare_faults {}
     for {set k 0} {$k < $chain_count} {incr k} {
         set flop [next_flop [pad_net host_data\[$k\] p2c]]
         set length 0
         set last NULL
-        while {$flop ne "NULL" && $length <= [llength $scan_flops]} {
+        while {$flop ne "NULL" && $length <= [llength $scan_flops] + [llength $spare_flops]} {
             incr length
             set last $flop
+            if {$flop in $spare_flops} {
+                lappend spare_faults "[$flop getName] in chain $k"
+                incr chained -1
+            }
             set flop [next_flop [[$flop findITerm Q] getNet]]
         }
         set ends_ok [expr {$last ne "NULL" && ![regexp {sync/[^/]*(meta|first|stage1|\[0\])} [$last getName]]}]
@@ -345,6 +358,28 @@ if {$stitched == 0} {
     set covered [expr {$chained + [llength $held_out]}]
     verdict [expr {$covered == [llength $scan_flops] && [llength $held_out] <= 1}] "scan coverage" \
         "$chained of [llength $scan_flops] flops in chains, [llength $held_out] held out"
+
+    # Spare flops: scan input and enable on tie cells, output open, and
+    # not met on any chain
+    foreach flop $spare_flops {
+        foreach pin {SCE SCD} {
+            set net [[$flop findITerm $pin] getNet]
+            set tied 0
+            if {$net ne "NULL"} {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} { set tied 1 }
+                }
+            }
+            if {!$tied} { lappend spare_faults "[$flop getName]/$pin not tied low" }
+        }
+        set net [[$flop findITerm Q] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend spare_faults "[$flop getName]/Q drives [$net getName]"
+        }
+        puts [format "NOTE %-26s %s" "spare flop" [$flop getName]]
+    }
+    verdict [expr {![llength $spare_faults]}] "spare flops out of chains" \
+        "[llength $spare_flops] spare flops, [llength $spare_faults] faults [join [lrange $spare_faults 0 4] {, }]"
 }
 
 if {$failures} { utl::error FLW 401 "$failures floorplan target(s) missed" }

@@ -238,6 +238,7 @@ done
 # Standard cells are the sequential, combinational and clock groups; the
 # SRAMs are the macro group and the I/O cells the pad group.
 declare -A power
+spare_faults=()
 for corner in "${corners[@]}"; do
   results=$out/$corner/power.txt
   for window in load idle; do
@@ -258,6 +259,22 @@ for corner in "${corners[@]}"; do
     power[$corner,$window,cells]=$(awk -v a="${power[$corner,$window,logic]}" \
       -v c="${power[$corner,$window,Clock]}" 'BEGIN {printf "%.6e", a + c}')
     [ -s "$out/$corner/${window}_breakdown.tsv" ] || fail "$corner $window breakdown missing"
+
+    # Spare cells: every one in the figures, every spare flop clocked under load
+    counts=$(awk -v w="$window" '$1 == w && $2 == "spares" {print $3, $5, $7}' "$results")
+    read -r spare_cells spare_flops spare_toggling <<< "$counts" || true
+    [[ "${spare_toggling:-}" =~ ^[0-9]+$ ]] || fail "$corner $window spare counts missing from $results"
+    read -r spare_found spare_power <<< "$(awk -F'\t' '$1 == "unit" && $2 == "spares" {cells += $4; power += $8}
+      END {printf "%d %.6e\n", cells, power}' "$out/$corner/${window}_breakdown.tsv")"
+    [ "$spare_found" -eq "$spare_cells" ] \
+      || fail "$corner $window: $spare_found of $spare_cells spare cells in the power figures"
+    power[$corner,$window,spares]=$spare_power
+    power[$corner,$window,spare_share]=$(awk -v s="$spare_power" -v c="${power[$corner,$window,cells]}" \
+      'BEGIN {printf "%.2f", 100 * s / c}')
+    if [ "$window" = load ] && [ "$spare_toggling" -lt "$spare_flops" ]; then
+      spare_faults+=("$corner: $((spare_flops - spare_toggling)) of $spare_flops spare flop clocks idle in the load window")
+    fi
+    power[$corner,$window,spare_clocks]="$spare_toggling of $spare_flops"
   done
   awk -v p="${power[$corner,load,cells]}" 'BEGIN {exit !(p > 0)}' || fail "zero standard-cell power in the $corner load window"
 
@@ -278,6 +295,7 @@ for corner in "${corners[@]}"; do
   [ "${power[$corner,verdict]}" = PASS ] || verdict=FAIL
 done
 [ "${#idle_faults[@]}" -eq 0 ] || verdict=FAIL
+[ "${#spare_faults[@]}" -eq 0 ] || verdict=FAIL
 
 # ============================================================================
 # Report
@@ -341,6 +359,7 @@ breakdown_header() {
   row "Standard cells, tree left out" logic
   row "Clock tree" Clock
   row "Standard cells" cells
+  row "Spare cells, counted above" spares
   row "SRAM macros (not counted)" Macro
   row "I/O pads (not counted)" Pad
   row "Total" Total
@@ -357,6 +376,16 @@ breakdown_header() {
   done
   for fault in "${idle_faults[@]}"; do
     echo "Idle window not idle: $fault."
+  done
+  echo
+  echo "Spare cells' share of standard-cell power"
+  printf "%-20s  %11s  %11s  %s\n" "Corner" "Load" "Idle" "Spare flop clocks toggling (load, idle)"
+  for corner in "${corners[@]}"; do
+    printf "%-20s  %10s%%  %10s%%  %s, %s\n" "${corner_names[$corner]}" "${power[$corner,load,spare_share]}" \
+      "${power[$corner,idle,spare_share]}" "${power[$corner,load,spare_clocks]}" "${power[$corner,idle,spare_clocks]}"
+  done
+  for fault in "${spare_faults[@]}"; do
+    echo "Spare flops not clocked: $fault."
   done
 
   # Where a corner misses, what stays clocked or leaks

@@ -121,6 +121,16 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Spare cells, and the clock pins of the spare flops, which must toggle
+# with their unit's gate
+set spare_cells 0
+set spare_clocks {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_[0-9]{2}_[0-9]{2}_} [$inst getName]]} continue
+    incr spare_cells
+    if {[[$inst getMaster] isSequential]} { dict set spare_clocks "[$inst getName]/CLK" 1 }
+}
+
 # ============================================================================
 # Instance groups
 # ============================================================================
@@ -173,6 +183,8 @@ foreach inst [sta::network_leaf_instances] {
     if {$group eq "Clock"} {
         set input [lindex [get_pins -quiet -of_objects $inst -filter "direction == input"] 0]
         set unit "tree [expr {$input eq "" ? "none" : [clock_source $input]}]"
+    } elseif {[regexp {^spare_[0-9]{2}_[0-9]{2}_} $name]} {
+        set unit spares
     } elseif {[regexp {^u_core/(u_[^/]+)/} $name -> block_name]} {
         set unit $block_name
     } elseif {[string match u_core/* $name]} {
@@ -211,6 +223,7 @@ foreach {window activity_file} $windows {
     set internal 0
     set missing {}
     set annotated {}
+    set toggling 0
     set channel [open $activity_file]
     while {[gets $channel line] >= 0} {
         lassign $line path density duty
@@ -219,6 +232,7 @@ foreach {window activity_file} $windows {
             sta::set_power_pin_activity $pin $density $duty
             dict set annotated $path 1
             incr matched
+            if {[dict exists $spare_clocks $path] && $density > 0} { incr toggling }
         } elseif {[sta::find_instance [file dirname $path]] ne "NULL"} {
             incr internal
         } else {
@@ -233,6 +247,7 @@ foreach {window activity_file} $windows {
     }
     puts $results [list $window pins $matched internal $internal missing [llength $missing] \
         unannotated [llength $unannotated] needed [dict size $needed]]
+    puts $results [list $window spares $spare_cells flops [dict size $spare_clocks] toggling $toggling]
     foreach path [lrange $missing 0 4] { puts "$window: no instance for $path" }
     foreach path [lrange $unannotated 0 4] { puts "$window: no activity for $path" }
 
