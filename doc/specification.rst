@@ -896,6 +896,29 @@ centroid of the bin's cells and legalises them with the rest. The plan
 expected about 70 modules, about 1,600 cells with their ties and a module
 within about 150 um of every logic cell.
 
+On this floorplan the fill rule alone gives 68 modules and leaves the sparse
+logic along the SRAM pin rows up to 487 um from a module, because those bins
+are mostly empty channel. A bin below the fill therefore also receives a
+module while one of its logic cells lies more than 150 um from every module,
+provided it holds cells of a unit with a core_clk net for the flop (section
+14.4). The farthest such cell is served first. The stage then gives the
+figures below.
+
+===============================  ============  ==================================
+Figure                           Plan          Spares stage (commit bbd859c)
+===============================  ============  ==================================
+Modules                          about 70      75 (68 by fill, 7 for reach)
+Cells with their ties            about 1,600   1,650
+Largest distance to a module     about 150 um  339 um
+===============================  ============  ==================================
+
+The largest distance is held by ``u_host_if`` logic in the core's
+south-west bin, beside the west pads, whose registers are on host_clk or on
+the ungated core_clk net. Such a bin may not take a spare flop of its own
+(section 14.4), so it has no module, and the nearest module is 339 um away.
+A change there routes its nets that far or uses the host side's own
+registers.
+
 A later change finds the spares by name, in the netlist or the database.
 Module ``spare_CC_RR`` serves bin column CC and row RR, counted from the
 core's lower left corner, and its cells are named ``spare_CC_RR_KIND_N``
