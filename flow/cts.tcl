@@ -260,6 +260,19 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The spare flops stand alone, up to 200 um from other registers of their
+# unit, and the tree builder hung them 0.1 to 0.2 ns behind their branch on
+# long wires, which made the latest core_clk sinks. Each is hung back at its
+# tree's mean.
+foreach inst [$block getInsts] {
+    if {![string match spare_*_sdfrbpq_1_* [$inst getName]]} continue
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    lappend held [dict create pin [pin_name $iterm] timed [pin_name $iterm] root [$net getName] \
+        offset 0.0 unit u_core/ lead 0.0 batch 1]
+    $iterm disconnect
+}
+
 # The divider is found from the head_clk pad, behind its delay cells. Its
 # clock comes from an inverter on the ungated root net.
 set divider [register_behind [[pad_core_iterm head_clk] getNet]]
@@ -437,10 +450,11 @@ proc distance_to_net {net location} {
     return $best
 }
 
-set branch_table {}
-foreach entry $held {
+# Target latency, branch location and every tree net and buffer size with a
+# predicted latency, for one held sink
+proc branch_plan {entry} {
+    global block dbu branch_delay
     set pin    [dict get $entry pin]
-    set timed  [dict get $entry timed]
     set offset [dict get $entry offset]
     set root   [$block findNet [dict get $entry root]]
     if {[dict exists $entry lanes]} {
@@ -452,7 +466,6 @@ foreach entry $held {
     }
     set location [branch_location $pin]
 
-    # Every tree net and buffer size, with a predicted latency
     set options {}
     # The shift chains ahead of the test multiplexers are left out: a branch
     # hung on one loaded its last buf_2 with 0.22 pF and made the host_clk
@@ -474,16 +487,41 @@ foreach entry $held {
             lappend options [list $net $master [expr {$arrival + 0.0004 * $distance}]]
         }
     }
+    if {![llength $options]} { utl::error FLW 305 "No tree net within reach of $pin" }
+    return [list $target $location $options]
+}
+
+# The untried option whose predicted latency lands nearest the target
+proc best_option {options tried target} {
+    global branch_delay
+    set ranked [lsort -real -index 0 [lmap option $options {
+        lassign $option net master base
+        if {[list $net $master] in $tried} continue
+        list [expr {abs($base + [dict get $branch_delay $master] - $target)}] $net $master $base
+    }]]
+    return [lrange [lindex $ranked 0] 1 end]
+}
+
+# A branch that lands early widens the core_clk skew, whose earliest pins
+# are these SRAM branches, while one that lands late only shortens a lead
+# that has room to 0.3 ns, so an early miss counts twice.
+proc miss {error} {
+    return [expr {$error < 0.0 ? -2.0 * $error : $error}]
+}
+
+set branch_table {}
+foreach entry $held {
+    if {[dict exists $entry batch]} continue
+    set pin    [dict get $entry pin]
+    set timed  [dict get $entry timed]
+    set offset [dict get $entry offset]
+    lassign [branch_plan $entry] target location options
     set best ""
     set tried {}
     for {set trial 0} {$trial < 6} {incr trial} {
-        set ranked [lsort -real -index 0 [lmap option $options {
-            lassign $option net master base
-            if {[list $net $master] in $tried} continue
-            list [expr {abs($base + [dict get $branch_delay $master] - $target)}] $net $master $base
-        }]]
-        if {![llength $ranked]} break
-        lassign [lindex $ranked 0] score net master base
+        set option [best_option $options $tried $target]
+        if {![llength $option]} break
+        lassign $option net master base
         lappend tried [list $net $master]
         set buffer [connect_branch $net $master $pin $location]
         estimate_parasitics -placement
@@ -492,18 +530,66 @@ foreach entry $held {
         set error [expr {$reached - $target}]
         puts [format "  %-50s trial %d %-13s on %-40s latency %.3f target %.3f" $pin $trial $master \
             [$net getName] $reached $target]
-        if {$best eq "" || abs($error) < abs([lindex $best 1])} {
+        if {$best eq "" || [miss $error] < [miss [lindex $best 1]]} {
             if {$best ne ""} { remove_branch [lindex $best 0] $pin }
             set best [list $buffer $error [$net getName] $reached $master]
         } else {
             remove_branch $buffer $pin
             [sink_iterm $pin] connect [[[lindex $best 0] findITerm X] getNet]
         }
-        if {abs([lindex $best 1]) < 0.03} break
+        if {[miss [lindex $best 1]] < 0.03} break
     }
-    if {$best eq ""} { utl::error FLW 305 "No tree net within reach of $pin" }
     lassign $best buffer error net reached master
     lappend branch_table [list $pin $net $master $target $reached]
+}
+
+# The spare flops are hung in passes, since timing each of 75 branches on
+# its own took 10 s a trial: every flop takes its best option, the trees are
+# timed once, and those still 0.05 ns or more off their target try their
+# next option in the next pass, keeping the better of the two.
+set spare_plans {}
+foreach entry $held {
+    if {![dict exists $entry batch]} continue
+    lassign [branch_plan $entry] target location options
+    dict set spare_plans [dict get $entry pin] [dict create target $target location $location options $options \
+        tried {} best "" trial ""]
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+    set trials 0
+    dict for {pin plan} $spare_plans {
+        if {[dict get $plan best] ne "" && abs([lindex [dict get $plan best] 1]) < 0.05} continue
+        set option [best_option [dict get $plan options] [dict get $plan tried] [dict get $plan target]]
+        if {![llength $option]} continue
+        lassign $option net master base
+        dict set spare_plans $pin tried [concat [dict get $plan tried] [list [list $net $master]]]
+        set buffer [connect_branch $net $master $pin [dict get $plan location]]
+        dict set spare_plans $pin trial [list $buffer $net $master $base]
+        incr trials
+    }
+    if {!$trials} break
+    estimate_parasitics -placement
+    set off 0
+    dict for {pin plan} $spare_plans {
+        if {[dict get $plan trial] eq ""} continue
+        lassign [dict get $plan trial] buffer net master base
+        set reached [latency $pin 0.0]
+        set error [expr {$reached - [dict get $plan target]}]
+        set best [dict get $plan best]
+        if {$best eq "" || [miss $error] < [miss [lindex $best 1]]} {
+            if {$best ne ""} { remove_branch [lindex $best 0] $pin }
+            dict set spare_plans $pin best [list $buffer $error [$net getName] $reached $master]
+        } else {
+            remove_branch $buffer $pin
+            [sink_iterm $pin] connect [[[lindex $best 0] findITerm X] getNet]
+        }
+        dict set spare_plans $pin trial ""
+        if {abs([lindex [dict get $spare_plans $pin best] 1]) >= 0.05} { incr off }
+    }
+    puts [format "Spare flop pass %d: %d branches timed, %d still 0.05 ns or more off" $pass $trials $off]
+}
+dict for {pin plan} $spare_plans {
+    lassign [dict get $plan best] buffer error net reached master
+    lappend branch_table [list $pin $net $master [dict get $plan target] $reached]
 }
 estimate_parasitics -placement
 
