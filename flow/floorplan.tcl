@@ -23,24 +23,6 @@ if {[llength $abc_buffers]} {
     remove_buffers {*}$abc_buffers
 }
 
-# The revision straps: each bit's pair of tie cells and the bit's net stay as
-# synthesis made them, so that tie repair and the resizer leave the pairs
-# whole and a metal-only change can move a bit's net to the other cell.
-set strap_cells {}
-foreach inst [$block getInsts] {
-    if {[string match *u_revision_straps/* [$inst getName]]} {
-        $inst setDoNotTouch 1
-        lappend strap_cells $inst
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0} { $net setDoNotTouch 1 }
-        }
-    }
-}
-if {[llength $strap_cells] != 16} {
-    utl::error FLW 210 "revision straps: [llength $strap_cells] cells, 16 expected"
-}
-puts "Revision strap cells kept: [llength $strap_cells]"
 
 # ============================================================================
 # Die and core
@@ -248,5 +230,26 @@ puts "Clock gates: $clock_gates"
 # ============================================================================
 
 source [file join [file dirname [info script]] pdn.tcl]
+
+# The revision straps: each bit's pair of tie cells and the bit's net stay as
+# synthesis made them, so that tie repair and the resizer leave the pairs
+# whole and a metal-only change can move a bit's net to the other cell. They
+# are marked after the grid's global_connect, which skips dont_touch cells
+# and left their supply pins open in the first run.
+set strap_cells {}
+foreach inst [$block getInsts] {
+    if {[string match *u_revision_straps/* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend strap_cells $inst
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0} { $net setDoNotTouch 1 }
+        }
+    }
+}
+if {[llength $strap_cells] != 16} {
+    utl::error FLW 210 "revision straps: [llength $strap_cells] cells, 16 expected"
+}
+puts "Revision strap cells kept: [llength $strap_cells]"
 
 write_db [stage_db floorplan]

@@ -200,6 +200,7 @@ set tie_use {}
 set tie_cells {}
 set modules {}
 set spare_flops {}
+set kept_cells {}
 
 proc bin_box {key} {
     global core_llx core_lly bin_width bin_height
@@ -211,7 +212,7 @@ proc bin_box {key} {
 # One module at the centroid of a bin's cells, its flop on the clock net of
 # the unit that fills the bin (by area, of those with a core_clk net).
 proc add_module {key fill rule} {
-    global block bin_units unit_clock bin_cells bin_sum_x bin_sum_y module_cells tie_cells modules spare_flops
+    global block bin_units unit_clock bin_cells bin_sum_x bin_sum_y module_cells tie_cells modules spare_flops kept_cells
     lassign $key column row
     set ranked [lsort -real -decreasing -stride 2 -index 1 [dict get $bin_units $key]]
     set unit ""
@@ -243,15 +244,12 @@ proc add_module {key fill rule} {
             if {[[$inst getMaster] isSequential]} {
                 lappend spare_flops [list [$inst getName] [$clock_net getName] $unit]
             } else {
-                $inst setDoNotTouch 1
+                lappend kept_cells $inst
             }
         }
     }
     foreach inst [dict get $tie_cells $module] {
-        $inst setDoNotTouch 1
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal]} { [$iterm getNet] setDoNotTouch 1 }
-        }
+        lappend kept_cells $inst
         lappend cells $inst
     }
     foreach inst $cells {
@@ -363,7 +361,17 @@ foreach inst $straps {
 # Legalisation
 # ============================================================================
 
+# The gates and ties are marked dont_touch once their supply pins are
+# joined, since global_connect skips dont_touch cells.
 global_connect
+foreach inst $kept_cells {
+    $inst setDoNotTouch 1
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} { [$iterm getNet] setDoNotTouch 1 }
+        }
+    }
+}
 detailed_placement
 foreach inst $straps { $inst setPlacementStatus PLACED }
 check_placement -verbose

@@ -602,6 +602,32 @@ verdict [expr {$pins && ![llength $input_faults]}] "inputs tied" \
 verdict [expr {![llength $output_faults]}] "outputs open" \
     "[llength $output_faults] spare outputs connected[examples $output_faults]"
 
+# Every spare and revision strap cell has its supply pins on VDD and VSS;
+# global_connect skips dont_touch cells.
+set supply_pins 0
+set supply_faults {}
+set supplied {}
+dict for {module members} $modules {
+    foreach member $members { lappend supplied [lindex $member 2] }
+}
+foreach inst [$block getInsts] {
+    if {[string match *u_revision_straps/* [$inst getName]]} { lappend supplied $inst }
+}
+foreach inst $supplied {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        incr supply_pins
+        set net [$iterm getNet]
+        set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+        if {$net eq "NULL" || [$net getName] ne $wanted} {
+            lappend supply_faults "[$inst getName]/[[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "open" : "on [$net getName]"}]"
+        }
+    }
+}
+verdict [expr {$supply_pins && ![llength $supply_faults]}] "supplies" \
+    "$supply_pins supply pins of spare and strap cells, [llength $supply_faults] not on VDD or VSS[examples $supply_faults]"
+
 # Gates and ties are dont_touch, and flops free for the tree builder.
 set held 0
 set touch_faults {}
