@@ -594,6 +594,72 @@ dict for {pin plan} $spare_plans {
 estimate_parasitics -placement
 
 # ============================================================================
+# Late leaves
+# ============================================================================
+
+# A leaf far from its parent, such as the one of the head_line_start
+# synchroniser beside its pad, lands 0.2 ns behind the other registers on
+# its long input wire and sets the skew (3.238 ns against 3.038 ns for the
+# 99th percentile at slow). Each leaf whose registers are more than 0.05 ns
+# behind that percentile is hung one level up the tree, and kept there if
+# its registers then arrive earlier, but not before the 1st percentile.
+proc leaf_arrivals {} {
+    global block
+    set leaves {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock]} continue
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set driver [driver_iterm [$iterm getNet]]
+        if {$driver eq "" || ![is_repeater [$driver getInst]]} continue
+        set pin [get_pins [pin_of $iterm]]
+        if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "INF" || $arrival eq "-INF" || $arrival >= $::half_period} continue
+        dict lappend leaves [[$driver getInst] getName] $arrival
+    }
+    return $leaves
+}
+
+proc leaf_latest {inst} {
+    set arrivals {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend arrivals [get_property [get_pins [pin_of $iterm]] arrival_max_rise] }
+    }
+    return [tcl::mathfunc::max {*}$arrivals]
+}
+
+set leaves [leaf_arrivals]
+set arrivals [lsort -real [concat {*}[dict values $leaves]]]
+set body_low  [lindex $arrivals [expr {int(0.01 * [llength $arrivals])}]]
+set body_high [lindex $arrivals [expr {int(0.99 * [llength $arrivals])}]]
+puts [format "Registers on core_clk %d: 1st percentile %.3f, 99th %.3f, latest %.3f" \
+    [llength $arrivals] $body_low $body_high [lindex $arrivals end]]
+dict for {name times} $leaves {
+    set latest [tcl::mathfunc::max {*}$times]
+    if {$latest <= $body_high + 0.05} continue
+    set leaf [$block findInst $name]
+    set input [$leaf findITerm A]
+    set parent_net [$input getNet]
+    set parent [driver_iterm $parent_net]
+    if {$parent eq "" || ![is_repeater [$parent getInst]]} continue
+    set upper_net [[[$parent getInst] findITerm A] getNet]
+    $input disconnect
+    $input connect $upper_net
+    estimate_parasitics -placement
+    set moved [leaf_latest $leaf]
+    if {$moved < $latest && $moved >= $body_low} {
+        puts [format "Late leaf %-40s %.3f, hung on %s: %.3f" $name $latest [$upper_net getName] $moved]
+    } else {
+        $input disconnect
+        $input connect $parent_net
+        estimate_parasitics -placement
+        puts [format "Late leaf %-40s %.3f, left (%.3f one level up)" $name $latest $moved]
+    }
+}
+
+# ============================================================================
 # Timing repair
 # ============================================================================
 
