@@ -1,0 +1,169 @@
+.. ---------------------------------------------------------------------------
+.. 015_base_closure.rst : development run of release 2.0, spares and closure
+.. ---------------------------------------------------------------------------
+
+=====================================================================
+Run 015: development run of release 2.0
+=====================================================================
+
+Run 015 is the development run of release 2.0 (Sitiawan-RIP Specification,
+section 14) on 27 December 2026, in the build folder of the main checkout,
+rerun from the stage that changed as the flow was changed. It took release
+1.1's patched sources and the revision straps through synthesis, placement,
+scan and the new spare stage, and then tried the three changes to the
+closure that release 2.0 asks for: the setup lost between global and
+detailed routing, the core_clk skew margin of the tree stage and the shared
+procedures of the ECO and fix stages. It is not a release run. The figures
+below name the commit of the stage that made them.
+
+15.1 Sources and synthesis
+--------------------------
+
+Commit 91869f7 made release 1.1's patched RTL, testbench and model the
+sources and added ``revision_straps``. Synthesis took 1 min 10 s. The
+hierarchical netlist keeps the module ``revision_straps`` with its sixteen
+tie cells, the low cell of each pair driving its bit and the high cell
+open, and the floorplan stage marks all sixteen and their nets dont_touch
+(``Revision strap cells kept: 16``). The testbench's ID read on the
+synthesised netlist reads 0x51A70200 (``make netlist-id``, 13 s). The same
+read fails on a copy of the netlist with bit 0 moved to its high cell
+(0x51A70201) and on release 1.0's final netlist (0x51A70001).
+
+The function sign-off on the new testbench (``signoff run --only
+lock,design,bench,coverage,mutants``) passed: 12 of 12 runs, ``line_cycles``
+485, ``active_edges`` 464, ``start_latency_cycles`` 4, coverage 99.78% of
+lines and 99.60% of branches, mutants 28 of 30 and 15 of 20. The seven
+survivors are the seven of runs 003 and 008, which change no port.
+
+15.2 Spare cells
+----------------
+
+The first spare stage (commit 0a1135d) applied the plan's fill rule alone and
+gave 68 modules and 1,496 cells. The largest distance from a logic cell to
+its nearest module was 486.7 um, against the plan's 150 um, at the bucket
+banks' pin row. Of the 587 cells beyond 150 um, 344 lay in two bins of the
+channel between ``u_bkt_ram0`` and ``u_bkt_ram1`` (4.1% and 8.1% fill), 179
+in the same channel on the east side, and the rest in four other sparse
+bins. Commit bbd859c adds a module to each bin below the fill while one of
+its logic cells is beyond 150 um, if the bin holds a unit with a core_clk
+net for the flop. The stage's report then reads::
+
+    Modules: 75 (plan 70), 68 by fill and 7 for reach
+    Cells with ties: 1650 (plan 1600), spare flops 75
+    Largest distance from a logic cell to its nearest module: 339.2 um (plan 150.0), at 430.8 512.2
+
+The farthest cell is ``u_host_if`` logic in the core's south-west bin by the
+west pads. Its bin holds only host_clk registers and registers on the ungated
+core_clk net, and the plan's clock rule gives a spare flop the ungated net
+only in the bins of ``u_spi_regs`` and ``u_clk_rst``, so the bin has no
+module. The miss stands in ``signoff/pending`` as ``spare_reach``. The plan
+also counts 18 cells in a module, while its list gives 17; the stage and the
+check use the list.
+
+The spare check (``make check-spares``) on the spares database passes every
+rule but the reach. Each rule was seen to fail on a changed copy: a spare
+input moved to a logic net, a flop's clock moved to the ungated net or to
+another unit's leaf, dont_touch cleared on one gate, a bad line in the
+table, a spare flop stitched into a chain, and the open supply pins below.
+
+The first spares database had the supply pins of 1,575 spare gates and ties
+and of the sixteen strap cells open, because ``global_connect`` skips
+dont_touch cells. CI's placement check found the strap pins (``FAIL supply
+pins connected 32``), the new supplies rule of the spare check read 3,182 of
+3,332 pins open, and commit 86166aa sets dont_touch after the connection.
+The stages from the floorplan on were rerun.
+
+15.3 Global against detailed route
+----------------------------------
+
+Detailed routing lost setup against the global route's estimate in every
+release run of 1.x, and the ECO stage of 18 steps won it back. The global
+route estimate used the kit's layer capacitance, which for Metal5 is 0.086
+fF/um, about a lone wire. The slow extraction of run 014's routed database
+gives Metal5 0.185 fF/um on average over 14,652 nets and 0.23 to 0.26 fF/um
+on the long nets that run side by side, 67 to 77% of it coupling. The global
+router puts the 1 mm logic nets mostly on Metal5 and Metal4 and the detailed
+router keeps their lengths within 1%, so their load roughly doubles after
+detailed routing, from about 0.12 pF to 0.24 to 0.30 pF. The repair at global
+route had sized against the light estimate and left weak drivers on them:
+in run 014 the o21ai_1 on ``_10452_`` went from 0.127 to 0.279 pF and 1.05
+ns slower, and took ``pair_top_x_q[17]`` from +0.502 to -1.305 ns. The loss
+is local: over the design detailed routing gains setup (median +0.27 ns on
+core_clk endpoints), and every endpoint that loses more than 0.5 ns lies
+behind one of 22 nets whose capacitance grew by more than 50 fF and 40%.
+No cell changed between the two databases.
+
+Commit bbd859c gives the estimate a capacitance for each layer from the
+slow extraction: Metal2 0.145, Metal3 0.169, Metal4 0.170 and Metal5 0.210
+fF/um (the last a value that three long upper-layer nets in four stay
+under). The resistance keeps its 0.73 scale. The table below gives the worst
+setup slack at slow in the functional mode, at global route after its repair
+and on the extracted detailed routes (the ECO's extract and judge steps).
+
+=======================================  =================  ================  ==========
+Database                                 Global route       Detailed route    Loss
+=======================================  =================  ================  ==========
+Run 014 (release 1.1), kit values        +0.099             -1.305 (3)        1.404
+Release 2.0, tree of 0a1135d, kit        +0.063             -0.678 (9)        0.741
+Run 014's tree, extracted values         +0.004             -0.250 (1)        0.254
+Release 2.0, tree of bbd859c, extracted  +0.153             +0.225 (0)        gain 0.072
+=======================================  =================  ================  ==========
+
+The third row is a trial of the route stage alone on run 014's tree
+database at 4 threads, under load (80 minutes). On release 2.0 the change
+removes the loss, so detailed routing now gains setup as it does for the rest
+of the design. A 0.3 ns setup margin at global route, tried on run 014's tree
+at global route only, was not adopted, since release 2.0 met setup without
+it. Hold after detailed routing is -0.076 ns at slow and -0.010 ns at fast,
+at SRAM data inputs whose short nets the global estimate reads too heavy;
+the ECO's repair step mends hold as before.
+
+15.4 Skew at the tree stage
+---------------------------
+
+Release 1.x met the core_clk skew cap of 0.6 ns by 11 ps, and only after the
+fix stage swapped clock cells. The tree stage was changed in four steps,
+each judged by the clock check on the tree database (slow corner, placement
+parasitics; the later stages time extracted wires).
+
+==========  ============================================================  ======  =================
+Commit      Tree stage                                                    Skew    Range (ns)
+==========  ============================================================  ======  =================
+0a1135d     release 1.1's tree stage, 68 spare modules                    0.663   2.655 to 3.318
+35f5aa3     a split leaf's far registers on a copy of the leaf buffer     0.529   2.592 to 3.121
+bbd859c     the same with 75 spare modules                                0.611   2.573 to 3.184
+fe28541     spare flops hung at their tree's mean, early branches         0.635   2.622 to 3.258
+            counted twice
+433c9ad     late leaves hung one level up                                 see below
+==========  ============================================================  ======  =================
+
+The tree stage split a leaf whose registers lay in two groups by putting a
+buffer below the leaf for the far group, so those registers came one stage
+late (0.13 to 0.19 ns at slow) and made the leaf a branch net whose other
+registers took a stage too. A copy of the leaf buffer driven from the leaf's
+parent net keeps both groups at the leaf level. The figure of 35f5aa3 is
+from a probe of the same arrivals, on a trial of the stage. The spare flops
+of 75 modules stand alone and the tree builder hung the ones in the sparse
+bins 0.1 to 0.2 ns late on long wires (3.184 ns); they are now held off the
+builder and hung back at their tree's mean like the SRAM pins, in batched
+passes (2.829 to 3.049 ns). The tree builder's result moves with its sinks,
+and in that tree the latest register was the ``head_line_start``
+synchroniser, whose leaf stands beside its pad on a long input wire (3.258
+ns). Hanging each leaf that is more than 0.05 ns behind the registers' 99th
+percentile one level up took it to 3.072 ns on that database.
+
+15.5 Shared procedures of the ECO and fix stages
+------------------------------------------------
+
+``flow/fix.tcl`` repeated the timing summary, the stage opening with its
+parasitics, the edit snapshot and the legalise and reroute sequence of
+``flow/eco.tcl``. Commit 23c49b7 moves them into ``flow/eco_procs.tcl``,
+which both stages source. The behaviour was checked against run 014's build:
+the fix stage rerun from run 014's ECO outputs at 10 threads, with its
+extract and judge steps, gave the fix database with run 014's MD5 sum
+(f07908b9b65f455fd406f65e1c596fa8) and the same summary, judge, skew, fix,
+DRC, antenna and path reports; the ECO's clock step on run 014's routed
+database gave run 014's eco_clock database byte for byte
+(0352220aa16fe5e666729548c6f206ed); the judge and lead steps on run 014's
+ECO database gave its reports. The repair, shift, final and tidy steps were
+not rerun on run 014's build.

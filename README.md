@@ -17,22 +17,18 @@ picture`), with Metal2 to Metal5 and without the supply grid: the pad ring,
 the bucket banks, aperture table and FIFO on the west side, the active tables
 and band bitmaps on the east side, and the standard cells between them.
 
-**Release 1.0 is signed off** (commit e41e368): run 012, one uninterrupted
-`make signoff` from a fresh clone with `build/` and `HOME` empty, gave
-`SIGNOFF PASS sitiawan_rip` and every own script passed
-(`runs/012_release_run.rst`).
+**Release 2.0 is in closure and is not signed off.** It implements release
+1.1's function afresh as a base for metal-only changes: 75 spare modules of
+17 gates and flops with their ties, placed with the logic, and a metal
+revision field in the ID register from eight tie-cell pairs (Sitiawan-RIP
+Specification, section 14; ID 0x51A70200). Its development run 015 is
+recorded in `runs/015_base_closure.rst`. The release run, one uninterrupted
+`make signoff` from a clean clone, has not been made, so no 2.0 figure below
+is a sign-off figure.
 
-**Release 1.1 is signed off** (commit 44ccb14): run 014, one uninterrupted
-`make signoff` from a fresh clone with `build/` and `HOME` empty, rebuilt
-release 1.0's database byte for byte, made the ECO on it and gave
-`SIGNOFF PASS sitiawan_rip_eco: 31 passed; not applicable: rebuilt, levels, faults`
-on the ECO's configuration `sitiawan_rip_eco`, and every own script passed
-on the ECO's final database and views (`runs/014_release_run.rst`). It adds
-STATUS[4] FRAME_DONE, its enable IRQ_ENABLE[4] and the ID 0x51A70002
-(Sitiawan-RIP Interface Specification, sections 10.2 to 10.4), made by ECO
-on release 1.0's own routed database (Sitiawan-RIP Specification, section
-13). Software written for release 1.0 sees the differences listed in the
-interface specification, section 10.4.
+**Releases 1.0 and 1.1 stay signed off** at their commits, e41e368 (run 012)
+and 44ccb14 (run 014), and are rebuilt from them as the Releases section
+gives. Release 1.1 is the release for integration.
 
 ## Targets and results
 
@@ -83,30 +79,39 @@ Releases section.
 ## Closed and open
 
 Closed for release 1.1 in run 014, its release run, each by the check named
-in the table: the change itself (bench, coverage, mutants, equivalence with
-the patched synthesis, the frozen comparison with release 1.0 and the
-change's targets), timing in both modes at every corner, the electrical
-limits, the clock tree with the three new registers, the own scripts on the
-ECO's database and views, DRC and LVS. `signoff/pending` holds no row.
+in the table above: the change itself, timing in both modes at every
+corner, the electrical limits, the clock tree with the three new registers,
+the own scripts on the ECO's database and views, DRC and LVS.
+
+Closed for release 2.0 at the current commit (development run 015, not yet
+by a release run):
+
+* The interface specification gives the cycle in which BUSY falls, the
+  second core_clk cycle after the last word of the frame at the head pads,
+  and the testbench checks it exactly (with `irq` at the fourth).
+* The testbench drives `spi_cs_n` 22 ns ahead of the first SPI edge and
+  holds it high for 40 ns between transactions, cut ones included.
+* The ID register's fields and the revision straps, read by the testbench
+  on the RTL and on the synthesised netlist.
+* The setup lost between global and detailed routing (1.305 ns in run 014):
+  the global route's layer capacitance now comes from the slow extraction,
+  and release 2.0 gains 0.072 ns from global to detailed route
+  (`runs/015_base_closure.rst`, section 15.3).
+* flow/fix.tcl no longer repeats flow/eco.tcl: both source the procedures
+  of flow/eco_procs.tcl, and the fix stage rerun on run 014's build gives
+  its database byte for byte.
 
 Open, and what the hand-off should know:
 
-* core_clk skew at slow still has 11 ps of margin (0.589 ns against 0.6 ns),
-  from `u_aet_ram1`'s clock pin (2.468 ns; no branch cell of the fix stage
-  fits it) to two `u_head_out` registers on a leaf of their own (3.057 ns).
-  The ECO left both ends where they were.
-* Hold at fast has 0.0628 ns of margin in release 1.0, into the data pins of
-  the two bucket banks whose clock branches the skew step made later
-  (`runs/012_worst_paths.rpt`); the ECO did not touch those paths.
-* flow/fix.tcl repeats the timing summary and the legalise and reroute
-  lines of flow/eco.tcl instead of sharing them; eco/fix.tcl repeats them
-  once more for the change.
-* The specification does not give the cycle in which BUSY falls relative to
-  the last word at the head pads, so the bench measures it from `irq` and
-  bounds it at 16 cycles of its own choosing.
-* The bench of release 1.0, and so 1.1's, drives `spi_cs_n` 20 ns ahead of
-  the first SPI edge (the interface specification asks 22 ns) and holds it
-  high for 20 ns between the cut transactions of the spi run (40 ns asked).
+* Release 2.0 has no release run yet, so it is not signed off and none of
+  its layout figures is a sign-off figure.
+* `spare_reach` in `signoff/pending`: the largest distance from a logic cell
+  to a spare module is 339 um against the plan's 150 um, at host-side logic
+  by the west pads whose bin may not take a spare flop.
+* core_clk skew at the tree stage (slow, placement parasitics) was 0.635 ns
+  before the last change of the tree stage; its margin at sign-off is not yet
+  measured for release 2.0. Release 1.1's 11 ps of margin and its hold margin
+  of 0.0628 ns at fast stand for release 1.1.
 * The limits listed in the integration notes, section 11 (SRAM fast views
   at -55 C, scan capture not timed, BIST ports held inactive, the Liberty
   views model the ports only).
@@ -115,8 +120,26 @@ Open, and what the hand-off should know:
 
 | Release | Commit | Change | Verdict | How to build |
 |---|---|---|---|---|
-| 1.0 | e41e368 | first release | signed off: run 012, `SIGNOFF PASS sitiawan_rip: 30 passed`, every own script passes | `make signoff` at e41e368, or `make signoff-1.0` at the current commit |
-| 1.1 | 44ccb14 | FRAME_DONE by ECO on 1.0's database | signed off: run 014, `SIGNOFF PASS sitiawan_rip_eco: 31 passed`, every own script passes | `make signoff` at 44ccb14 or at the current commit |
+| 1.0 | e41e368 | first release | signed off: run 012, `SIGNOFF PASS sitiawan_rip: 30 passed`, every own script passes | `make signoff` at e41e368 |
+| 1.1 | 44ccb14 | FRAME_DONE by ECO on 1.0's database | signed off: run 014, `SIGNOFF PASS sitiawan_rip_eco: 31 passed`, every own script passes | `make signoff` at 44ccb14 |
+| 2.0 | not yet made | 1.1's function implemented afresh with spare cells and revision straps | not signed off: in closure (development run 015) | `make signoff` at the release commit |
+
+Each release is rebuilt from its own commit in a fresh clone, with `build/`
+and `HOME` empty:
+
+    git clone REPOSITORY sitiawan-rip && cd sitiawan-rip
+    git checkout e41e368        # release 1.0; 44ccb14 for release 1.1
+    make signoff THREADS=12
+
+At e41e368 the command builds release 1.0 and runs its sign-off and own
+scripts (about 5 hours). At 44ccb14 it builds release 1.0's database, the
+ECO of release 1.1 on it, and release 1.1's sign-off and own scripts (about
+5.5 hours). Both were tried in fresh clones of the current repository on 27
+December 2026 up to their first stage: `make synth` at e41e368 and `make
+synth eco-synth` at 44ccb14 gave synthesis databases whose MD5 sums equal
+those of runs 012 and 014 (release 1.0's d9584911..., release 1.1's patched
+synthesis 2fd28ab0...). The netlists differ only in the source paths that
+Yosys writes into them.
 
 Release 1.0 is commit e41e368. Run 012, one uninterrupted `make signoff
 THREADS=12` from a fresh clone of that commit with `build/` and `HOME` empty,
@@ -154,49 +177,41 @@ the development run at commit e0d8a23. Its figures:
 * DRC 3 of 3 (6,776 s), LVS 28 of 28, record 22 of 22; strict antenna deck
   0 markers, none over 220 (metal) or 22 (via) (8,166 s).
 
-At the current commit release 1.0's RTL, testbench, model, constraints and
-flow scripts are those of e41e368, so make rebuilds its database, and
-`make signoff-1.0` runs its own sign-off and scripts. `make signoff` builds
-release 1.1: release 1.0's flow to its GDS and release 1.0's clock check (for
-comparison with run 012), then the patched copy, its synthesis with release
-1.0's settings, the ECO on release 1.0's final database, fill and GDS, the
-views, `signoff run` on `sitiawan_rip_eco` and every own script on the ECO's
-database and views, and it lists the MD5 sum of every stage database in
-`build/stage_sums.txt`. Release 1.1's hand-off files (GDS with fill and seal
-ring, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode) are
-in `build/eco/final` and `build/eco/views`; release 1.0's in
-`build/flow/final` and `build/flow/views`.
-
 `runs/signoff.csv` holds release 1.0's figures of run 012 under
 `sitiawan_rip` and release 1.1's under `sitiawan_rip_eco`, written by
 `signoff run --record` in run 013 and renewed unchanged on run 014's build.
 
 ## RTL freeze
 
-The RTL is frozen at commit a61e70a, the RTL of every layout run since run
-003 (recorded in `runs/runs.rst`). After the freeze an RTL change needs a
-reason from a report, a review or a failing test. None of the misses of runs
-007 to 012 called for one: each was mended in the flow.
+The RTL was frozen at commit a61e70a, the RTL of every layout run from run
+003 to run 012 (recorded in `runs/runs.rst`). After the freeze an RTL change
+needs a reason from a report, a review or a failing test. None of the misses
+of runs 007 to 012 called for one: each was mended in the flow.
 
-Release 1.1's RTL change (`eco/rtl.patch`, on `u_spi_regs` and its
-instance) has no other reason than the change of the specification that adds
-FRAME_DONE. It is held as a patch applied to a copy, so `rtl/` stays release
-1.0's.
+The RTL has changed twice since, each time for a change of the
+specification and for no other reason:
+
+* FRAME_DONE (release 1.1): STATUS[4], its enable IRQ_ENABLE[4] and the ID
+  0x51A70002 (Sitiawan-RIP Interface Specification, sections 10.2 to 10.4).
+  Release 1.1 held it as a patch applied to a copy, made by ECO on release
+  1.0's database; release 2.0 takes the patched RTL as its source.
+* The revision field (release 2.0): the ID's part number, base revision and
+  metal revision, the last from the tie-cell pairs of `revision_straps`
+  (Sitiawan-RIP Specification, sections 14.1 and 14.2).
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface specification, design review, integration notes, pad list (generated) |
+| `doc/` | specification, interface specification, design review, integration notes, clock plan and pad list (both generated) |
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them in order |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
-| `tb/` | self-checking top-level testbench of release 1.0 (eleven runs; release 1.1's patch adds a twelfth) |
+| `tb/` | self-checking top-level testbench (twelve runs, and an ID read for the netlists) |
 | `tests/` | generated vectors (`cases/`) and the benches of the own checks |
 | `constraints/` | SDC of the functional and scan shift modes |
-| `flow/` | synthesis settings and the project's own Tcl stages |
-| `scripts/` | own checks: floorplan, clocks, power, pad list, views, TopMetal2 spacing, current density, four-state reset, scan shift, strict antenna deck, wire RC |
-| `eco/` | release 1.1: the RTL, testbench and model patches, the ECO stage scripts (`cones.py`, `change.tcl`, `fix.tcl`) and their make rules |
-| `signoff/` | sign-off configurations of release 1.0 (`sitiawan_rip`) and 1.1 (`sitiawan_rip_eco`), their locked limits and the pending list |
+| `flow/` | synthesis settings and the project's own Tcl stages, the spare stage among them, and the procedures that the ECO and fix stages share |
+| `scripts/` | own checks: floorplan, spares, clocks, power, pad list, views, TopMetal2 spacing, current density, four-state reset, scan shift, netlist ID read, strict antenna deck, wire RC |
+| `signoff/` | sign-off configuration of the chip (`sitiawan_rip`), its locked limits, the locked limits of release 1.1's ECO configuration (`sitiawan_rip_eco`, kept for the metal-only releases) and the pending list |
 | `runs/` | run table and run records |
 
 ## Tools
@@ -204,34 +219,30 @@ FRAME_DONE. It is held as a patch applied to a copy, so `rtl/` stays release
 The project needs these installed tools: `signoff` (the project's sign-off,
 version 1.6d), OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 its built-in slang front end, Verilator 5, Icarus Verilog, KLayout, ImageMagick
-(for the picture), GNU patch and rsync (for release 1.1's patched copy) and
-the IHP SG13G2 kit (`$PDK_ROOT`). Python 3 runs the
+(for the picture), GNU patch and rsync (to rebuild release 1.1 at its
+commit) and the IHP SG13G2 kit (`$PDK_ROOT`). Python 3 runs the
 model with its standard library alone.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, vectors against the model, four-state reset simulation, `signoff` lock, design, bench, coverage and mutants of release 1.0 and of release 1.1's patched copy, the patched model's tests, the flow through placement with its checks, scan stitching, `signoff --early` on the stitched placed database, the floorplan, chain and TopMetal2 checks and the scan shift simulation |
+| `make ci` | the test command: model tests, vectors against the model, four-state reset simulation, `signoff` lock, design, bench, coverage and mutants, the flow through placement with its checks, scan stitching, `signoff --early` on the stitched placed database, the floorplan, chain and TopMetal2 checks, the scan shift simulation and the ID read on the synthesised netlist |
 | `make function` | `signoff` lock, design, bench, coverage and mutants |
 | `make synth`, `make floorplan`, `make place` | the flow's stages, each rerun when its inputs' content changes |
 | `make early` | `signoff --early` on the stitched placed database |
 | `make scan`, `make check-chains`, `make scan-shift` | scan stitching, the chain targets, the shift simulation through every chain |
+| `make spares`, `make check-spares` | the spare modules and the placement of the revision straps, and the spare check on that database |
 | `make check-floorplan` | placed design against the floorplan targets |
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make cts`, `make route`, `make eco`, `make fix`, `make gds` | clock tree, routing, the routed-database ECO on extracted parasitics (clock leaves, registers on branch nets, the trees' spread and SRAM leads; repair in both modes; antenna nets; a last pass on slew, capacitance and fanout), the fix stage (core_clk skew within its target on the ECO's parasitics, then a strong buffer for each weak driver of a long wire on the last setup paths), fill, seal ring and GDS |
 | `make views`, `make check-views` | hand-off LEF, netlists, SPEF and Liberty of each corner and the mode SDCs; the views read back and timed against flat timing |
-| `make check-clocks`, `make power-windows`, `make final-checks` | clock insertion, skew, SRAM leads and hold buffers with the clock plan; idle against full-load power at typical and slow; TopMetal2 spacing and current density |
+| `make check-clocks`, `make power-windows`, `make final-checks` | clock insertion, skew, SRAM leads, spare flops and hold buffers with the clock plan; idle against full-load power at typical and slow; TopMetal2 spacing and current density |
+| `make netlist-id`, `make netlist-id-final` | the testbench's ID read on the synthesised and on the final netlist |
 | `make pad-list` | the pad list of the final database (`doc/pad_list.rst`), checked against the board order |
 | `make antenna-strict` | the stricter copy of the kit's antenna deck on the final GDS (about two hours) |
 | `make picture` | the routed picture of this README |
-| `make eco-source`, `make eco-synth` | release 1.1's patched copy of the RTL, testbench and model under `build/eco/src`, and its synthesis with release 1.0's settings |
-| `make eco-function`, `make eco-model-test` | `signoff` lock, design, bench, coverage and mutants on the patched copy (`sitiawan_rip_eco`), and the patched model's tests |
-| `make eco-change`, `make eco-fix`, `make eco-final`, `make eco-views` | the ECO on release 1.0's final database, its repair where needed, fill and GDS, and release 1.1's hand-off views |
-| `make eco-signoff`, `make eco-checks` | `signoff run` on `sitiawan_rip_eco`, then the project's own scripts on release 1.1's final database and views |
-| `make signoff` | release 1.1 from a clean checkout: release 1.0's flow to GDS and its clock check, the ECO, `signoff run` on `sitiawan_rip_eco` and every own script on the ECO's database, then the MD5 sums of every stage database (`build/stage_sums.txt`) |
-| `make signoff-1.0` | release 1.0's own sign-off: its views, `signoff run` on `sitiawan_rip` and the own scripts on its final database |
+| `make signoff` | release 2.0 from a clean checkout: the flow to GDS and views, `signoff run` on `sitiawan_rip`, every own script (`make own-checks`), then the MD5 sums of every stage database (`build/stage_sums.txt`) |
 
-`.ci/run` calls `make ci`, which runs the function checks of release 1.0 and
-then those of release 1.1's patched copy (bench, coverage and mutants) beside
-the flow through placement.
+`.ci/run` calls `make ci`, which runs the function checks beside the flow
+through placement.
