@@ -137,7 +137,7 @@ signoff: gds views
 
 own-checks:
 	$(MAKE) --no-print-directory -k reset-x check-floorplan scan-shift-final check-chains-final \
-	    check-spares-final check-clocks check-views final-checks power-windows netlist-id netlist-id-final
+	    check-spares check-spares-final check-clocks check-views final-checks power-windows netlist-id netlist-id-final
 
 # MD5 sums of every stage database, for the run record
 stage-sums:
