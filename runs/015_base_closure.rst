@@ -60,8 +60,12 @@ module. The miss stands in ``signoff/pending`` as ``spare_reach``. The plan
 also counts 18 cells in a module, while its list gives 17; the stage and the
 check use the list.
 
-The spare check (``make check-spares``) on the spares database passes every
-rule but the reach. Each rule was seen to fail on a changed copy: a spare
+The spare check (``make check-spares``) on the spares database of 86166aa
+passes every rule but the reach (75 modules, 2,475 tied inputs, 3,332 supply
+pins joined, 1,575 gates and ties dont_touch, 74 flops behind their unit's
+gate and one on the ungated root in a bin of ``u_spi_regs``), and so does
+the same check in its final-database form on the tree database of 433c9ad,
+where it traces each spare flop's clock through the tree to its unit's gate. Each rule was seen to fail on a changed copy: a spare
 input moved to a logic net, a flop's clock moved to the ungated net or to
 another unit's leaf, dont_touch cleared on one gate, a bad line in the
 table, a spare flop stitched into a chain, and the open supply pins below.
@@ -134,7 +138,7 @@ Commit      Tree stage                                                    Skew  
 bbd859c     the same with 75 spare modules                                0.611   2.573 to 3.184
 fe28541     spare flops hung at their tree's mean, early branches         0.635   2.622 to 3.258
             counted twice
-433c9ad     late leaves hung one level up                                 see below
+433c9ad     late leaves hung one level up                                 0.476   2.622 to 3.099
 ==========  ============================================================  ======  =================
 
 The tree stage split a leaf whose registers lay in two groups by putting a
@@ -150,7 +154,19 @@ passes (2.829 to 3.049 ns). The tree builder's result moves with its sinks,
 and in that tree the latest register was the ``head_line_start``
 synchroniser, whose leaf stands beside its pad on a long input wire (3.258
 ns). Hanging each leaf that is more than 0.05 ns behind the registers' 99th
-percentile one level up took it to 3.072 ns on that database.
+percentile one level up took it to 3.072 ns on that database. In the rerun
+of the tree stage at 433c9ad the step moved two leaves::
+
+    Registers on core_clk 5983: 1st percentile 2.801, 99th 3.033, latest 3.219
+    Late leaf clkbuf_leaf_14_core_clk_in_regs          3.219, hung on clknet_3_3_0_core_clk_in_regs: 3.053
+    Late leaf clkbuf_5_31_0_u_core\/clk_output         3.103, hung on clknet_3_7_0_u_core\/clk_output: 2.931
+
+The clock check on that tree database gives core_clk skew 0.476 ns at slow
+(124 ps of margin), 0.371 ns at typical and 0.342 ns at fast, in both modes,
+with insertion 3.099 ns at most and the 75 spare flops at 2.829 to 3.049 ns.
+Two SRAM leads sit just outside the window there (``u_band_ram1`` 0.301 ns
+at slow, ``u_bkt_ram1`` -0.008 ns at fast); the ECO's clock step retunes
+such branches on the extracted wires.
 
 15.5 Shared procedures of the ECO and fix stages
 ------------------------------------------------
@@ -167,3 +183,40 @@ database gave run 014's eco_clock database byte for byte
 (0352220aa16fe5e666729548c6f206ed); the judge and lead steps on run 014's
 ECO database gave its reports. The repair, shift, final and tidy steps were
 not rerun on run 014's build.
+
+15.6 The flow of 433c9ad
+------------------------
+
+After the supply fix the stages from the floorplan on were rerun at commit
+433c9ad, in one make from the floorplan to the routed database, the first
+13 minutes beside a local CI run. The stage times are given below.
+
+==================================  ========  ========  ========
+Stage                               Start     End       Minutes
+==================================  ========  ========  ========
+Floorplan, placement, scan, spares  10:33     10:40     7
+Tree (three sessions)               10:40     10:54     14
+Route (global, repair, detailed,    10:54     11:38     44
+antennas)
+ECO: extract, judge, leads          11:38     11:40     2
+==================================  ========  ========  ========
+
+The route stage's summary and the ECO's judgement of the extracted routes
+read as below: setup at slow in the functional mode fell by 0.086 ns from
+global to detailed route, against 1.404 ns in run 014, and every mode meets
+setup before the ECO.
+
+::
+
+    global route             setup slow WNS  -0.523 TNS    -0.704  hold slow  -0.017  hold fast  -0.045 (TNS -0.343)
+    global route repaired    setup slow WNS   0.104 TNS     0.000  hold slow   0.183  hold fast   0.051 (TNS 0.000)
+    detailed route           router violations 0
+    route    func_slow    setup   0.018 (0)  hold   0.109 (0)
+    route    func_fast    setup   2.859 (0)  hold  -0.022 (10)
+    route    shift_slow   setup   5.735 (0)  hold   0.109 (0)
+    route    shift_fast   setup   8.533 (0)  hold  -0.022 (11)
+
+The worst setup path ends at ``u_head_out/lane_data[6]`` (+0.02 ns), one of
+the registers whose leaf the late-leaf step hung 0.17 ns earlier, so those
+paths lost the late capture clock that they had. The hold misses are at
+SRAM data inputs at fast, as in run 014 before its ECO.

@@ -76,6 +76,26 @@ Releases section.
 | Pads | 72 in the board order | every edge in order | scripts/pad_list.tcl, 014 |
 | Hand-off views | LEF, netlists, SPEF, SDC and Liberty read back; models within 0.05 ns of flat timing | every view reads back; models within 0.026 ns on every judged port group at every corner | scripts/check_views.tcl, 014 |
 
+### Release 2.0 so far
+
+Release 2.0 has no release run yet. The figures below are those of its
+development run 015 (`runs/015_base_closure.rst`) and of the local CI run
+on commit 86166aa, each with the commit of the stage that made it. None is
+a sign-off figure.
+
+| Target | Required | Measured | Run, source |
+|---|---|---|---|
+| Testbench, RTL | every run passes | all twelve runs, and the ID read on the synthesised netlist (0x51A70200) | `signoff` bench, scripts/netlist_id.sh, CI on 86166aa |
+| Sustained line rate, active edges, start latency | 512, 384, 8 | `line_cycles` 485, `active_edges` 464, `start_latency_cycles` 4 | bench run workload, CI on 86166aa |
+| Coverage | 90% of lines and branches | 99.78% of lines, 99.60% of branches | `signoff` coverage, CI on 86166aa |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30 and 15 of 20 caught, the seven survivors of runs 003 and 008 | `signoff` mutants, CI on 86166aa |
+| Starting utilization | 52% | 51.95% at the floorplan | scripts/check_floorplan.tcl, CI on 86166aa |
+| Scan | four chains, spares out of them | 1,516 / 1,515 / 1,516 / 1,515 flops; shift simulation passes on every chain | scripts/check_floorplan.tcl, scan_shift.sh, CI on 86166aa |
+| Spare modules | about 70, about 1,600 cells, within about 150 um of every logic cell | 75 modules, 1,650 cells; 339 um (pending `spare_reach`) | scripts/check_spares.tcl, run 015 (bbd859c) |
+| Revision straps | eight tie pairs side by side beside `u_spi_regs` | eight abutted pairs in one row, dont_touch, supplies joined | spare report, scripts/check_spares.tcl, run 015 (86166aa) |
+| Setup, global against detailed route | no loss that an ECO must win back | +0.153 ns at global route, +0.225 ns after detailed route (run 014: +0.099 and -1.305 ns) | route summary, ECO judge step, run 015 (bbd859c) |
+| Clock skew at the tree stage | margin within the 0.6 ns cap | core_clk 0.476 / 0.371 / 0.342 ns at slow / typical / fast on placement parasitics | scripts/check_clocks.tcl on the tree database, run 015 (433c9ad) |
+
 ## Closed and open
 
 Closed for release 1.1 in run 014, its release run, each by the check named
