@@ -220,3 +220,31 @@ The worst setup path ends at ``u_head_out/lane_data[6]`` (+0.02 ns), one of
 the registers whose leaf the late-leaf step hung 0.17 ns earlier, so those
 paths lost the late capture clock that they had. The hold misses are at
 SRAM data inputs at fast, as in run 014 before its ECO.
+
+The clock check on the routed database (its own extraction) gives core_clk
+skew 0.658 ns at slow (2.364 to 3.022 ns), 0.490 ns at typical and 0.383 ns
+at fast, in both modes, against 0.476, 0.371 and 0.342 ns on the tree
+database. The registers moved little (latest 3.099 to 3.022 ns), but the SRAM
+leads on their units' registers changed by up to 0.13 ns either way, from
+0.240 to 0.102 ns (``u_aper_ram``) and from 0.156 to 0.283 ns
+(``u_aet_ram1``) at slow, and ``u_band_ram1`` left the window at 0.360 ns.
+The SRAM branches hang from upper tree nets up to 600 um away, and the
+placement estimate of those clock wires (the kit's clock wire values, never
+fitted to this design's extraction as the signal values were) misses their
+delay. The tree stage's margin therefore does not yet survive extraction.
+The ECO's clock step, which retunes SRAM branches from the extracted leads,
+and the fix stage's skew step still act after routing, as in release 1.x.
+The next step is a clock wire fit at placement, so that the tree stage
+chooses the SRAM branches on latencies near the extracted ones.
+
+15.7 Open and not run
+---------------------
+
+At the end of the session the ECO stage of 433c9ad was running (its clock
+step had ended at 11:54), so the ECO, fix, finishing, views, sign-off and
+own scripts of release 2.0 were not run, and no skew after the ECO or at
+sign-off, power, IR drop, DRC, LVS or antenna figure of release 2.0 exists.
+The flow's time to the routed database was 65 minutes; whether the whole
+flow keeps to about 2 hours depends on the ECO, whose 18 steps still all
+run. The spare reach stays pending (section 15.2). The metal-only stage for
+release 2.1 was not drafted.

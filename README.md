@@ -95,6 +95,7 @@ a sign-off figure.
 | Revision straps | eight tie pairs side by side beside `u_spi_regs` | eight abutted pairs in one row, dont_touch, supplies joined | spare report, scripts/check_spares.tcl, run 015 (86166aa) |
 | Setup, global against detailed route | no loss that an ECO must win back | +0.153 ns at global route, +0.225 ns after detailed route (run 014: +0.099 and -1.305 ns) | route summary, ECO judge step, run 015 (bbd859c) |
 | Clock skew at the tree stage | margin within the 0.6 ns cap | core_clk 0.476 / 0.371 / 0.342 ns at slow / typical / fast on placement parasitics | scripts/check_clocks.tcl on the tree database, run 015 (433c9ad) |
+| Clock skew after routing | at most 0.6 ns at sign-off | core_clk 0.658 / 0.490 / 0.383 ns on the extracted routes, before the ECO's clock step and the fix stage's skew step; not yet measured after them | scripts/check_clocks.tcl on the routed database, run 015 (433c9ad) |
 
 ## Closed and open
 
@@ -128,10 +129,13 @@ Open, and what the hand-off should know:
 * `spare_reach` in `signoff/pending`: the largest distance from a logic cell
   to a spare module is 339 um against the plan's 150 um, at host-side logic
   by the west pads whose bin may not take a spare flop.
-* core_clk skew at the tree stage (slow, placement parasitics) was 0.635 ns
-  before the last change of the tree stage; its margin at sign-off is not yet
-  measured for release 2.0. Release 1.1's 11 ps of margin and its hold margin
-  of 0.0628 ns at fast stand for release 1.1.
+* The tree stage now leaves core_clk skew at 0.476 ns at slow on placement
+  parasitics, but 0.658 ns on the extracted routes, because the placement
+  estimate of the long clock wires to the SRAM branches misses their delay
+  by up to 0.13 ns either way (`runs/015_base_closure.rst`, section 15.6).
+  The ECO and fix stages still retune those branches; skew after them and at
+  sign-off is not yet measured for release 2.0. Release 1.1's 11 ps of
+  margin and its hold margin of 0.0628 ns at fast stand for release 1.1.
 * The limits listed in the integration notes, section 11 (SRAM fast views
   at -55 C, scan capture not timed, BIST ports held inactive, the Liberty
   views model the ports only).
