@@ -237,7 +237,29 @@ and the fix stage's skew step still act after routing, as in release 1.x.
 The next step is a clock wire fit at placement, so that the tree stage
 chooses the SRAM branches on latencies near the extracted ones.
 
-15.7 Open and not run
+15.7 A metal-only change, tried on the routed database
+------------------------------------------------------
+
+The smallest metal-only change flips one revision bit. ``flow/metal.tcl``
+moves each bit named in ``METAL_BITS`` from the tie cell that drives it to
+the other cell of its pair, lifting the dont_touch mark for the edit, frees
+the bit's wires and routes it again incrementally. It was tried on a copy
+of the routed database of 433c9ad with bit 0 at 4 threads (15.5 minutes,
+most of it the detailed router's passes over the whole design)::
+
+    Revision bit 0: u_core/u_spi_regs/metal_revision\[0\] moved from u_core/u_spi_regs/u_revision_straps/u_bit0_low to u_core/u_spi_regs/u_revision_straps/u_bit0_high
+    Nets rerouted: 1
+
+The router reported 0 violations and the antenna check no net. The
+testbench's ID read on the written netlist reads ``ID 0x51a70201, metal
+revision 0x01``, so the bench of release 2.0 fails it, as it must. The
+committed script was then run once more in its final form (settings' thread
+count, default paths) on the same database. No cell was added, moved or
+resized by the script, but the ``frozen`` comparison with ``base_layers``,
+fill and a GDS were not run: the stage is a draft for release 2.1 and not
+part of release 2.0.
+
+15.8 Open and not run
 ---------------------
 
 At the end of the session the ECO stage of 433c9ad was running (its clock
@@ -246,5 +268,4 @@ own scripts of release 2.0 were not run, and no skew after the ECO or at
 sign-off, power, IR drop, DRC, LVS or antenna figure of release 2.0 exists.
 The flow's time to the routed database was 65 minutes; whether the whole
 flow keeps to about 2 hours depends on the ECO, whose 18 steps still all
-run. The spare reach stays pending (section 15.2). The metal-only stage for
-release 2.1 was not drafted.
+run. The spare reach stays pending (section 15.2).

@@ -266,6 +266,7 @@ model with its standard library alone.
 | `make pad-list` | the pad list of the final database (`doc/pad_list.rst`), checked against the board order |
 | `make antenna-strict` | the stricter copy of the kit's antenna deck on the final GDS (about two hours) |
 | `make picture` | the routed picture of this README |
+| `METAL_BITS=0 openroad -no_init -exit flow/metal.tcl` | draft of the metal-only stage of release 2.1: moves the named revision bits to the other tie cell of their pair on the final database (or `METAL_DB`), reroutes them and writes `build/flow/metal/`; tried on run 015's routed database only |
 | `make signoff` | release 2.0 from a clean checkout: the flow to GDS and views, `signoff run` on `sitiawan_rip`, every own script (`make own-checks`), then the MD5 sums of every stage database (`build/stage_sums.txt`) |
 
 `.ci/run` calls `make ci`, which runs the function checks beside the flow
