@@ -253,8 +253,9 @@ most of it the detailed router's passes over the whole design)::
 The router reported 0 violations and the antenna check no net. The
 testbench's ID read on the written netlist reads ``ID 0x51a70201, metal
 revision 0x01``, so the bench of release 2.0 fails it, as it must. The
-committed script was then run once more in its final form (settings' thread
-count, default paths) on the same database. No cell was added, moved or
+committed script was then run once more in its final form (settings' 8
+threads, default paths) on the same database: 10.6 minutes, 1 net rerouted,
+0 router violations, no antenna net and the same ID read. No cell was added, moved or
 resized by the script, but the ``frozen`` comparison with ``base_layers``,
 fill and a GDS were not run: the stage is a draft for release 2.1 and not
 part of release 2.0.
