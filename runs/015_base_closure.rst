@@ -237,6 +237,30 @@ and the fix stage's skew step still act after routing, as in release 1.x.
 The next step is a clock wire fit at placement, so that the tree stage
 chooses the SRAM branches on latencies near the extracted ones.
 
+The ECO stage of 433c9ad then ran its steps as below, until the session
+ended during its final step. Each line is from the step's summary.
+
+::
+
+    route, func                setup slow   0.018  hold slow   0.109 (0)  hold fast  -0.022 (10)
+    leaf buffers moved 1, added 2; SRAM branches retuned 3; tree root stages 1; nets rerouted 13
+    eco_clock, func            setup slow   0.109  hold slow  -0.108 (2)  hold fast  -0.096 (10)
+    repaired, func             setup slow   0.109  hold slow   0.259 (0)  hold fast   0.100 (0)
+    detailed route             router violations 0, nets rerouted 439
+    eco_func, shift            setup slow   6.009  hold slow   0.159 (0)  hold fast  -0.004 (1)
+    repaired, shift            setup slow   6.009  hold slow   0.229 (0)  hold fast   0.100 (0)
+    detailed route             router violations 0, nets rerouted 28
+    eco_shift, func            setup slow   0.099  hold slow   0.269 (0)  hold fast   0.080 (0)
+
+The clock step's spread rounds took the extracted core_clk skew from 0.625
+to 0.576 ns (``Spread round 1: 2.446 to 3.022``), and its three SRAM
+retunes made hold at the SRAM inputs worse (-0.096 ns at fast), which the
+repair step mended with 439 rerouted nets. The steps took 20 minutes
+(clock), 25 (repair) and 10 (shift), so the ECO is on course for about the
+79 minutes of run 014 although setup was met before it: every step that
+changes a cell reroutes the design's first passes. Making a step run only
+when its judgement shows a miss is the next lever on the flow's time.
+
 15.7 A metal-only change, tried on the routed database
 ------------------------------------------------------
 
@@ -263,9 +287,9 @@ part of release 2.0.
 15.8 Open and not run
 ---------------------
 
-At the end of the session the ECO stage of 433c9ad was running (its clock
-step had ended at 11:54), so the ECO, fix, finishing, views, sign-off and
-own scripts of release 2.0 were not run, and no skew after the ECO or at
+At the end of the session the ECO stage of 433c9ad was in its final step,
+so the rest of the ECO, the fix stage, finishing, views, sign-off and own
+scripts of release 2.0 were not run, and no skew after the ECO or at
 sign-off, power, IR drop, DRC, LVS or antenna figure of release 2.0 exists.
 The flow's time to the routed database was 65 minutes; whether the whole
 flow keeps to about 2 hours depends on the ECO, whose 18 steps still all

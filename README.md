@@ -95,6 +95,7 @@ a sign-off figure.
 | Revision straps | eight tie pairs side by side beside `u_spi_regs` | eight abutted pairs in one row, dont_touch, supplies joined | spare report, scripts/check_spares.tcl, run 015 (86166aa) |
 | Setup, global against detailed route | no loss that an ECO must win back | +0.153 ns at global route, +0.225 ns after detailed route (run 014: +0.099 and -1.305 ns) | route summary, ECO judge step, run 015 (bbd859c) |
 | Clock skew at the tree stage | margin within the 0.6 ns cap | core_clk 0.476 / 0.371 / 0.342 ns at slow / typical / fast on placement parasitics | scripts/check_clocks.tcl on the tree database, run 015 (433c9ad) |
+| Timing through the ECO's first three steps | setup and hold met in both modes | func setup +0.099 ns at slow, hold +0.269 / +0.080 ns at slow / fast; shift hold +0.100 ns at fast (the ECO's own extraction, both corners) | ECO summaries, run 015 (433c9ad) |
 | Clock skew after routing | at most 0.6 ns at sign-off | core_clk 0.658 / 0.490 / 0.383 ns on the extracted routes, before the ECO's clock step and the fix stage's skew step; not yet measured after them | scripts/check_clocks.tcl on the routed database, run 015 (433c9ad) |
 
 ## Closed and open
