@@ -22,6 +22,79 @@ set_thread_count 10
 set fix_dir $build_dir/fix
 file mkdir $fix_dir
 
+# ============================================================================
+# Shift-mode hold, in a session of its own
+# ============================================================================
+
+# The ECO repairs shift-mode hold in its shift step, and its final and tidy
+# steps then repair functional setup, which the shift mode does not see. In
+# development run 015 the tidy step's sizing left u_spi_regs/address_q[0]/D
+# at -0.004 ns of hold in the shift mode at fast. The edits below time the
+# functional mode only, so once they are routed and extracted this step
+# opens the stage in the shift mode and, if any endpoint is below the ECO's
+# hold margin at either corner, repairs hold as the ECO's shift step does.
+# Its lines go to the stage's summary.
+set hold_margin_shift 0.10
+if {[info exists ::env(FIX_STEP)] && $::env(FIX_STEP) eq "hold"} {
+    open_stage fix shift
+    set summary [open $fix_dir/summary.rpt a]
+    set below 0
+    foreach corner [dict keys $corners] {
+        incr below [llength [find_timing_paths -scenes $corner -path_delay min -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max $hold_margin_shift]]
+    }
+    puts $summary [timing_line "fix, shift"]
+    puts $summary "shift hold below $hold_margin_shift ns    $below endpoints"
+    if {!$below} {
+        puts $summary "shift hold step             no edit"
+        close $summary
+        exit
+    }
+    # Endpoints below zero on the extracted parasitics, with the pins of
+    # their worst path
+    set misses {}
+    foreach corner [dict keys $corners] {
+        foreach end [find_timing_paths -scenes $corner -path_delay min -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max 0.0] {
+            dict set misses [get_full_name [$end pin]] [lmap pin [[$end path] pins] {get_full_name $pin}]
+        }
+    }
+    set existing [start_edits]
+    repair_timing -hold -hold_margin $hold_margin_shift -verbose
+    puts $summary [timing_line "repaired, shift"]
+
+    # The repair times the nets that it touched on its own estimate, which
+    # reads longer than their extracted wires. In the development run its
+    # estimate put u_spi_regs/address_q[0]/D at +0.158 ns at fast with no
+    # cell of the path changed, and the extraction after routing read
+    # -0.005 ns again. An endpoint that missed, and whose worst path still
+    # runs through the same pins, therefore takes a delay cell at its pin.
+    set delayed 0
+    dict for {name before} $misses {
+        set pin [get_pins $name]
+        set now {}
+        foreach corner [dict keys $corners] {
+            set end [lindex [find_timing_paths -scenes $corner -path_delay min -to $pin] 0]
+            if {$end ne ""} { lappend now [lmap step [[$end path] pins] {get_full_name $step}] }
+        }
+        if {$before ni $now} continue
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name fix_hold_[incr delayed]
+        puts "Delay cell at $name"
+    }
+    puts $summary "delay cells at endpoints    $delayed"
+    puts $summary [timing_line "delayed, shift (estimate)"]
+    legalise $existing {}
+    set changed  [changed_cells {}]
+    set rerouted [release_nets $changed]
+    puts "Cells added or moved: [llength $changed]"
+    puts "Nets rerouted: $rerouted"
+    route_edits $changed $fix_dir _hold
+    write_stage fix $fix_dir _hold $summary $rerouted
+    exit
+}
+
 open_stage eco func
 
 # A clean stage's output edge is 0.3 ns at most on this design at slow, so
@@ -226,7 +299,9 @@ foreach leaf $leaves {
     set current [[$leaf getMaster] getName]
     set sinks {}
     foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
-        if {![$iterm isOutputSignal]} { lappend sinks [[$iterm getInst] getName] }
+        # The database escapes the brackets of a bus register's name, and
+        # the timer's names carry none (as pin_of writes them).
+        if {![$iterm isOutputSignal]} { lappend sinks [string map {\\ {}} [[$iterm getInst] getName]] }
     }
     puts $skew_report [format "\n%s %s drives %d registers later than %.3f ns (%s)" [$leaf getName] $current \
         [llength $sinks] $ceiling [join [lrange $sinks 0 2] ", "]]
@@ -324,3 +399,12 @@ puts "Nets rerouted: $rerouted"
 route_edits $changed $fix_dir ""
 
 write_stage fix $fix_dir "" $summary $rerouted
+
+# The stage's parasitics, then the shift-mode hold step above, each in a
+# process of its own at this session's thread count.
+set openroad [list openroad -no_init -threads 10 -exit]
+set ::env(ECO_STEP)  extract
+set ::env(ECO_STAGE) fix
+exec {*}$openroad $project_root/flow/eco.tcl >& $fix_dir/extract_hold.log
+set ::env(FIX_STEP) hold
+exec {*}$openroad [info script] >& $fix_dir/hold.log
