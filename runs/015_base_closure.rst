@@ -237,8 +237,8 @@ and the fix stage's skew step still act after routing, as in release 1.x.
 The next step is a clock wire fit at placement, so that the tree stage
 chooses the SRAM branches on latencies near the extracted ones.
 
-The ECO stage of 433c9ad then ran its steps as below, until the session
-ended during its final step. Each line is from the step's summary.
+The ECO stage of 433c9ad then ran its steps as below, until it was stopped
+during its final step. Each line is from the step's summary.
 
 ::
 
@@ -284,13 +284,97 @@ resized by the script, but the ``frozen`` comparison with ``base_layers``,
 fill and a GDS were not run: the stage is a draft for release 2.1 and not
 part of release 2.0.
 
-15.8 Open and not run
----------------------
+15.8 The rest of the ECO and the fix stage
+------------------------------------------
 
-At the end of the session the ECO stage of 433c9ad was in its final step,
-so the rest of the ECO, the fix stage, finishing, views, sign-off and own
-scripts of release 2.0 were not run, and no skew after the ECO or at
-sign-off, power, IR drop, DRC, LVS or antenna figure of release 2.0 exists.
-The flow's time to the routed database was 65 minutes; whether the whole
-flow keeps to about 2 hours depends on the ECO, whose 18 steps still all
-run. The spare reach stays pending (section 15.2).
+The ECO's last seven steps were then run by hand on the same build with
+the committed scripts of 433c9ad (its final step from its start), and the
+fix stage after them. The final step (19 minutes) repaired nothing and cut
+one antenna net; the tidy step (10 minutes) buffered two nets over a limit
+and sized setup paths with twice the margin::
+
+    final, func                setup slow   0.099  hold slow   0.269 (0)  hold fast   0.080 (0)
+    antenna cuts                1
+    detailed route             router violations 0, nets rerouted 14
+    tidied, func               setup slow   0.255  hold slow   0.269 (0)  hold fast   0.079 (0)
+    detailed route             router violations 0, nets rerouted 6
+    eco      func_slow    setup   0.255 (0)  hold   0.269 (0)
+    eco      func_fast    setup   2.985 (0)  hold   0.079 (0)
+    eco      shift_slow   setup   6.001 (0)  hold   0.229 (0)
+    eco      shift_fast   setup   8.605 (0)  hold  -0.004 (1)
+
+Every SRAM lead on the ECO's database lies in its window (0.089 to
+0.298 ns at slow, 0.020 to 0.156 ns at fast). Two faults showed:
+
+* The judgement left one shift-mode hold miss at fast,
+  ``u_spi_regs/address_q[0]/D`` from ``spi_mosi`` at -0.004 ns. The shift
+  step had repaired it to +0.100 ns, and the final and tidy steps, which
+  repair functional setup only, took it back. Nothing after the ECO timed
+  the shift mode again.
+* The fix stage stopped in its skew step (``STA-0511``, ``no valid objects
+  specified for -to``): it named a leaf buffer's registers by their database
+  names, whose escaped brackets (``side_q\[41\]``) the timer does not match.
+  Release 1.x never reached that line, since no leaf of its was late.
+
+Both are mended in ``flow/fix.tcl`` (commit f053a8c): the names lose their
+escapes as ``pin_of`` writes them, and after its routed edits the stage
+extracts its database and opens it in the shift mode in a session of its
+own; where an endpoint is under the ECO's hold margin of 0.10 ns it
+repairs hold as the ECO's shift step does. The first try of that step
+showed why the repair alone is not enough: it reported the miss mended
+(+0.100 ns) with six delay cells elsewhere, while no cell of the missing
+path had changed, and the extraction after routing read -0.005 ns again.
+The repair times the nets that it touched on its own estimate, which reads
+longer than their extracted wires: on the ECO's database its estimate gave
+that path +0.158 ns at fast with the same cells. An endpoint that missed
+and whose worst path still runs through the same pins therefore takes a
+delay cell (``sg13g2_dlygate4sd1_1``) at its pin. Tried on the database of
+the first try, it put one delay cell at ``address_q[0]/D``::
+
+    fix, shift                 setup slow   6.031  hold slow   0.229 (0)  hold fast  -0.005 (1)
+    shift hold below 0.10 ns    4 endpoints
+    delay cells at endpoints    1
+    detailed route             router violations 0, nets rerouted 2
+    fix      func_slow    setup   0.255 (0)  hold   0.269 (0)
+    fix      func_fast    setup   2.985 (0)  hold   0.079 (0)
+    fix      shift_slow   setup   6.031 (0)  hold   0.229 (0)
+    fix      shift_fast   setup   8.614 (0)  hold   0.047 (0)
+
+The fix stage's skew step found core_clk at 0.574 ns at slow on the ECO's
+parasitics (2.448 to 3.022 ns), retuned the branch of ``u_band_ram0`` and
+resized two leaf buffers (0.560 ns on its estimate). The clock check on the
+finished database of the first try, whose clock tree the hold step does not
+touch, gave core_clk skew 0.582 ns at slow (2.448 to 3.030), 0.450 ns at
+typical and 0.346 ns at fast, in both modes, insertion 3.030 ns at most,
+the 75 spare flops from 2.455 to 2.916 ns, and hold buffers 1.28% of the
+cell area (690 cells) with the 150 spare delay cells apart.
+
+15.9 Skew by stage
+------------------
+
+core_clk skew at slow / typical / fast, each from the clock check (the
+tree stage's on placement parasitics, the others on the check's own
+extraction), against release 1.x's:
+
+====================================  =======================  =======================
+Stage                                 Release 2.0 (run 015)    Release 1.x (run 012)
+====================================  =======================  =======================
+Tree stage                            0.476 / 0.371 / 0.342    not recorded
+Routed database, before the ECO       0.658 / 0.490 / 0.383    not recorded
+After the ECO and fix stages          0.582 / 0.450 / 0.346    0.589 / 0.405 / 0.303
+====================================  =======================  =======================
+
+The margin at slow grows from 11 to 18 ps. The tree stage builds 0.12 ns of
+margin on its estimate, and routing loses it on the SRAM branches (section
+15.6); the ECO's spread rounds and SRAM retunes and the fix stage's skew
+step take it back to 0.582 ns.
+
+15.10 Open and not run
+----------------------
+
+Finishing, views, sign-off and the own scripts of release 2.0 were not run
+on this build; release 2.0's figures from them come from its release run
+(run 016), which runs the whole flow of commit f053a8c's scripts. The
+flow's time to the routed database was 65 minutes, and the ECO took about 92
+minutes with all its 18 steps (section 15.6 and above), so the flow does
+not keep to about 2 hours. The spare reach stays pending (section 15.2).
