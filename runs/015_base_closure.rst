@@ -369,6 +369,40 @@ margin on its estimate, and routing loses it on the SRAM branches (section
 15.6); the ECO's spread rounds and SRAM retunes and the fix stage's skew
 step take it back to 0.582 ns.
 
+15.11 Record of the figures
+---------------------------
+
+Release 2.0's spares and its fix stage move the main figures away from
+release 1.0's rows in ``runs/signoff.csv`` (cell area 865,226 to
+887,162 um2, 2.5%, against the record check's 2%), so the figures were
+recorded from this build, finished and with its views written by commit
+f053a8c's scripts, before the release run reads them::
+
+    signoff run signoff/sitiawan_rip.toml --only bench,size,placement,routing,power,slack,sdc,constrained,exceptions,goals,record --record -j 4 --out OUT
+
+It ran from 15:31 to 15:40 UTC (``SIGNOFF PARTIAL``, 10 passed, record
+not compared, 20 figures written). The figures that moved:
+
+=====================  ==========  ==========
+Figure                 Run 012     Run 015
+=====================  ==========  ==========
+cell_area_um2          865,226     887,162
+setup_slack_ns         0.120191    0.255308
+hold_slack_ns          0.062821    0.073061
+power_mw               76.3717     76.1242
+wire_length_um         2,744,080   2,782,640
+synth_cells            46,363      46,330
+timed_endpoints        37,767      37,797
+excepted_endpoints     766         770
+bench_idle_start_ns    329,836     331,576
+bench_idle_end_ns      369,836     371,576
+=====================  ==========  ==========
+
+The bench's idle window moves by 1,740 ns because the bench now drives
+``spi_cs_n`` 22 ns ahead of the first SPI edge and 40 ns high between
+transactions. The fix stage database of this build (MD5 b23835e7...) was
+made in one pass of the committed fix stage, as the release run makes it.
+
 15.10 Open and not run
 ----------------------
 
