@@ -369,7 +369,7 @@ margin on its estimate, and routing loses it on the SRAM branches (section
 15.6); the ECO's spread rounds and SRAM retunes and the fix stage's skew
 step take it back to 0.582 ns.
 
-15.11 Record of the figures
+15.10 Record of the figures
 ---------------------------
 
 Release 2.0's spares and its fix stage move the main figures away from
@@ -403,7 +403,7 @@ The bench's idle window moves by 1,740 ns because the bench now drives
 transactions. The fix stage database of this build (MD5 b23835e7...) was
 made in one pass of the committed fix stage, as the release run makes it.
 
-15.10 Open and not run
+15.11 Open and not run
 ----------------------
 
 Finishing, views, sign-off and the own scripts of release 2.0 were not run
