@@ -13,6 +13,18 @@
 # registers one stage late, 0.13 to 0.19 ns behind their neighbours at slow,
 # and made the leaf a branch net whose other registers took a stage too.
 set leaf_distance 100.0
+
+# The kit's Liberty allows a fanout of 8, on clock nets too. A buffer or
+# branch added to a tree net after the tree builder takes one of its loads,
+# so it goes only on a net with room (loads counted as the limit counts them).
+set clock_fanout_limit 8
+proc net_loads {net} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    return $loads
+}
 proc distance {a b} {
     return [expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / double($::dbu)}]
 }
@@ -108,6 +120,12 @@ proc place_clock_leaves {prefix} {
             lappend moved $object
         } else {
             set leaf_net [[$object findITerm X] getNet]
+            set parent_net [[$object findITerm A] getNet]
+            if {[net_loads $parent_net] >= $::clock_fanout_limit} {
+                puts [format "Leaf net %-40s %d registers apart, left: %s drives %d loads" [$leaf_net getName] \
+                    [llength $detail] [$parent_net getName] [net_loads $parent_net]]
+                continue
+            }
             set copy [odb::dbInst_create $block [$object getMaster] ${prefix}_[incr split]]
             set copy_net [odb::dbNet_create $block ${prefix}_net_$split]
             $copy_net setSigType CLOCK

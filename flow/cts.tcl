@@ -491,12 +491,18 @@ proc branch_plan {entry} {
     return [list $target $location $options]
 }
 
-# The untried option whose predicted latency lands nearest the target
+# The untried option whose predicted latency lands nearest the target, on a
+# net with room for one more load. Release 2.0's first release run (run 016)
+# hung branches of spare flops and SRAM pins on four tree nets that already
+# drove eight loads, and the sign-off's electrical check failed on their
+# fanout of 9; the tree builder keeps to the limit, but a branch added after
+# it is counted here (net_loads, clock_leaves.tcl).
 proc best_option {options tried target} {
     global branch_delay
     set ranked [lsort -real -index 0 [lmap option $options {
         lassign $option net master base
         if {[list $net $master] in $tried} continue
+        if {[net_loads $net] >= $::clock_fanout_limit} continue
         list [expr {abs($base + [dict get $branch_delay $master] - $target)}] $net $master $base
     }]]
     return [lrange [lindex $ranked 0] 1 end]
@@ -645,6 +651,11 @@ dict for {name times} $leaves {
     set parent [driver_iterm $parent_net]
     if {$parent eq "" || ![is_repeater [$parent getInst]]} continue
     set upper_net [[[$parent getInst] findITerm A] getNet]
+    if {[net_loads $upper_net] >= $clock_fanout_limit} {
+        puts [format "Late leaf %-40s %.3f, left (%s drives %d loads)" $name $latest [$upper_net getName] \
+            [net_loads $upper_net]]
+        continue
+    }
     $input disconnect
     $input connect $upper_net
     estimate_parasitics -placement

@@ -267,6 +267,12 @@ if {$step eq "clock"} {
                     set upper [[[$iterm getInst] findITerm A] getNet]
                 }
             }
+            # The upper net must have room for the branch under the fanout
+            # limit (net_loads, clock_leaves.tcl).
+            if {$upper ne "" && $upper ne "NULL" && [net_loads $upper] >= $clock_fanout_limit} {
+                puts "  [$upper getName] drives [net_loads $upper] loads; branch stays on [$tree_net getName]"
+                set upper ""
+            }
         }
         if {$upper ne "" && $upper ne "NULL"} {
             set best [expr {$shift > 0.15 ? "sg13g2_buf_8" : "sg13g2_buf_2"}]
