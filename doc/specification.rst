@@ -905,11 +905,12 @@ provided it holds cells of a unit with a core_clk net for the flop (section
 figures below.
 
 ===============================  ============  ==================================
-Figure                           Plan          Spares stage (commit bbd859c)
+Figure                           Plan          Spares stage (run 016)
 ===============================  ============  ==================================
 Modules                          about 70      75 (68 by fill, 7 for reach)
 Cells with their ties            about 1,600   1,650
-Largest distance to a module     about 150 um  339 um
+Largest distance to a module     about 150 um  339 um (351 um on the final
+                                               database)
 ===============================  ============  ==================================
 
 The largest distance is held by ``u_host_if`` logic in the core's
@@ -937,9 +938,13 @@ from the clock pins of the unit's registers, behind the unit's root gate, so
 the flop idles with its unit and a register added to a gated unit holds while
 the unit's gate is closed. Only the bins of ``u_spi_regs`` and ``u_clk_rst``
 use the ungated core_clk net. The host_clk and spi_sck domains have no spare
-flop of their own. The tree builder then hangs the spare flops on the unit's
-branch as ordinary sinks, so they count in core_clk's skew, insertion and
-idle power.
+flop of their own. The spare flops stand alone, up to 200 um from the other
+registers of their unit, and the tree builder hung them 0.1 to 0.2 ns behind
+their branch on long wires, so the tree stage holds them off the builder and
+hangs each back on its unit's tree with a branch buffer of its own, at the
+tree's mean arrival. They are core_clk sinks like any register and count in
+its skew, insertion and idle power (in run 016 they arrived from 2.455 to
+2.916 ns at slow, inside the span of the registers, 2.448 to 3.030 ns).
 
 14.5 What a metal-only change may do
 ------------------------------------

@@ -12,7 +12,7 @@ on a 2,660 um die.
 
 ![Routed chip](doc/images/sitiawan_rip_routed.png)
 
-The picture shows the routed chip of release 1.1 from run 014 (`make
+The picture shows the routed chip of release 2.0 from run 016 (`make
 picture`), with Metal2 to Metal5 and without the supply grid: the pad ring,
 the bucket banks, aperture table and FIFO on the west side, the active tables
 and band bitmaps on the east side, and the standard cells between them.
@@ -21,10 +21,13 @@ and band bitmaps on the east side, and the standard cells between them.
 1.1's function afresh as a base for metal-only changes: 75 spare modules of
 17 gates and flops with their ties, placed with the logic, and a metal
 revision field in the ID register from eight tie-cell pairs (Sitiawan-RIP
-Specification, section 14; ID 0x51A70200). Its development run 015 is
-recorded in `runs/015_base_closure.rst`. The release run, one uninterrupted
-`make signoff` from a clean clone, has not been made, so no 2.0 figure below
-is a sign-off figure.
+Specification, section 14; ID 0x51A70200). Its first release run, run 016,
+passed every sign-off check but one: four clock tree nets drove nine loads
+against the Liberty's fanout limit of eight (`signoff` electrical), where
+the tree stage had hung SRAM and spare-flop branches on nets that the tree
+builder had filled. The tree stage now keeps its branches within the limit
+(commit 4d55c10), but an antenna diode of the route stage can still fill a
+clock net beyond it; the next release run has not been made.
 
 **Releases 1.0 and 1.1 stay signed off** at their commits, e41e368 (run 012)
 and 44ccb14 (run 014), and are rebuilt from them as the Releases section
@@ -33,110 +36,118 @@ gives. Release 1.1 is the release for integration.
 ## Targets and results
 
 Each figure names the run and the commit it comes from. Runs are recorded in
-`runs/`. Every figure below is release 1.1's from run 014 (the release run of
-commit 44ccb14: release 1.0's RTL of a61e70a with the patches in `eco/`, the
-ECO on release 1.0's database rebuilt in the same run), unless another run
-is named. Run 013, the ECO's development run at commit e0d8a23, gave the same
-databases and figures. Release 1.0's figures are in the
-Releases section.
+`runs/`. Every figure below is release 2.0's from run 016, its first
+release run: one uninterrupted `make signoff THREADS=12` from a clean
+clone, started at 164002a and fast-forwarded twice while it ran, to f053a8c
+before its fix stage and to d69dce7 before its sign-off, so that it ran the
+scripts and the recorded figures of d69dce7 (`runs/016_release_run.rst`,
+section 16.2). Its sign-off failed on the fanout of four clock nets (the
+electrical row), so none of these figures is signed off; the tree stage has
+changed since. Release 1.1's signed-off figures are in the Releases
+section.
 
 | Target | Required | Measured | Run, source |
 |---|---|---|---|
-| Core clock | 100 MHz, 0.3 ns setup and 0.05 ns hold uncertainty | SDC at 10.0 ns with both uncertainties and 5% derate; `signoff` sdc passes | 014 |
-| Setup, both modes | met at slow, typical and fast after extraction | func +0.1202 / +0.9170 / +0.8053 ns; shift +7.1074 / +8.2578 / +8.8821 ns | `signoff` slack, 014 |
-| Hold, both modes | met at slow, typical and fast after extraction | func +0.2067 / +0.1142 / +0.0628 ns; shift +0.2066 / +0.1141 / +0.0628 ns | `signoff` slack, 014 |
-| Head lanes (DDR, 4.0 ns, 8 pF) | setup and hold met at slow and fast | met within the slack above; port budgets pass | `signoff` slack, clocks, 014 |
-| Sustained line rate | at most 512 cycles a line | `line_cycles` 485 | bench run workload, 014 |
-| Active edges | at least 384 on a line | `active_edges` 464 | bench run workload, 014 |
-| Start latency | at most 8 core cycles | `start_latency_cycles` 4 in every run | bench, 014 |
-| Die outline | 7.03 to 7.12 mm2 (locked at RTL freeze) | 2,660 um square, 7.076 mm2 | `signoff` goals, 014 |
-| Starting utilization | 52% | 51.95% at the floorplan | scripts/check_floorplan.tcl, 014 |
-| Cell count | synthesised size within the specification's ceiling | 42,724 logic cells in the patched synthesis; `signoff` size passes | 014 |
-| Testbench, RTL and netlists | every run passes | all twelve runs of the patched bench (run frame_done added) on RTL, synthesised and final netlists | `signoff` bench, gatesim, 014 |
-| Coverage | 90% of lines and branches | 99.78% of lines, 99.60% of branches | `signoff` coverage, 014 |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30 and 15 of 20 caught (93.3% and 75.0%); no survivor in the new logic | `signoff` mutants, 014 |
-| Equivalence | final netlist equal to the patched synthesis | proved, register by register | `signoff` equiv, rtl, 014 |
-| ECO kept release 1.0 | ports, pins, pin order, outline, placement and clock tree unchanged but for the change | frozen passes: 114 cells added (target 142), 45 removed (95), 301 nets rerouted (426), none resized or moved | `signoff` frozen, goals, 014 |
-| Slew, capacitance, fanout | within the Liberty limits at every corner | no pin over at slow, typical or fast in either mode (run 013's first try had one net at fanout 10, mended) | `signoff` electrical, 014 |
-| Clock insertion | at most 3.5 ns at every flop and SRAM pin | core_clk 3.057 ns at slow in both modes; host_clk 1.821 ns and spi_sck 1.703 ns from their pads; host_clk registers 2.976 ns through the test multiplexer in the shift mode | scripts/check_clocks.tcl, 014 |
-| Clock skew | at most 0.6 ns | core_clk 0.589 ns at slow in both modes (2.468 to 3.057 ns, as in run 012), 0.405 ns at typical, 0.303 and 0.313 ns at fast (func, shift); host_clk 0.475 ns, spi_sck 0.121 ns at slow | scripts/check_clocks.tcl, 014 |
-| New registers on the ungated clock | never on a gated leaf | three leaves of u_spi_regs's ungated branch, 0.41 ns or more before the latest sink | `eco/change.tcl` report, clock check, 014 |
-| SRAM clock lead | 0 to 0.3 ns ahead of the unit's registers | every SRAM pin inside at every corner | scripts/check_clocks.tcl, 014 |
-| Clock-pin slew | 150 ps at typical | 80.306 ps at most at typical | `signoff` clocks, 014 |
-| Hold buffers | under 8% of cell area | 1.15% (606 cells) | scripts/check_clocks.tcl, 014 |
-| Idle power | at most 15% of full load at slow | 13.10% at slow (3.243 of 24.753 mW), 13.06% at typical, from the patched bench's workload | scripts/power_windows.sh, 014 |
-| Static IR drop | at most 3% per rail, fed at the pads | VDD 4.21 mV (0.35%), VSS 4.66 mV (0.39%) | `signoff` ir, 014 |
-| Electromigration | DC current density within the LEF limits | worst 29.8% of the limit (Metal3, VSS) | scripts/check_em.py, 014 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no pair breaks it | scripts/check_tm2_spacing.py, 014 |
-| Reset to known outputs | no X at any control output | none, on the patched RTL | scripts/reset_x.sh, 014 |
-| Routing | Metal1 to Metal5, no overflow, no DRC | the ECO rerouted 222 nets with 0 router violations; `signoff` routing and antenna pass | 014 |
-| Layout DRC and LVS | clean, no waiver | DRC passes (3 of 3 items, density in every 800 um window included, 6,776 s); LVS passes (28 of 28) | `signoff` drc, lvs, 014 |
-| Strict antenna deck | no gate over the kit's ratios (up to 220 may stand) | 0 markers, none over 220 (metal) or 22 (via) (8,166 s) | scripts/antenna_strict.sh on run 014's GDS |
-| Scan | four chains, host_data[3:0] to head_data[3:0] | 1,515 / 1,515 / 1,514 / 1,518 flops (the three new registers in chain 3); the shift simulation passes on every chain of the final netlist | scripts/check_floorplan.tcl, scan_shift.sh, 014 |
-| Pads | 72 in the board order | every edge in order | scripts/pad_list.tcl, 014 |
-| Hand-off views | LEF, netlists, SPEF, SDC and Liberty read back; models within 0.05 ns of flat timing | every view reads back; models within 0.026 ns on every judged port group at every corner | scripts/check_views.tcl, 014 |
-
-### Release 2.0 so far
-
-Release 2.0 has no release run yet. The figures below are those of its
-development run 015 (`runs/015_base_closure.rst`) and of the local CI run
-on commit 86166aa, each with the commit of the stage that made it. None is
-a sign-off figure.
-
-| Target | Required | Measured | Run, source |
-|---|---|---|---|
-| Testbench, RTL | every run passes | all twelve runs, and the ID read on the synthesised netlist (0x51A70200) | `signoff` bench, scripts/netlist_id.sh, CI on 86166aa |
-| Sustained line rate, active edges, start latency | 512, 384, 8 | `line_cycles` 485, `active_edges` 464, `start_latency_cycles` 4 | bench run workload, CI on 86166aa |
-| Coverage | 90% of lines and branches | 99.78% of lines, 99.60% of branches | `signoff` coverage, CI on 86166aa |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30 and 15 of 20 caught, the seven survivors of runs 003 and 008 | `signoff` mutants, CI on 86166aa |
-| Starting utilization | 52% | 51.95% at the floorplan | scripts/check_floorplan.tcl, CI on 86166aa |
-| Scan | four chains, spares out of them | 1,516 / 1,515 / 1,516 / 1,515 flops; shift simulation passes on every chain | scripts/check_floorplan.tcl, scan_shift.sh, CI on 86166aa |
-| Spare modules | about 70, about 1,600 cells, within about 150 um of every logic cell | 75 modules, 1,650 cells; 339 um (pending `spare_reach`) | scripts/check_spares.tcl, run 015 (bbd859c) |
-| Revision straps | eight tie pairs side by side beside `u_spi_regs` | eight abutted pairs in one row, dont_touch, supplies joined | spare report, scripts/check_spares.tcl, run 015 (86166aa) |
-| Setup, global against detailed route | no loss that an ECO must win back | +0.153 ns at global route, +0.225 ns after detailed route (run 014: +0.099 and -1.305 ns) | route summary, ECO judge step, run 015 (bbd859c) |
-| Clock skew at the tree stage | margin within the 0.6 ns cap | core_clk 0.476 / 0.371 / 0.342 ns at slow / typical / fast on placement parasitics | scripts/check_clocks.tcl on the tree database, run 015 (433c9ad) |
-| Timing through the ECO's first three steps | setup and hold met in both modes | func setup +0.099 ns at slow, hold +0.269 / +0.080 ns at slow / fast; shift hold +0.100 ns at fast (the ECO's own extraction, both corners) | ECO summaries, run 015 (433c9ad) |
-| Clock skew after routing | at most 0.6 ns at sign-off | core_clk 0.658 / 0.490 / 0.383 ns on the extracted routes, before the ECO's clock step and the fix stage's skew step; not yet measured after them | scripts/check_clocks.tcl on the routed database, run 015 (433c9ad) |
+| Core clock | 100 MHz, 0.3 ns setup and 0.05 ns hold uncertainty | SDC at 10.0 ns with both uncertainties and 5% derate; `signoff` sdc passes | 016 |
+| Setup, both modes | met at slow, typical and fast after extraction | func +0.2553 / +1.0003 / +0.8832 ns; shift +6.0313 / +7.6521 / +8.5438 ns | `signoff` slack, 016 |
+| Hold, both modes | met at slow, typical and fast after extraction | func +0.2688 / +0.1654 / +0.0957 ns; shift +0.2289 / +0.1418 / +0.0731 ns | `signoff` slack, 016 |
+| Head lanes (DDR, 4.0 ns, 8 pF) | setup and hold met at slow and fast | met within the slack above; port budgets pass | `signoff` slack, clocks, 016 |
+| Sustained line rate | at most 512 cycles a line | `line_cycles` 485 | bench run workload, 016 |
+| Active edges | at least 384 on a line | `active_edges` 464 | bench run workload, 016 |
+| Start latency | at most 8 core cycles | `start_latency_cycles` 4 in every run | bench, 016 |
+| Die outline | 7.03 to 7.12 mm2 (locked at RTL freeze) | 2,660 um square, 7.076 mm2 | `signoff` goals, 016 |
+| Starting utilization | 52% | 51.95% at the floorplan | scripts/check_floorplan.tcl, 016 |
+| Cell count | synthesised size within the specification's ceiling | 42,710 logic cells, 46,330 cells; `signoff` size passes | 016 |
+| Testbench, RTL and netlists | every run passes | all twelve runs on RTL, synthesised and final netlists; the ID read gives 0x51A70200 on the synthesised and final netlists | `signoff` bench, gatesim, scripts/netlist_id.sh, 016 |
+| Coverage | 90% of lines and branches | 99.78% of lines, 99.60% of branches | `signoff` coverage, 016 |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30 and 15 of 20 caught (93.3% and 75.0%), the survivors of runs 003 and 008 | `signoff` mutants, 016 |
+| Equivalence | final netlist equal to the synthesis | proved, register by register (equiv and rtl pass, with scan_en and test_mode at 0) | `signoff` equiv, rtl, 016 |
+| Slew, capacitance, fanout | within the Liberty limits at every corner | **missed**: four clock tree buffers drive 9 loads against 8 at every corner and mode (the tree stage's branches); slew and capacitance within the limits | `signoff` electrical, 016 |
+| Clock insertion | at most 3.5 ns at every flop and SRAM pin | core_clk 3.030 ns at slow in both modes; host_clk 1.579 ns and spi_sck 1.432 ns from their pads; host_clk registers 2.799 ns through the test multiplexer in the shift mode | scripts/check_clocks.tcl, 016 |
+| Clock skew | at most 0.6 ns | core_clk 0.582 / 0.450 / 0.346 ns at slow / typical / fast in both modes (2.448 to 3.030 ns at slow); host_clk 0.136 ns, spi_sck 0.007 ns at slow | scripts/check_clocks.tcl, 016 |
+| Skew by stage | margin built at the tree | core_clk at slow / fast: 0.476 / 0.342 ns at the tree (placement parasitics), 0.658 / 0.383 ns routed, 0.574 / 0.359 ns after the ECO, 0.582 / 0.346 ns at sign-off | scripts/check_clocks.tcl on each stage's database, runs 015 and 016 |
+| SRAM clock lead | 0 to 0.3 ns ahead of the unit's registers | every SRAM pin inside at every corner (0.012 to 0.294 ns) | scripts/check_clocks.tcl, 016 |
+| Clock-pin slew | 150 ps at typical | 76.87 ps at most at typical, 0 of 6,138 pins over | `signoff` clocks, 016 |
+| Hold buffers | under 8% of cell area | 1.28% (690 cells); the 150 spare delay cells apart | scripts/check_clocks.tcl, 016 |
+| Idle power | at most 15% of full load at slow | 12.88% at slow (3.195 of 24.808 mW), 12.85% at typical, spare cells included | scripts/power_windows.sh, 016 |
+| Static IR drop | at most 3% per rail, fed at the pads | VDD 4.21 mV (0.35%), VSS 4.18 mV (0.35%) | `signoff` ir, 016 |
+| Electromigration | DC current density within the LEF limits | worst 29.9% of the limit (Metal3 and Metal5) | scripts/check_em.py, 016 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no pair breaks it | scripts/check_tm2_spacing.py, 016 |
+| Reset to known outputs | no X at any control output | none, on the RTL (every control output known in reset and after) | scripts/reset_x.sh, 016 |
+| Routing | Metal1 to Metal5, no overflow, no DRC | the route stage and the ECO's steps end with 0 router violations; `signoff` routing and antenna pass | 016 |
+| Layout DRC and LVS | clean, no waiver | DRC passes (3 of 3 items, 863 rules and density, 6,230 s); LVS passes (28 of 28) | `signoff` drc, lvs, 016 |
+| Strict antenna deck | no gate over the kit's ratios (up to 220 may stand) | 0 markers, none over 220 (metal) or 22 (via) (7,537 s), on run 015's GDS of the same final database (MD5 35cb4be3...), whose stream equals run 016's but for its time stamps | scripts/antenna_strict.sh, 015 (for 016) |
+| Scan | four chains, host_data[3:0] to head_data[3:0] | 1,516 / 1,515 / 1,516 / 1,515 flops, the 75 spare flops outside them; the shift simulation passes on every chain of the final netlist | scripts/check_floorplan.tcl, scan_shift.sh, 016 |
+| Spare modules | about 70, about 1,600 cells, within about 150 um of every logic cell | 75 modules, 1,650 cells with their ties (21,773 um2); every input tied, gates dont_touch, flops on their bin unit's clock; largest distance 338.8 um on the spares database and 350.8 um on the final one (pending `spare_reach`) | scripts/check_spares.tcl, 016 |
+| Revision straps | eight tie pairs side by side beside `u_spi_regs` | eight abutted pairs in one row, dont_touch, supplies joined; ID 0x51A70200 on the final netlist | spare report, scripts/check_spares.tcl, scripts/netlist_id.sh, 016 |
+| Setup, global against detailed route | no loss that an ECO must win back | +0.104 ns at global route, +0.018 ns after detailed route (run 014: +0.099 and -1.305 ns) | route summary, ECO judge step, 016 |
+| Flow time | about 2 hours for the flow, under about 5 hours for a 2.x release run | 3 h 22 min from synthesis to the views (routed database 68 min, ECO 95, fix stage 20, finishing 15, views 4); a 2.x release run on this flow would take about 6 h 20 min; not met | run 016 timeline |
+| Pads | 72 in the board order | every edge in order | scripts/pad_list.tcl, 016 |
+| Hand-off views | LEF, netlists, SPEF, SDC and Liberty read back; models within 0.05 ns of flat timing | every view reads back; models within 0.026 ns on every judged port group at every corner | scripts/check_views.tcl, 016 |
 
 ## Closed and open
 
-Closed for release 1.1 in run 014, its release run, each by the check named
-in the table above: the change itself, timing in both modes at every
-corner, the electrical limits, the clock tree with the three new registers,
-the own scripts on the ECO's database and views, DRC and LVS.
+Closed for release 2.0 in run 016, its first release run, each by the check
+named in the table above (not signed off, since its sign-off failed on the
+fanout of four clock nets):
 
-Closed for release 2.0 at the current commit (development run 015, not yet
-by a release run):
-
+* Release 1.1's function afresh, with the ID register's fields
+  (0x51A70200) and the revision straps, read by the testbench on the RTL and
+  on the synthesised and final netlists.
+* 75 spare modules placed with the logic, every input tied, the gates
+  dont_touch, each spare flop on its bin unit's clock net and outside the
+  chains; the chain check, the shift simulation, the clock check and the
+  power check count them.
 * The interface specification gives the cycle in which BUSY falls, the
   second core_clk cycle after the last word of the frame at the head pads,
-  and the testbench checks it exactly (with `irq` at the fourth).
-* The testbench drives `spi_cs_n` 22 ns ahead of the first SPI edge and
-  holds it high for 40 ns between transactions, cut ones included.
-* The ID register's fields and the revision straps, read by the testbench
-  on the RTL and on the synthesised netlist.
+  and the testbench checks it exactly (with `irq` at the fourth); the
+  testbench drives `spi_cs_n` 22 ns ahead of the first SPI edge and holds it
+  high for 40 ns between transactions, cut ones included.
 * The setup lost between global and detailed routing (1.305 ns in run 014):
   the global route's layer capacitance now comes from the slow extraction,
-  and release 2.0 gains 0.072 ns from global to detailed route
-  (`runs/015_base_closure.rst`, section 15.3).
+  and the loss is 0.086 ns.
 * flow/fix.tcl no longer repeats flow/eco.tcl: both source the procedures
   of flow/eco_procs.tcl, and the fix stage rerun on run 014's build gives
   its database byte for byte.
+* The fix stage times the shift mode again after its functional edits and
+  repairs hold there, since the ECO's last steps, which repair functional
+  setup only, left one shift-mode hold miss at fast.
 
 Open, and what the hand-off should know:
 
-* Release 2.0 has no release run yet, so it is not signed off and none of
-  its layout figures is a sign-off figure.
+* Release 2.0 is not signed off. Run 016's sign-off failed on the
+  electrical check: the tree stage had hung SRAM and spare-flop branches on
+  four tree nets that already drove eight loads, giving them nine against
+  the Liberty's fanout limit of eight. The tree stage's branch and late-leaf
+  steps, the leaf split and the ECO's SRAM branch move now take only a net
+  with room (commit 4d55c10), and the tree stage of the development run 017
+  has no net over the limit. Its route stage then put an antenna diode on a
+  clock net that the tree stage had filled to eight, which reads as a
+  fanout of nine too: the antenna repair of clock nets must keep to the
+  limit as well before the next release run (`runs/016_release_run.rst`,
+  section 16.11).
 * `spare_reach` in `signoff/pending`: the largest distance from a logic cell
-  to a spare module is 339 um against the plan's 150 um, at host-side logic
-  by the west pads whose bin may not take a spare flop.
-* The tree stage now leaves core_clk skew at 0.476 ns at slow on placement
-  parasitics, but 0.658 ns on the extracted routes, because the placement
-  estimate of the long clock wires to the SRAM branches misses their delay
-  by up to 0.13 ns either way (`runs/015_base_closure.rst`, section 15.6).
-  The ECO and fix stages still retune those branches; skew after them and at
-  sign-off is not yet measured for release 2.0. Release 1.1's 11 ps of
-  margin and its hold margin of 0.0628 ns at fast stand for release 1.1.
+  to a spare module is 339 um on the spares database and 351 um on the final
+  one, against the plan's 150 um, at host-side logic by the west pads whose
+  bin may not take a spare flop by the plan's own clock rule (Sitiawan-RIP
+  Specification, section 14.3). The check fails on it, so `make own-checks`
+  and `make signoff` end with a failing status even where every other own
+  script passes.
+* Flow time: the flow took 3 h 22 min from synthesis to the views in run 016
+  against the plan's about 2 hours: the routed database in 68 minutes, the
+  ECO's 18 steps in 95 and the fix stage in 20, since every step that
+  changes a cell reroutes the design's first passes, and the ECO's steps
+  all run although setup is met before it. A 2.x release run (this flow,
+  a metal stage, finishing, the sign-off and the own scripts) would take
+  about 6 h 20 min against about 5 hours. Running each ECO step only when
+  its judgement shows a miss is the next lever; it has not been tried.
+* core_clk skew at slow has 18 ps of margin (0.582 ns). The tree stage
+  builds 0.12 ns of margin on placement parasitics, but the estimate of the
+  long clock wires to the SRAM branches misses their extracted delay by up to
+  0.13 ns, and the ECO and fix stages win only part of it back. Fitting the
+  clock wire values at placement to the extraction is the next step.
+* The plan gives a spare module 18 cells; its list has 17, which the flow
+  uses.
 * The limits listed in the integration notes, section 11 (SRAM fast views
   at -55 C, scan capture not timed, BIST ports held inactive, the Liberty
   views model the ports only).
@@ -147,7 +158,7 @@ Open, and what the hand-off should know:
 |---|---|---|---|---|
 | 1.0 | e41e368 | first release | signed off: run 012, `SIGNOFF PASS sitiawan_rip: 30 passed`, every own script passes | `make signoff` at e41e368 |
 | 1.1 | 44ccb14 | FRAME_DONE by ECO on 1.0's database | signed off: run 014, `SIGNOFF PASS sitiawan_rip_eco: 31 passed`, every own script passes | `make signoff` at 44ccb14 |
-| 2.0 | not yet made | 1.1's function implemented afresh with spare cells and revision straps | not signed off: in closure (development run 015) | `make signoff` at the release commit |
+| 2.0 | not yet made | 1.1's function implemented afresh with spare cells and revision straps | not signed off: run 016's sign-off failed on electrical (fanout 9 on four clock nets) | `make signoff` at the release commit |
 
 Each release is rebuilt from its own commit in a fresh clone, with `build/`
 and `HOME` empty:
@@ -202,9 +213,19 @@ the development run at commit e0d8a23. Its figures:
 * DRC 3 of 3 (6,776 s), LVS 28 of 28, record 22 of 22; strict antenna deck
   0 markers, none over 220 (metal) or 22 (via) (8,166 s).
 
-`runs/signoff.csv` holds release 1.0's figures of run 012 under
-`sitiawan_rip` and release 1.1's under `sitiawan_rip_eco`, written by
-`signoff run --record` in run 013 and renewed unchanged on run 014's build.
+Run 016, the first release run of release 2.0, one uninterrupted `make
+signoff THREADS=12` from a fresh clone with `build/` and `HOME` empty (made
+at 164002a and fast-forwarded to f053a8c and d69dce7 while it ran; section
+16.2 of its record), ran from 13:03 to 18:38 UTC on 27 December 2026 (5 h 35 min) and ended
+`SIGNOFF FAIL sitiawan_rip: 29 passed; failed: electrical`, every own
+script passing but the spare check's reach
+(`runs/016_release_run.rst`). Its figures are those of the table above.
+
+`runs/signoff.csv` holds release 2.0's figures under `sitiawan_rip`,
+recorded with `signoff run --record` from run 015's build of f053a8c before
+run 016 and unchanged by it, and release 1.1's under `sitiawan_rip_eco`, written in
+run 013 and renewed unchanged on run 014's build. Release 1.0's figures of
+run 012 were under `sitiawan_rip` until then.
 
 ## RTL freeze
 
