@@ -605,6 +605,59 @@ def case_control():
     frame.contour(0, [(64, 0), (96, 0), (4000, 16), (3968, 16)])
     emit(frame)
 
+    # Slanted bars, so that every line of the band differs from the others
+    frame = Frame("ready", 1)
+    frame.aperture(0, [(-px(30), -px(4)), (px(30), -px(4)), (px(38), px(4)), (-px(22), px(4))])
+    for i in range(48):
+        frame.flash(0, 0, (80 + 170 * i, 4))
+
+    def expect_ready(chip, frame, entries, markers):
+        assert all(s.merged == 96 for s in chip.line_stats)
+        assert len(set(chip.lines)) == 8
+
+    emit(frame, expect=expect_ready)
+
+
+# ----------------------------------------------------------------------------
+# Commands outside a frame, and a frame without a band
+# ----------------------------------------------------------------------------
+class Strays(Stream):
+    """Commands sent one at a time, each with its own mark."""
+
+    def __init__(self, name, commands):
+        super().__init__(name, [])
+        self.commands = commands
+
+    def entries(self):
+        entries = []
+        markers = []
+        for command in self.commands:
+            markers.append(len(entries))
+            entries += command
+        markers.append(len(entries))
+        return entries, markers
+
+
+def case_strays():
+    square = rect(8, 8)
+    point = (px(500), px(4))
+    commands = [
+        cmd_nop(),
+        [0xC0000000],
+        cmd_aperture(200, square),
+        cmd_band(),
+        cmd_eof(),
+        cmd_flash(0, 200, 4, 0, 4, point),
+        cmd_contour(0, [(px(x), px(y)) for x, y in [(100, 1), (200, 1), (200, 6), (100, 6), (100, 1)]]),
+        cmd_draw(0, 200, 4, 0, 2, 0, 12, point, (px(900), px(4))),
+        cmd_frame() + cmd_eof(),
+    ]
+
+    def expect(chip, frame, entries, markers):
+        assert len(chip.lines) == 0 and chip.flags == 0
+
+    emit(Strays("strays", commands), expect=expect)
+
 
 def main():
     global CASES
@@ -621,6 +674,7 @@ def main():
     case_transform()
     case_bank()
     case_control()
+    case_strays()
 
 
 if __name__ == "__main__":
