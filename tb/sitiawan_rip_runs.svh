@@ -707,10 +707,142 @@
     clear_status(UNDERRUN);
   endtask
 
+  // The synchroniser takes exactly two cycles in simulation, so a start at
+  // the pad in cycle n is seen in cycle n+2
+  localparam int  SYNC_CYCLES      = 2;
+  localparam real START_LAUNCH_MAX = 5.0;
+
+  task automatic wait_started(input int count, input int limit, input string what);
+    int waited = 0;
+    while (lines_started < count && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (lines_started < count) fail($sformatf("%s: no line within %0d cycles of a line start", what, limit));
+  endtask
+
+  // Each start after the first is seen while word 508 to 511 of the line
+  // before is on the lanes, and its line must follow word 511 directly. With
+  // wait_phase 1 the first start waits one cycle for head_clk.
+  task automatic late_start_chain(input int wait_phase, input string what);
+    int started = lines_started;
+    longint start;
+    real latency;
+
+    @(posedge head_clk);
+    start = core_cycles + 1 + wait_phase;
+    at_cycle(start, 0.0, what);
+    pulse_line_start(1'b0);
+    wait_started(started + 1, 16, what);
+    latency = (word_first_edge - start_rise) / period;
+    if (latency > START_LAUNCH_MAX)
+      fail($sformatf("%s: start at the pad in cycle %0d, word 0 in cycle %0d, launched %0.2f cycles after the pad edge",
+                     what, start, word_first_cycle, latency));
+
+    for (int seen = 508; seen < HEAD_WORDS; seen++) begin
+      longint first = word_first_cycle;
+      int count = lines_started;
+      at_cycle(first + seen - SYNC_CYCLES, 0.0, what);
+      pulse_line_start(1'b0);
+      wait_started(count + 1, HEAD_WORDS, what);
+      if (line_gap != 1)
+        fail($sformatf("%s: start seen at word %0d (cycle %0d): word 511 in cycle %0d, next word 0 in cycle %0d, expected %0d",
+                       what, seen, first + seen, word_first_cycle - line_gap, word_first_cycle,
+                       word_first_cycle - line_gap + 1));
+    end
+    wait_line(lines_done + 1, what);
+    expect_status(4'h0, what);
+  endtask
+
+  // Frame sent from the first cycle of host_ready after a reset, and one
+  // start at the pad delay cycles later. The start either gives its line
+  // within the start latency, or is an underrun and a later start gives
+  // the same line.
+  int ready_underruns = 0;
+
+  task automatic ready_probe(input int frame, input int delay, output bit sent);
+    string what = $sformatf("start %0d cycles after the frame", delay);
+    longint origin;
+    int started;
+    int done;
+    real latency;
+
+    host_end = host_ptr;
+    @(posedge core_clk);
+    #(1.7);
+    chip_reset(50.0);
+    discard_expected();
+    wait_ready(100, what);
+    origin = core_cycles;
+    host_fast = 1'b1;
+    host_send(frame_host[frame], frame_end(frame));
+    expect_frame(frame, 0, frame_lines(frame));
+
+    started = lines_started;
+    done = lines_done;
+    at_cycle(origin + delay, 0.0, what);
+    pulse_line_start(1'b0);
+    for (int c = 0; c < 64 && lines_started == started; c++) @(posedge core_clk);
+    sent = lines_started != started;
+
+    if (sent) begin
+      latency = (word_first_edge - start_rise) / period;
+      if (latency > START_LAUNCH_MAX)
+        fail($sformatf("%s: word 0 launched %0.2f cycles after the pad edge, at most %0.1f",
+                       what, latency, START_LAUNCH_MAX));
+      $display("head: %s: line, word 0 launched %0.2f cycles after the pad edge", what, latency);
+      wait_line(done + 1, what);
+      spi_window();
+      expect_status(4'h0, what);
+    end else begin
+      $display("head: %s: underrun", what);
+      ready_underruns++;
+      cycles(HEAD_WORDS);
+      if (lines_started != started) fail({what, ": data at the head after an underrun"});
+      spi_window();
+      expect_status(UNDERRUN, what);
+      clear_status(UNDERRUN);
+      settle();
+      request_line({what, ", next start"});
+      expect_status(4'h0, what);
+    end
+    host_fast = 1'b0;
+    discard_expected();
+  endtask
+
+  // The first start that gets its line is found by bisection, and the sweep
+  // covers 12 cycles on each side of it
+  task automatic ready_sweep(input int frame);
+    int low = 1;
+    int high = 6000;
+    bit sent;
+
+    start_phase = 1.0;
+    ready_probe(frame, low, sent);
+    if (sent) fail("ready: a line before the frame was sent");
+    ready_probe(frame, high, sent);
+    if (!sent) fail($sformatf("ready: no line %0d cycles after the frame", high));
+    while (high - low > 1) begin
+      int middle = (low + high) / 2;
+      ready_probe(frame, middle, sent);
+      if (sent) high = middle;
+      else low = middle;
+    end
+
+    ready_underruns = 0;
+    for (int delay = high - 12; delay <= high + 12; delay++) ready_probe(frame, delay, sent);
+    $display("head: first line %0d cycles after the frame, %0d of 25 starts around it underrun",
+             high, ready_underruns);
+    if (ready_underruns == 0 || ready_underruns == 25)
+      fail("ready: the sweep does not cross the completion of the band");
+  endtask
+
   task automatic run_head();
     int frame;
+    int ready;
 
     load_frame("head", frame);
+    load_frame("ready", ready);
 
     // Underrun before any frame
     request_underrun("no frame");
@@ -767,6 +899,18 @@
     start_phase = 8.6;
     line_with_early_start("line start during the last line");
     expect_status(4'h0, "head");
+
+    // Starts held from the last four words, both head_clk phases
+    play_frame(frame, "late starts");
+    settle();
+    start_phase = 3.3;
+    late_start_chain(0, "late starts, no head_clk wait");
+    late_start_chain(1, "late starts, head_clk wait");
+    request_lines(frame_lines(frame) - 10, "after the late starts");
+    expect_status(4'h0, "late starts");
+
+    // Start swept across the completion of the band
+    ready_sweep(ready);
   endtask
 
   // --------------------------------------------------------------------------

@@ -129,6 +129,11 @@ module sitiawan_rip_tb;
 
   always @(posedge core_clk) core_cycles <= core_cycles + 1;
 
+  // Time of the rising core_clk edge that began the current cycle
+  realtime cycle_edge_time = 0;
+
+  always @(posedge core_clk) cycle_edge_time = $realtime;
+
   task automatic cycles(input int count);
     repeat (count) @(posedge core_clk);
   endtask
@@ -207,7 +212,8 @@ module sitiawan_rip_tb;
     path = {"tests/cases/", name, ".host.hex"};
     $readmemh(path, host_mem, host_top, host_top + frame_words(frame) - 1);
     path = {"tests/cases/", name, ".lines.hex"};
-    $readmemh(path, line_mem, line_top * LINE_WORDS, (line_top + frame_lines(frame)) * LINE_WORDS - 1);
+    if (frame_lines(frame) > 0)
+      $readmemh(path, line_mem, line_top * LINE_WORDS, (line_top + frame_lines(frame)) * LINE_WORDS - 1);
     host_top += frame_words(frame);
     line_top += frame_lines(frame);
   endtask
@@ -469,12 +475,21 @@ module sitiawan_rip_tb;
   bit      start_pending = 1'b0;
   int      start_cycles  = 0;
 
+  // Word 0 of the latest line: its cycle, the rising edge that launched it,
+  // and the cycles since word 511 of the line before
+  longint  word_first_cycle = -1;
+  realtime word_first_edge  = 0;
+  longint  line_gap         = -1;
+
   always @(posedge core_clk) if (start_pending) start_cycles <= start_cycles + 1;
 
   task automatic begin_line(input bit rising);
     if (!rising) fail("word 0 of a line on a falling head_clk edge");
     in_line = 1'b1;
     word_index = 0;
+    word_first_cycle = core_cycles;
+    word_first_edge  = cycle_edge_time;
+    line_gap         = word_last_cycle >= 0 ? core_cycles - word_last_cycle : -1;
     lines_started++;
     line_errors = 0;
     if (start_pending) begin
@@ -539,10 +554,12 @@ module sitiawan_rip_tb;
   // Line starts
   // --------------------------------------------------------------------------
   real start_phase = 3.3;
+  realtime start_rise = 0;
 
   task automatic pulse_line_start(input bit measure);
     #(start_phase);
     head_line_start = 1'b1;
+    start_rise = $realtime;
     if (measure) begin
       start_pending = 1'b1;
       start_cycles  = 0;
