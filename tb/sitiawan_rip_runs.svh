@@ -1116,9 +1116,77 @@
     if (irq_rises != rises || irq !== 1'b0) fail({what, ": irq after rst_n"});
   endtask
 
+  localparam int FRAME_PAUSE = 300;
+
+  // The host pauses after FRAME; BUSY must read 1 and FRAME_DONE 0 until
+  // the frame's last line has left
+  task automatic busy_from_frame(input int frame, input string what);
+    int rises = irq_rises;
+    int target;
+    longint start;
+    longint sent;
+
+    host_send(frame_host[frame], mark(frame, 0));
+    while (host_ptr < host_end) @(posedge core_clk);
+    sent = core_cycles;
+    expect_frame(frame, 0, frame_lines(frame));
+    cycles(20);
+    expect_register(REG_STATUS, 32'h0000_021F, 32'h1 << STATUS_BUSY, {what, ", pause after FRAME"});
+    at_cycle(sent + FRAME_PAUSE, 0.0, what);
+    if (irq_rises != rises || irq !== 1'b0) fail({what, ": irq in the pause after FRAME"});
+    expect_register(REG_STATUS, 32'h0000_021F, 32'h1 << STATUS_BUSY, {what, ", end of the pause"});
+
+    host_send(mark(frame, 0), frame_end(frame));
+    host_wait(2000);
+    expect_register(REG_STATUS, 32'h0000_021F, 32'h1 << STATUS_BUSY, {what, ", frame sent"});
+    settle();
+    request_lines(frame_lines(frame) - 1, what);
+    expect_register(REG_STATUS, 32'h0000_021F, 32'h1 << STATUS_BUSY, {what, ", before the last line"});
+    if (irq_rises != rises) fail({what, ": irq before the last line"});
+    aligned_line_start(start, target);
+    expect_busy_at(start + last_word_delay + BUSY_FALL_CYCLES - 1 - SPI_COPY_CYCLES, 1'b1,
+                   {what, ", before the fall"});
+    wait_line(target, what);
+    cycles(40);
+    expect_frame_irq(rises, start, what);
+    expect_frame_done(1'b1, what);
+    clear_frame_done(what);
+  endtask
+
+  // One command outside a frame leaves BUSY and FRAME_DONE at 0
+  string stray_names [8] = '{"NOP", "reserved opcode", "APERTURE", "BAND", "EOF", "FLASH", "CONTOUR", "DRAW"};
+
+  task automatic stray_command(input int stream, input int k);
+    string what = {stray_names[k], " outside a frame"};
+    int rises = irq_rises;
+    host_send(mark(stream, k), mark(stream, k + 1));
+    host_wait(200);
+    expect_register(REG_STATUS, 32'h0000_021F, 32'h0, what);
+    cycles(100);
+    expect_register(REG_STATUS, 32'h0000_021F, 32'h0, what);
+    if (irq_rises != rises || irq !== 1'b0) fail({what, ": irq rose"});
+    spi_write(REG_STATUS, FRAME_DONE);
+  endtask
+
+  // FRAME then EOF: FRAME_DONE once the EOF has been taken
+  task automatic empty_frame(input int stream, input int k, input string what);
+    int rises = irq_rises;
+    int count = 0;
+    host_send(mark(stream, k), mark(stream, k + 1));
+    host_wait(200);
+    while (irq_rises == rises && count < 500) begin
+      @(posedge core_clk);
+      count++;
+    end
+    if (irq_rises != rises + 1) fail($sformatf("%s: irq rose %0d times in %0d cycles, expected once", what, irq_rises - rises, count));
+    expect_register(REG_STATUS, 32'h0000_021F, FRAME_DONE, what);
+    clear_frame_done(what);
+  endtask
+
   task automatic run_frame_done();
     int single;
     int follow;
+    int strays;
     int rises;
     int falls;
     int target;
@@ -1361,4 +1429,19 @@
     if (irq !== 1'b1) fail("after rst_n and abort: irq low with FRAME_DONE set and enabled");
     clear_frame_done("frame_done");
     expect_status(4'h0, "frame_done");
+
+    // BUSY from FRAME to the last line, with FRAME_DONE alone enabled
+    load_frame("strays", strays);
+    reset_with_irq(1'b0, "busy from FRAME");
+    spi_window();
+    spi_write(REG_IRQ_ENABLE, FRAME_DONE);
+    irq_enable = 4'h0;
+    busy_from_frame(single, "busy from FRAME");
+
+    // Commands outside a frame, then a frame without a band
+    for (int k = 0; k < 8; k++) stray_command(strays, k);
+    empty_frame(strays, 8, "frame without a band");
+    irq_enable = 4'hF;
+    spi_write(REG_IRQ_ENABLE, ENABLE_ALL);
+    expect_status(4'h0, "frame_done strays");
   endtask
