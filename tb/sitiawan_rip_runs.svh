@@ -479,6 +479,44 @@
     end
   endtask
 
+  // rst_n low for 60 ns, or abort high for 60 ns, with head_line_start
+  // rising 25 ns after it and high for 400 ns, or in an abort until hold
+  // cycles after host_ready rises. No line, no status bit and no irq may
+  // follow.
+  task automatic start_across(input bit in_abort, input int hold, input string what);
+    int started = lines_started;
+    int rises = irq_rises;
+
+    @(posedge core_clk);
+    #(1.7);
+    if (in_abort) abort = 1'b1;
+    else rst_n = 1'b0;
+    fork
+      begin
+        #(25.0);
+        head_line_start = 1'b1;
+        #(400.0);
+        if (hold > 0) begin
+          wait_ready(400, what);
+          cycles(hold);
+        end
+        head_line_start = 1'b0;
+      end
+      begin
+        #(60.0);
+        if (in_abort) abort = 1'b0;
+        else release_reset();
+      end
+    join
+    wait_ready(400, what);
+    cycles(600);
+    if (lines_started != started) fail({what, ": a line was sent"});
+    if (irq_rises != rises || irq !== 1'b0) fail({what, ": irq high"});
+    spi_window();
+    expect_status(4'h0, what);
+    clear_status(4'hF);
+  endtask
+
   task automatic run_reset_cross();
     int pre;
     int post;
@@ -573,6 +611,12 @@
       if (lines_started != started) fail($sformatf("line after rst_n %0d cycles after its start", k));
       expect_register(REG_STATUS, 32'h1F, 32'h0, $sformatf("rst_n %0d cycles after a line start", k));
     end
+
+    // Line start rising in reset or in an abort and still high after it
+    start_across(1'b0, 0, "line start across rst_n");
+    start_across(1'b1, 0, "line start in an abort");
+    start_across(1'b1, 10, "line start across the end of an abort");
+
     check_recovery(post, frame_lines(post), "after the transfer resets");
     expect_status(4'h0, "reset_cross");
   endtask
