@@ -118,7 +118,8 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clo
 set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks core_clk]
 
 # SPI register read: the core fills the holding register during the dummy
-# byte, and spi_sck shifts it out only after that.
+# byte, and spi_sck shifts it out only after that. The arming level reaches
+# spi_sck through a two-register synchroniser.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_sck]
 # Held data: no hold relation between the clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sck]

@@ -17,6 +17,7 @@ module cmd_parser
   output logic [TOK_DATA_WIDTH-1:0] tok_data,
   input  logic                      tok_ready,
 
+  output logic                      in_frame,
   output logic                      busy_out,
   output logic                      clock_request
 );
@@ -277,7 +278,9 @@ module cmd_parser
   // --------------------------------------------------------------------------
   // Status
   // --------------------------------------------------------------------------
+  // The clock is needed only when an entry or the token can move
+  assign in_frame      = in_frame_q;
   assign busy_out      = tok_valid | (state_q != ST_OPCODE);
-  assign clock_request = entry_valid | tok_valid;
+  assign clock_request = take | (tok_valid & tok_ready);
 
 endmodule

@@ -39,8 +39,10 @@ module head_out (
   // ==========================================================================
   logic        divider_q;
 
+  logic [2:0]  start_armed_q;
   logic        start_seen_q;
   logic        start_edge;
+  logic        start_ready;
   logic        start_pending_q;
   logic        late_start;
   logic        follow_ready;
@@ -97,33 +99,49 @@ module head_out (
   // next line straight after it, so starts 512 cycles apart keep up.
   localparam logic [8:0] LATE_FIRST = 9'd508;
 
-  assign start_edge   = line_start_sync && !start_seen_q;
+  // A line is ready for a start only once its word 0 has been read ahead.
+  // During a line, word 0 of the next one is read from cycle 508, and it is
+  // in time for word 511 only if each step of that read is where a read
+  // issued at 508 would be.
+  assign start_ready  = ready_q[next_sel_q] && fetch_full_q;
+  assign follow_ready = (cycle_q == 9'd508 && fetch_issue)
+                     || (cycle_q == 9'd509 && rd_en_q)
+                     || (cycle_q == 9'd510 && rd_return_q)
+                     || (cycle_q == 9'd511 && fetch_full_q);
+
+  // The line start synchroniser leaves reset at 0, so edges count only once
+  // it shows the level at the pad.
+  assign start_edge   = line_start_sync && !start_seen_q && start_armed_q[2];
   assign late_start   = start_edge && sending_q && !start_pending_q && cycle_q >= LATE_FIRST;
-  assign follow_ready = (next_line_q == 3'd7) ? ready_q[!next_sel_q] : 1'b1;
-  assign launch       = (start_pending_q || (start_edge && !sending_q && ready_q[next_sel_q]))
+  assign launch       = (start_pending_q
+                         || (start_edge && !sending_q && start_ready)
+                         || (late_start && follow_ready && line_end))
                      && (!sending_q || line_end)
                      && fetch_full_q
                      && !divider_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      start_armed_q    <= 3'b000;
       start_seen_q     <= 1'b0;
       start_pending_q  <= 1'b0;
       underrun_q       <= 1'b0;
       line_start_err_q <= 1'b0;
     end else if (abort_clear) begin
+      start_armed_q    <= {start_armed_q[1:0], 1'b1};
       start_seen_q     <= line_start_sync;
       start_pending_q  <= 1'b0;
       underrun_q       <= 1'b0;
       line_start_err_q <= 1'b0;
     end else begin
+      start_armed_q    <= {start_armed_q[1:0], 1'b1};
       start_seen_q     <= line_start_sync;
-      underrun_q       <= (start_edge && !sending_q && !start_pending_q && !ready_q[next_sel_q])
+      underrun_q       <= (start_edge && !sending_q && !start_pending_q && !start_ready)
                        || (late_start && !follow_ready);
       line_start_err_q <= start_edge && (sending_q || start_pending_q) && !late_start;
       if (launch) begin
         start_pending_q <= 1'b0;
-      end else if ((start_edge && !sending_q && ready_q[next_sel_q]) || (late_start && follow_ready)) begin
+      end else if ((start_edge && !sending_q && start_ready) || (late_start && follow_ready)) begin
         start_pending_q <= 1'b1;
       end
     end
@@ -274,6 +292,7 @@ module head_out (
   // Clock request
   // ==========================================================================
   assign clock_request = sending_q
+                      || !start_armed_q[2]
                       || start_pending_q
                       || (line_start_sync != start_seen_q)
                       || band_ready

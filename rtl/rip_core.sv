@@ -168,6 +168,7 @@ module rip_core
   logic [TOK_DATA_WIDTH-1:0] token_data;
   logic                      token_ready;
   logic                      parser_busy;
+  logic                      in_frame;
 
   cmd_parser u_cmd_parser (
     .clk           (clk_front),
@@ -180,6 +181,7 @@ module rip_core
     .tok_kind      (token_kind),
     .tok_data      (token_data),
     .tok_ready     (token_ready),
+    .in_frame      (in_frame),
     .busy_out      (parser_busy),
     .clock_request (parser_request)
   );
@@ -385,20 +387,30 @@ module rip_core
   // ==========================================================================
   // Frame busy
   // ==========================================================================
-  // Bands finished by the crossing engine and not yet sent by the output
-  // stage are counted here; earlier stages report their own occupancy.
+  // A frame is busy from its FRAME to its EOF at the parser, and then until
+  // the pipeline has drained and the output stage has sent every band. Bands
+  // finished by the crossing engine and not yet sent are counted here, and
+  // earlier stages report their own occupancy. Commands outside a frame
+  // never raise BUSY.
   logic [1:0] bands_held_q;
+  logic       frame_tail_q;
+  logic       frame_drained;
+
+  assign frame_drained = !front_busy && (bands_held_q == 2'd0);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       bands_held_q <= 2'd0;
+      frame_tail_q <= 1'b0;
     end else if (abort_clear) begin
       bands_held_q <= 2'd0;
+      frame_tail_q <= 1'b0;
     end else begin
       bands_held_q <= bands_held_q + {1'b0, band_done} - {1'b0, band_release};
+      frame_tail_q <= in_frame || (frame_tail_q && !frame_drained);
     end
   end
 
-  assign busy = entry_valid || front_busy || (bands_held_q != 2'd0);
+  assign busy = in_frame || (frame_tail_q && !frame_drained);
 
 endmodule

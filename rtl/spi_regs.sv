@@ -59,6 +59,7 @@ module spi_regs (
   localparam logic [17:0] UNITY                = 18'h10000;
 
   // Edge numbers within a transaction
+  localparam logic [5:0]  EDGE_ARM_TAKE        = 6'd2;
   localparam logic [5:0]  EDGE_ADDRESS_LAST    = 6'd7;
   localparam logic [5:0]  EDGE_DATA_FIRST      = 6'd8;
   localparam logic [5:0]  EDGE_DATA_LAST       = 6'd39;
@@ -82,36 +83,46 @@ module spi_regs (
   logic        write_toggle_q;
   logic        read_toggle_q;
 
-  // Transaction state is cleared while spi_cs_n is high once the core side
-  // is armed. Before that the edge count is held at its end, so a transfer
-  // made while the core is in reset is ignored. Arming with spi_cs_n high
-  // also clears the transaction state when spi_sck has not run since reset.
-  // Scan takes this reset from the pad alone, because arm_q shifts in the
-  // chain.
+  // Transaction state is cleared while spi_cs_n is high. The arming level
+  // crosses into spi_sck through a synchroniser, and each transaction takes
+  // it once, at edge 2, so a transaction that starts while the core side
+  // arms is either applied whole or ignored whole. Scan takes this reset
+  // from the pad alone.
   logic        transaction_rst_n;
   logic [5:0]  edge_q;
   logic        is_read_q;
+  logic        applied_q;
   logic        miso_q;
   logic [4:0]  miso_index;
   logic        miso_window;
   logic [2:0]  arm_q;
   logic        armed;
+  logic        armed_sck;
 
   assign armed             = arm_q[2];
-  assign transaction_rst_n = test_mode ? spi_rst_n : (spi_rst_n && !(spi_cs_n && armed));
+  assign transaction_rst_n = test_mode ? spi_rst_n : (spi_rst_n && !spi_cs_n);
   assign miso_index        = 5'(EDGE_MISO_LAST - edge_q);
-  assign miso_window       = is_read_q && (edge_q >= EDGE_MISO_FIRST) && (edge_q <= EDGE_MISO_LAST);
+  assign miso_window       = applied_q && is_read_q && (edge_q >= EDGE_MISO_FIRST) && (edge_q <= EDGE_MISO_LAST);
+
+  sync_2ff u_arm_sync (
+    .clk   (spi_sck),
+    .rst_n (transaction_rst_n),
+    .d     (armed),
+    .q     (armed_sck)
+  );
 
   always_ff @(posedge spi_sck or negedge transaction_rst_n) begin
     if (!transaction_rst_n) begin
       edge_q    <= 6'd0;
       is_read_q <= 1'b0;
+      applied_q <= 1'b0;
       miso_q    <= 1'b0;
     end else begin
-      if (!armed) begin
-        edge_q <= EDGE_END;
-      end else if (edge_q != EDGE_END) begin
+      if (edge_q != EDGE_END) begin
         edge_q <= edge_q + 6'd1;
+      end
+      if (edge_q == EDGE_ARM_TAKE) begin
+        applied_q <= armed_sck;
       end
       if (edge_q == EDGE_ADDRESS_LAST) begin
         is_read_q <= command_q[6];
@@ -139,14 +150,14 @@ module spi_regs (
       end
       if (edge_q == EDGE_ADDRESS_LAST) begin
         address_q <= {command_q[5:0], spi_mosi};
-        if (command_q[6]) begin
+        if (applied_q && command_q[6]) begin
           read_toggle_q <= !read_toggle_q;
         end
       end
       if (!is_read_q && edge_q >= EDGE_DATA_FIRST && edge_q <= EDGE_DATA_LAST) begin
         write_data_q <= {write_data_q[22:0], spi_mosi};
       end
-      if (!is_read_q && edge_q == EDGE_DATA_LAST) begin
+      if (applied_q && !is_read_q && edge_q == EDGE_DATA_LAST) begin
         write_toggle_q <= !write_toggle_q;
       end
     end

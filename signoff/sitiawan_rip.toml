@@ -94,7 +94,7 @@ scheme = "other"
 from   = ["rst_n"]
 to     = ["u_core.u_spi_regs.*"]
 modes  = ["func"]
-reason = "the SPI registers on spi_sck are reset by the pad; the specification keeps spi_cs_n high and spi_sck still when rst_n rises, so the release meets no spi_sck edge"
+reason = "the SPI registers on spi_sck are reset by the pad; spi_cs_n is high when rst_n rises, which holds the transaction state and the arming synchroniser in reset past the release, and a spi_sck edge at the release can only shift the command register, which each transaction reloads, since the address, data and toggles change only at later edges of a transaction"
 
 [[crossing]]
 scheme = "reset"
@@ -113,8 +113,9 @@ from   = ["u_core.u_host_if.wr_gray_q", "u_core.u_host_if.wr_bin_q[8]",
           "u_core.u_host_if.rd_gray_q", "u_core.u_host_if.rd_bin_q[8]",
           "u_core.u_host_if.flush_ack_q", "u_core.u_clk_rst.flush_req",
           "u_core.u_clk_rst.core_ready",
-          "u_core.u_spi_regs.write_toggle_q", "u_core.u_spi_regs.read_toggle_q"]
-reason = "FIFO Gray pointers (the top bit is shared with the binary count), flush handshake levels and the SPI request toggles, each through sync_2ff"
+          "u_core.u_spi_regs.write_toggle_q", "u_core.u_spi_regs.read_toggle_q",
+          "u_core.u_spi_regs.arm_q[2]"]
+reason = "FIFO Gray pointers (the top bit is shared with the binary count), flush handshake levels, the SPI request toggles and the SPI arming level, each through sync_2ff"
 
 [[crossing]]
 scheme = "qualified"
@@ -125,11 +126,6 @@ reason = "held in spi_sck registers until the next write; the core takes them wh
 scheme = "other"
 from   = ["u_core.u_spi_regs.read_hold_q"]
 reason = "the core fills the holding register within the dummy byte, eight spi_sck cycles before the first data bit is shifted out, and holds it to the end of the transaction"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_core.u_spi_regs.arm_q[2]"]
-reason = "the arming level rises once, three core cycles after the core reset ends, when the specification allows no SPI transaction, and is constant afterwards"
 
 # ----------------------------------------------------------------------------
 # Scan, added by the flow

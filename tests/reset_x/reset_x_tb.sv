@@ -25,7 +25,7 @@ module reset_x_tb;
   logic        scan_en         = 1'b0;
   logic [15:0] host_data       = 16'd0;
   logic        host_valid      = 1'b0;
-  logic        spi_cs_n        = 1'b1;
+  logic        spi_cs_n;
   logic        spi_mosi        = 1'b0;
   logic        head_line_start = 1'b0;
   wire         host_ready;
@@ -119,8 +119,9 @@ module reset_x_tb;
   // --------------------------------------------------------------------------
   // Reset sequence
   // --------------------------------------------------------------------------
-  // rst_n starts unknown, as at power-up, so that its fall is an edge that
-  // every asynchronous reset sees.
+  // rst_n and spi_cs_n start unknown, as at power-up, so that their first
+  // levels are edges that every asynchronous reset sees. spi_cs_n high also
+  // resets the SPI transaction state.
   real reset_fall;
   real reset_rise;
   real run_end;
@@ -129,6 +130,7 @@ module reset_x_tb;
   initial begin
     #(POWER_UP);
     rst_n      = 1'b0;
+    spi_cs_n   = 1'b1;
     reset_fall = $realtime;
     in_reset   = 1'b1;
 
