@@ -55,9 +55,11 @@ Signal                                     Requirement
 ``spi_cs_n``                               Falls and rises as section 10.1 gives
 ``spi_miso``                               Valid 18 ns before the next rising edge of ``spi_sck``,
                                            held until that edge at least
-``head_line_start``                        High and low for 20 ns each at least
+``head_line_start``                        High and low for 20 ns and for two core_clk periods
+                                           each, at least
 ``rst_n``                                  Low for 50 ns at least
-``abort``                                  High for 30 ns at least, with core_clk running
+``abort``                                  High for 30 ns and for three core_clk periods at
+                                           least, with core_clk running
 =========================================  =========================================================
 
 In the ``shift`` mode (``test_mode`` = 1, ``scan_en`` = 1) core_clk runs at
@@ -420,11 +422,11 @@ is then advanced (x = x + slope, lines-1 = lines-1 - 1) and written to the
 other active table in emission order, unless its lines-1 was 0, in which case
 it is retired. x wraps mod 2^27.
 
-A line is rastered without a clamp when, in its merged stream, no record is
-preceded by more than D records of larger key. The host keeps a simpler,
-sufficient rule: inside each line and bin, no edge may arrive more than D - 1
-places after an edge of larger x. When a clamp occurs the table keeps the
-window's order, which heals over the following lines.
+The host keeps this order rule. In the merged stream of each line (section
+7.1), active records at their advanced x included, no record may be preceded
+by more than D records of larger key, so edges that cross between lines
+count. A line that keeps it is rastered without a clamp. When a clamp occurs
+the table keeps the window's order, which heals over the following lines.
 
 7.3 Limits of the host contract
 -------------------------------
@@ -436,7 +438,7 @@ does when a limit is broken.
 Limit                                            Value                       Breach
 ===============================================  ==========================  ===========================================
 Filed edges in one band                          480                         Extra records dropped, BANK_FULL set
-Order inside a line and bin                      D - 1 places (section 7.2)  Crossing clamped, ORDER set
+Larger keys ahead of a record on a line          D (section 7.2)             Crossing clamped, ORDER set
 Records in the active table                      512                         Extra records dropped, no flag
 Lines covered by one edge                        512                         Edge cut short, no flag
 Transformed coordinates                          section 4.1                 Raster undefined, no flag
@@ -450,11 +452,30 @@ underruns.
 ===============================================  ===========================================
 Work                                             Limit
 ===============================================  ===========================================
-Active and new records on one line               512 - 16 - D (464 at D = 32)
-New records on a line with 384 active            80 at D = 32
-Host words in one band                           4,096
-Vertex steps of the expander in one band         4,096
+Active and new records on one line               512 - 16 - D (480 at D = 16)
+New records on a line with 384 active            96 at D = 16
+Front-end cost of one band                       4,096 cycles
 ===============================================  ===========================================
+
+The FIFO, parser, transform and expander take commands in order, so the host
+bus and the expander share one budget. The cost of a command is the larger of
+its host words and its expander cycles, and the sum over a band's commands is
+at most 4,096. The expander cycles of each command are given below.
+
+===============================================  ===========================================
+Command                                          Expander cycles
+===============================================  ===========================================
+FLASH of c edges                                 c + 5, plus 1 for each time the aperture's
+                                                 size s fits into its first edge index
+DRAW of c edges                                  c + 12 at most
+CONTOUR                                          1 a point
+FRAME, BAND, EOF                                 1
+APERTURE of m vertices                           m
+===============================================  ===========================================
+
+An entry is two host words, so a contour point costs 4 host words, a FLASH 6
+and a DRAW 12. The FIFO holds 512 words, so at most 512 words of one band's commands can be
+sent during the band before it, and expander cycles are never carried over.
 
 
 8. Pixel coverage and compositing
@@ -519,15 +540,15 @@ Total, with pad delays                     8 at most
 =========================================  ===========
 
 Word 0 of the next line is read ahead, so the start needs no SRAM access. A
-line start when the next line is not yet complete in a band bitmap is an
-underrun. No data are sent, status bit UNDERRUN is set, and the line stays
+line start when the next line is not yet complete in a band bitmap with its
+word 0 read ahead is an underrun. No data are sent, status bit UNDERRUN is set, and the line stays
 next. A line start that is seen in the last 4 cycles of a line (word 508 to
 word 511 on the lanes) is held, and the next line follows word 511 directly,
 so line starts 512 cycles apart are served back to back. If the line after
 the current one is not ready at that moment, the start is an underrun as
 above. A line start seen earlier in a line is ignored and sets status bit
-LINE_START_ERR. A line start while the core is in reset or aborting is
-ignored and sets no bit. Every line sent completely adds 1 to LINES_SENT.
+LINE_START_ERR. A line start while the core is in reset or aborting, or a
+level held high across the end of either, is ignored and sets no bit. Every line sent completely adds 1 to LINES_SENT.
 
 
 10. SPI
@@ -601,7 +622,9 @@ Registers marked pending hold the settings for the next FRAME and read back
 the value last written. A write of any value to 0x03 to 0x09 sets
 SETTINGS_PENDING, and a FRAME taking the set clears it. The host waits for
 SETTINGS_PENDING to clear before it writes the settings of the next frame, and
-it sends that frame's FRAME command only after those writes.
+it sends that frame's FRAME command only after those writes. The controller
+writes at least one pending register before every FRAME (the same value
+serves), so that SETTINGS_PENDING stays 1 until that FRAME has taken the set.
 
 LINE_CYCLES_MAX holds the largest line time since it was last cleared. A line
 time is counted in core cycles from the first read of the line to its last
@@ -643,8 +666,9 @@ Bit   Name                Set when
 4     FRAME_DONE          BUSY fell while no abort was being handled. Sticky. From
                           release 1.1
 8     SETTINGS_PENDING    A setting was written and no FRAME has taken it yet
-9     BUSY                Any part of a frame is held between the FIFO output and the
-                          head pads (a command, edge, band or unsent line)
+9     BUSY                From the FRAME until the frame's last line has left (timing
+                          below). Commands outside a frame leave BUSY and FRAME_DONE
+                          unchanged
 ====  ==================  ============================================================
 
 The sticky bits are cleared only by writing 1 to them or by ``rst_n``.
@@ -674,8 +698,9 @@ An SPI read sees these values in the cycle that copies the register
 core sees ``abort`` until the flush of section 12.3 ends, and a fall of BUSY
 in that time sets nothing. A frame whose successor's commands reach the
 parser before its last line is sent keeps BUSY at 1, so frames sent back to
-back give one FRAME_DONE, when the last of them has been sent. FRAME_DONE is
-not set while ``rst_n`` is low, nor by the first cycles after reset, since
+back give one FRAME_DONE, when the last of them has been sent. A frame without
+bands sends no line, and FRAME_DONE is set once its EOF has been taken.
+FRAME_DONE is not set while ``rst_n`` is low, nor by the first cycles after reset, since
 BUSY is 0 there.
 
 10.4 Changes from earlier releases
@@ -743,9 +768,9 @@ Input               Minimum      Reason
 ==================  ===========  ====================================================================
 ``rst_n`` low       50 ns        Asserts every reset asynchronously. 50 ns covers the pad and the
                                  reset tree, with no clock needed
-``abort`` high      30 ns        Three core_clk cycles, so that the two-flop synchroniser sees it
-                                 in every phase. With core_clk stopped, ``abort`` must stay high
-                                 until core_clk has run for 30 ns
+``abort`` high      30 ns        And three core_clk periods, so that the two-flop synchroniser sees
+                                 it in every phase. With core_clk stopped, ``abort`` must stay high
+                                 until core_clk has run for three periods
 ``spi_cs_n`` high   40 ns        One spi_sck period, for the bit counter reset
 ==================  ===========  ====================================================================
 
@@ -802,14 +827,14 @@ Condition                      Outcome
 All clocks running             Flush as in section 2.3. ``host_ready`` falls within one core_clk cycle
                                of the abort being seen
 core_clk stopped               Nothing happens until core_clk runs. If ``abort`` is still high then for
-                               30 ns, the abort acts in full
+                               three core_clk periods, the abort acts in full
 host_clk stopped               The pipeline is cleared and ``host_ready`` falls. The core stays in the
                                abort state until host_clk runs and the flush is acknowledged
 spi_sck stopped                No effect on the outcome
 =============================  ==========================================================================
 
-Status events raised within three core_clk cycles of ``abort`` rising may or
-may not be recorded. BUSY falls during the flush, so an abort sets no
+Status events, and the count of a line that ends, within four core_clk cycles
+of ``abort`` rising may or may not be recorded. BUSY falls during the flush, so an abort sets no
 FRAME_DONE, while a FRAME_DONE already set stays set. After the abort the
 host starts again with FRAME.
 
@@ -855,8 +880,10 @@ fixed as given below.
 | ``rst_n`` while FRAME_DONE is set            | FRAME_DONE is 0 from the assertion, and stays 0 after the      |
 |                                              | release until BUSY falls again (release 1.1)                   |
 +----------------------------------------------+----------------------------------------------------------------+
-| Line start and completion of the band        | A band that completes in the cycle in which the start is seen, |
-| holding the next line                        | or later, is not ready, so the start is an underrun            |
+| Line start and completion of the band        | A band that completes less than 4 cycles before the cycle in   |
+| holding the next line                        | which the start is seen, or later, is not ready, because word  |
+|                                              | 0 of its first line is not yet read ahead. The start is an     |
+|                                              | underrun                                                       |
 +----------------------------------------------+----------------------------------------------------------------+
 | Line start while a line is being sent,       | Ignored, LINE_START_ERR set, unless it is seen in the last 4   |
 | before its last 4 cycles                     | cycles, when it is held and the next line follows at once      |

@@ -188,9 +188,10 @@ Edges that started in earlier bands are already in the active edge table.
 Aperture shapes are loaded by a command in the stream, so loads stay in order
 with the flashes and draws that use them.
 
-The host keeps two limits. A band holds at most 480 filed edges, and inside
-each line and bin no edge may arrive more than ``WINDOW_DEPTH`` - 1 places
-after an edge of larger x. The chip flags each breach in a sticky status bit
+The host keeps two limits. A band holds at most 480 filed edges, and in the
+merged stream of each line, active records at their advanced x included, no
+record may be preceded by more than ``WINDOW_DEPTH`` records of larger key.
+The chip flags each breach in a sticky status bit
 and raises ``irq``, and it never stalls on one. Extra records are dropped, and
 an out-of-order crossing is clamped to the last emitted position. The exact
 rules are given in the Sitiawan-RIP Interface Specification, sections 7 and 8.
@@ -237,9 +238,13 @@ per band are given below.
 =================  =================================================  ================================
 Stage              Work per band                                      Budget
 =================  =================================================  ================================
-Host bus           16-bit words at 100 MHz, two per FIFO entry        4,096 words (2,048 entries)
-Expander           One vertex a cycle, vertices outside the band      4,096 vertex steps
-                   skipped, slope division for filed edges only
+Host bus           16-bit words at 100 MHz, two per FIFO entry        4,096 cycles shared with the
+                                                                      expander, each command costing
+                                                                      the larger of its host words
+                                                                      and its expander cycles
+Expander           One vertex a cycle, c + 5 cycles for a FLASH and   The same 4,096 cycles
+                   at most c + 12 for a DRAW of c edges, slope
+                   division for filed edges only
 Bucket manager     About 4 bank accesses for each filed record        480 x 4 = 1,920 accesses
 Bucket bank        480 records and 32 header words                    480 + 32 = 512 words
 =================  =================================================  ================================
@@ -372,6 +377,8 @@ spi_sck    core_clk   Register write                             Toggle through 
 core_clk   spi_sck    Register read                              Request toggle at the last address bit, value
                                                                  copied to a holding register in core_clk, one
                                                                  dummy byte before the data
+core_clk   spi_sck    Arming level of the SPI side               ``sync_2ff``, taken once by each transaction at
+                                                                 edge 2
 pad        core_clk   ``head_line_start``, ``abort``, release    ``sync_2ff``
                       of ``rst_n``
 pad        host_clk   Release of ``rst_n``                       ``sync_2ff``
@@ -398,7 +405,8 @@ Input           Level         Clears                                Release     
                               asynchronously                        host_clk, direct in spi_sck
 ``abort``       active high   Raster pipeline and FIFO, through     Ends when the flush is acknowledged   30 ns
                               ``abort_clear`` and a flush           and ``abort`` is low
-``spi_cs_n``    active high   SPI bit counter                       Asynchronous                          40 ns
+``spi_cs_n``    active high   SPI bit counter and arming            Asynchronous                          40 ns
+                              synchroniser
 ==============  ============  ====================================  ====================================  ===============
 
 ``rst_n`` dominates ``abort``. After an abort the core asks host_clk for a
