@@ -1,0 +1,1 @@
+{"added": ["+test=frame_done +seed=12"]}

@@ -182,6 +182,11 @@ Open, and what the hand-off should know:
 | 1.1 | 44ccb14 | FRAME_DONE by ECO on 1.0's database | signed off: run 014, `SIGNOFF PASS sitiawan_rip_eco: 31 passed`, every own script passes | `make signoff` at 44ccb14 |
 | 2.0 | not yet made | 1.1's function implemented afresh with spare cells and revision straps | not signed off: run 016's sign-off failed on electrical (fanout 9 on four clock nets); development run 018 of the fixes passed electrical, slack and LVS, its DRC not ended at hand-off | `make signoff` at the release commit |
 
+Release 1.1's ECO stage stays in `eco/` (change and repair scripts, the
+patches of the RTL, testbench and model, and its make rules). It runs at
+44ccb14 only: the Makefile does not include `eco/eco.mk`, and neither the
+build nor CI uses the folder.
+
 Each release is rebuilt from its own commit in a fresh clone, with `build/`
 and `HOME` empty:
 
