@@ -752,9 +752,10 @@
   endtask
 
   // The synchroniser takes exactly two cycles in simulation, so a start at
-  // the pad in cycle n is seen in cycle n+2
+  // the pad in cycle n is seen in cycle n+2, and word 0 is launched at most
+  // 4 cycles after the pad edge (one more with a three-cycle synchroniser)
   localparam int  SYNC_CYCLES      = 2;
-  localparam real START_LAUNCH_MAX = 5.0;
+  localparam real START_LAUNCH_MAX = 4.0;
 
   task automatic wait_started(input int count, input int limit, input string what);
     int waited = 0;
