@@ -114,7 +114,7 @@ stamp=$(cat "${sources[@]}" "$bench_dir/sitiawan_rip_runs.svh" | sha256sum | cut
 if [ -n "$activity" ]; then
   [ "$(cat "$activity/build.sha256" 2>/dev/null)" = "$stamp" ] \
     || fail "activity in $activity is not from this netlist and bench (build.sha256 differs)"
-  for file in workload.log load.activity idle.activity; do
+  for file in workload.log load.activity stall.activity drained.activity; do
     [ -s "$activity/$file" ] || fail "no $file in $activity"
   done
   run_dir=$activity
@@ -150,18 +150,23 @@ fi
 grep -E '^(FIGURE|ERROR|BENCH)' "$run_dir/workload.log" | sort -u || true
 grep -q '^BENCH PASS$' "$run_dir/workload.log" || fail "workload run did not pass, see $run_dir/workload.log"
 
-figure() {
-  local value
-  value=$(awk -v key="$1" '$1 == "FIGURE" && $2 == key {print $3; exit}' "$run_dir/workload.log")
-  [[ "$value" =~ ^[0-9]+$ ]] || fail "FIGURE $1 missing from $run_dir/workload.log"
-  echo "$value"
-}
-load_start=$(figure load_start_ns)
-load_end=$(figure load_end_ns)
-idle_start=$(figure idle_start_ns)
-idle_end=$(figure idle_end_ns)
-[ "$load_start" -lt "$load_end" ] && [ "$load_end" -le "$idle_start" ] && [ "$idle_start" -lt "$idle_end" ] \
-  || fail "windows out of order: load $load_start to $load_end ns, idle $idle_start to $idle_end ns"
+# Three windows: the head stall in mid-frame, which gives the idle figure,
+# the sustained load after it, and the drained chip after the frame.
+windows=(stall load drained)
+declare -A window_start window_end
+for window in "${windows[@]}"; do
+  for edge in start end; do
+    value=$(awk -v key="${window}_${edge}_ns" '$1 == "FIGURE" && $2 == key {print $3; exit}' "$run_dir/workload.log")
+    [[ "$value" =~ ^[0-9]+$ ]] || fail "FIGURE ${window}_${edge}_ns missing from $run_dir/workload.log"
+    if [ "$edge" = start ]; then window_start[$window]=$value; else window_end[$window]=$value; fi
+  done
+  [ "${window_start[$window]}" -lt "${window_end[$window]}" ] \
+    || fail "$window window is empty: ${window_start[$window]} to ${window_end[$window]} ns"
+done
+[ "${window_end[stall]}" -le "${window_start[load]}" ] && [ "${window_end[load]}" -le "${window_start[drained]}" ] \
+  || fail "windows out of order: stall ${window_start[stall]} to ${window_end[stall]} ns," \
+          "load ${window_start[load]} to ${window_end[load]} ns, drained ${window_start[drained]} to ${window_end[drained]} ns"
+stops=$(for window in "${windows[@]}"; do echo "${window_start[$window]}"; echo "${window_end[$window]}"; done | sort -n -u)
 
 # ============================================================================
 # Activity dumps
@@ -170,7 +175,7 @@ idle_end=$(figure idle_end_ns)
 # Every dump counts from time 0 and stops at one window edge.
 if [ -z "$activity" ]; then
   pids=()
-  for stop in "$load_start" "$load_end" "$idle_start" "$idle_end"; do
+  for stop in $stops; do
     while [ "$(jobs -rp | wc -l)" -ge "$threads" ]; do sleep 1; done
     timeout "$time_limit" "$simulator" +test=workload +dump_file="$work/$stop.saif" +dump_stop_ns="$stop" \
       > "$work/dump_$stop.log" 2>&1 &
@@ -179,19 +184,25 @@ if [ -z "$activity" ]; then
   for pid in "${pids[@]}"; do
     wait "$pid" || fail "a dump run failed, see $work/dump_*.log"
   done
-  for stop in "$load_start" "$load_end" "$idle_start" "$idle_end"; do
+  for stop in $stops; do
     grep -q '^power_windows: dump stopped at' "$work/dump_$stop.log" || fail "dump to $stop ns did not stop, see $work/dump_$stop.log"
     ! grep -q '^ERROR' "$work/dump_$stop.log" || fail "the bench reported errors in $work/dump_$stop.log"
     [ -s "$work/$stop.saif" ] || fail "no dump $work/$stop.saif"
   done
 
-  python3 scripts/saif_window.py "$scope" "$work/$load_start.saif" "$work/$load_end.saif" \
-    "$load_start" "$load_end" "$work/load.activity" || fail "load window activity"
-  python3 scripts/saif_window.py "$scope" "$work/$idle_start.saif" "$work/$idle_end.saif" \
-    "$idle_start" "$idle_end" "$work/idle.activity" || fail "idle window activity"
+  for window in "${windows[@]}"; do
+    start=${window_start[$window]}
+    end=${window_end[$window]}
+    python3 scripts/saif_window.py "$scope" "$work/$start.saif" "$work/$end.saif" \
+      "$start" "$end" "$work/$window.activity" || fail "$window window activity"
+  done
 fi
+for window in "${windows[@]}"; do
+  [ -s "$run_dir/$window.activity" ] || fail "no activity in $run_dir/$window.activity"
+done
 
-# Idle, as the requirements define it: host clock stopped, head stalled
+# Idle, as the requirements define it: host clock stopped, head stalled.
+# The drained window must be as quiet as the stall.
 transitions() {
   local value
   value=$(awk -v pin="$2" '$1 == pin {print $2; exit}' "$run_dir/$1.activity")
@@ -199,11 +210,14 @@ transitions() {
   echo "$value"
 }
 idle_faults=()
-for pin in u_pad_host_clk/u_cell/pad u_pad_host_valid/u_cell/pad u_pad_head_line_start/u_cell/pad; do
-  density=$(transitions idle "$pin")
-  if ! awk -v d="$density" 'BEGIN {exit !(d == 0)}'; then
-    idle_faults+=("${pin%%/*} has $density transitions/s in the idle window")
-  fi
+for window in stall drained; do
+  for pin in u_pad_host_clk/u_cell/pad u_pad_host_valid/u_cell/pad u_pad_head_line_start/u_cell/pad; do
+    density=$(transitions "$window" "$pin")
+    [[ "$density" =~ ^[0-9.eE+-]+$ ]] || fail "activity of $pin in $run_dir/$window.activity not understood"
+    if ! awk -v d="$density" 'BEGIN {exit !(d == 0)}'; then
+      idle_faults+=("${pin%%/*} has $density transitions/s in the $window window")
+    fi
+  done
 done
 
 # ============================================================================
@@ -223,7 +237,8 @@ for corner in "${corners[@]}"; do
     session_parasitics=spef
   fi
   POWER_DB=$database POWER_CORNER=$corner POWER_PARASITICS=$session_parasitics POWER_SPEF=$spef \
-  POWER_OUT=$out/$corner POWER_WINDOWS="load $run_dir/load.activity idle $run_dir/idle.activity" \
+  POWER_OUT=$out/$corner \
+  POWER_WINDOWS="load $run_dir/load.activity stall $run_dir/stall.activity drained $run_dir/drained.activity" \
     timeout "$time_limit" openroad -no_init -threads "$corner_threads" -exit scripts/power_windows.tcl \
     > "$out/$corner/power.log" 2>&1 &
   pids+=("$!")
@@ -241,7 +256,7 @@ declare -A power
 spare_faults=()
 for corner in "${corners[@]}"; do
   results=$out/$corner/power.txt
-  for window in load idle; do
+  for window in "${windows[@]}"; do
     counts=$(awk -v w="$window" '$1 == w && $2 == "pins" {print $3, $7, $9, $11}' "$results")
     read -r matched missing unannotated needed <<< "$counts" || true
     [[ "${needed:-}" =~ ^[0-9]+$ ]] || fail "$corner $window annotation counts missing from $results"
@@ -284,8 +299,13 @@ for corner in "${corners[@]}"; do
   [[ "$drivers" =~ ^[0-9]+$ ]] || fail "$corner parasitic annotation count missing from $results"
   power[$corner,drivers]=$drivers
 
-  power[$corner,ratio]=$(awk -v i="${power[$corner,idle,cells]}" -v l="${power[$corner,load,cells]}" \
-    'BEGIN {printf "%.2f", 100 * i / l}')
+  # The limit holds the stall; the drained figure is reported beside it.
+  for window in stall drained; do
+    power[$corner,$window,ratio]=$(awk -v i="${power[$corner,$window,cells]}" -v l="${power[$corner,load,cells]}" \
+      'BEGIN {printf "%.2f", 100 * i / l}')
+    [[ "${power[$corner,$window,ratio]}" =~ ^[0-9]+\.[0-9]+$ ]] || fail "$corner $window ratio not computed"
+  done
+  power[$corner,ratio]=${power[$corner,stall,ratio]}
   power[$corner,verdict]=PASS
   awk -v r="${power[$corner,ratio]}" -v m="$idle_limit_pct" 'BEGIN {exit !(r <= m)}' || power[$corner,verdict]=FAIL
 done
@@ -305,19 +325,19 @@ declare -A corner_names=([typ]="typ 1.20 V 25 C" [slow]="slow 1.08 V 125 C" [fas
 mw() { awk -v p="$1" 'BEGIN {printf "%9.3f", p * 1000}'; }
 
 row() {
-  local label=$1 key=$2 corner
+  local label=$1 key=$2 corner window
   printf "%-30s" "$label"
   for corner in "${corners[@]}"; do
-    printf "  %s  %s" "$(mw "${power[$corner,load,$key]}")" "$(mw "${power[$corner,idle,$key]}")"
+    for window in "${windows[@]}"; do printf "  %12s" "$(mw "${power[$corner,$window,$key]}")"; done
   done
   echo
 }
 
-# Idle standard-cell power by unit or cell, the largest first, with the
+# Stall standard-cell power by unit or cell, the largest first, with the
 # load figure of the same row beside it.
 breakdown() {
   local corner=$1 kind=$2 rows=$3
-  awk -F'\t' -v kind="$kind" -v total="${power[$corner,idle,cells]}" '
+  awk -F'\t' -v kind="$kind" -v total="${power[$corner,stall,cells]}" '
     FNR == 1 { window++ }
     $1 != kind || $3 == "Macro" || $3 == "Pad" { next }
     window == 1 { load[$2 "\t" $3] = $8; next }
@@ -328,12 +348,12 @@ breakdown() {
         printf "%.9e\t%-48s %-13s %6d %9.3f %9.3f %9.4f %9.3f %6.1f%% %9.3f\n", idle[key], part[1], part[2], count[key],
           internal[key] * 1e3, switching[key] * 1e3, leakage[key] * 1e3, idle[key] * 1e3, 100 * idle[key] / total, load[key] * 1e3
       }
-    }' "$out/$corner/load_breakdown.tsv" "$out/$corner/idle_breakdown.tsv" \
+    }' "$out/$corner/load_breakdown.tsv" "$out/$corner/stall_breakdown.tsv" \
     | sort -t$'\t' -k1,1 -g -r | head -n "$rows" | cut -f2-
 }
 
 breakdown_header() {
-  printf "%-48s %-13s %6s %9s %9s %9s %9s %7s %9s\n" "$1" Group Cells Internal Switching Leakage Idle Share Load
+  printf "%-48s %-13s %6s %9s %9s %9s %9s %7s %9s\n" "$1" Group Cells Internal Switching Leakage Stall Share Load
 }
 
 {
@@ -347,14 +367,19 @@ breakdown_header() {
     echo "Parasitics   $parasitics"
   fi
   echo "Activity     $run_dir (+test=workload)"
-  echo "Load window  $load_start to $load_end ns"
-  echo "Idle window  $idle_start to $idle_end ns"
+  echo "Windows      stall ${window_start[stall]} to ${window_end[stall]} ns (head stalled in mid-frame, the idle figure)"
+  echo "             load ${window_start[load]} to ${window_end[load]} ns (one line every 512 cycles)"
+  echo "             drained ${window_start[drained]} to ${window_end[drained]} ns (after the frame)"
   echo
   printf "%-30s" "Group (mW)"
-  for corner in "${corners[@]}"; do printf "  %9s  %9s" "$corner load" "$corner idle"; done
+  for corner in "${corners[@]}"; do
+    for window in "${windows[@]}"; do printf "  %12s" "$corner $window"; done
+  done
   echo
   printf "%-30s" "------------------------------"
-  for corner in "${corners[@]}"; do printf "  %9s  %9s" "---------" "---------"; done
+  for corner in "${corners[@]}"; do
+    for window in "${windows[@]}"; do printf "  %12s" "------------"; done
+  done
   echo
   row "Standard cells, tree left out" logic
   row "Clock tree" Clock
@@ -365,24 +390,27 @@ breakdown_header() {
   row "Total" Total
   printf "%-30s" "Annotated pins (%)"
   for corner in "${corners[@]}"; do
-    printf "  %9s  %9s" "${power[$corner,load,annotated]}" "${power[$corner,idle,annotated]}"
+    for window in "${windows[@]}"; do printf "  %12s" "${power[$corner,$window,annotated]}"; done
   done
   echo
   echo
-  printf "%-20s  %9s  %6s  %8s  %s\n" "Corner" "Idle/load" "Limit" "Verdict" "Drivers without parasitics"
+  echo "Idle standard-cell power is the stall window's. The drained window is not judged."
+  echo
+  printf "%-20s  %10s  %6s  %8s  %12s  %s\n" "Corner" "Stall/load" "Limit" "Verdict" "Drained/load" "Drivers without parasitics"
   for corner in "${corners[@]}"; do
-    printf "%-20s  %8s%%  %5s%%  %8s  %s\n" "${corner_names[$corner]}" "${power[$corner,ratio]}" "$idle_limit_pct" \
-      "${power[$corner,verdict]}" "${power[$corner,drivers]}"
+    printf "%-20s  %9s%%  %5s%%  %8s  %11s%%  %s\n" "${corner_names[$corner]}" "${power[$corner,stall,ratio]}" \
+      "$idle_limit_pct" "${power[$corner,verdict]}" "${power[$corner,drained,ratio]}" "${power[$corner,drivers]}"
   done
   for fault in "${idle_faults[@]}"; do
-    echo "Idle window not idle: $fault."
+    echo "Window not idle: $fault."
   done
   echo
   echo "Spare cells' share of standard-cell power"
-  printf "%-20s  %11s  %11s  %s\n" "Corner" "Load" "Idle" "Spare flop clocks toggling (load, idle)"
+  printf "%-20s  %9s  %9s  %9s  %s\n" "Corner" "Load" "Stall" "Drained" "Spare flop clocks toggling (load, stall, drained)"
   for corner in "${corners[@]}"; do
-    printf "%-20s  %10s%%  %10s%%  %s, %s\n" "${corner_names[$corner]}" "${power[$corner,load,spare_share]}" \
-      "${power[$corner,idle,spare_share]}" "${power[$corner,load,spare_clocks]}" "${power[$corner,idle,spare_clocks]}"
+    printf "%-20s  %8s%%  %8s%%  %8s%%  %s, %s, %s\n" "${corner_names[$corner]}" "${power[$corner,load,spare_share]}" \
+      "${power[$corner,stall,spare_share]}" "${power[$corner,drained,spare_share]}" \
+      "${power[$corner,load,spare_clocks]}" "${power[$corner,stall,spare_clocks]}" "${power[$corner,drained,spare_clocks]}"
   done
   for fault in "${spare_faults[@]}"; do
     echo "Spare flops not clocked: $fault."
@@ -392,12 +420,12 @@ breakdown_header() {
   for corner in "${corners[@]}"; do
     [ "${power[$corner,verdict]}" = FAIL ] || continue
     echo
-    echo "Idle standard-cell power at $corner by unit and clock branch (mW)"
+    echo "Stall standard-cell power at $corner by unit and clock branch (mW)"
     echo
     breakdown_header "Unit or branch"
     breakdown "$corner" unit 16
     echo
-    echo "Idle standard-cell power at $corner by cell (mW)"
+    echo "Stall standard-cell power at $corner by cell (mW)"
     echo
     breakdown_header "Cell"
     breakdown "$corner" cell 12

@@ -8,9 +8,12 @@
   task automatic run_workload();
     int frame;
     int lines;
+    int lines_before_stall = 4;
+    realtime stall_start;
+    realtime stall_end;
     realtime load_start;
     realtime load_end;
-    realtime idle_start;
+    realtime drained_start;
     logic [31:0] data;
     logic [31:0] peak;
 
@@ -23,8 +26,22 @@
     while (host_ptr < mark(frame, 3)) cycles(16);
     cycles(3000);
     start_phase = 4.1;
+    for (int i = 0; i < lines_before_stall; i++) begin
+      fork
+        pulse_line_start(1'b1);
+      join_none
+      cycles(512);
+    end
+    cycles(64);
+    if (lines_done != lines_before_stall)
+      fail($sformatf("workload: %0d of %0d lines before the stall", lines_done, lines_before_stall));
+
+    // Head stalled in mid-frame
+    head_stall(frame_host[frame], stall_start, stall_end);
+
+    // Sustained load over the rest of the frame
     load_start = $realtime;
-    for (int i = 0; i < lines; i++) begin
+    for (int i = lines_before_stall; i < lines; i++) begin
       fork
         pulse_line_start(1'b1);
       join_none
@@ -48,15 +65,17 @@
       fail($sformatf("workload: LINE_CYCLES_MAX %0d below the active peak", data[15:0]));
     expect_register(REG_LINES_SENT, 32'hFFFF, lines, "workload");
 
-    // Idle: host stopped, head stalled, no register traffic
+    // Drained: frame done, host stopped, no register traffic
     stop_host_clock();
     cycles(100);
-    idle_start = $realtime;
+    drained_start = $realtime;
     cycles(4000);
+    $display("FIGURE stall_start_ns %0d", longint'(stall_start));
+    $display("FIGURE stall_end_ns %0d", longint'(stall_end));
     $display("FIGURE load_start_ns %0d", longint'(load_start));
     $display("FIGURE load_end_ns %0d", longint'(load_end));
-    $display("FIGURE idle_start_ns %0d", longint'(idle_start));
-    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    $display("FIGURE drained_start_ns %0d", longint'(drained_start));
+    $display("FIGURE drained_end_ns %0d", longint'($realtime));
   endtask
 
   // --------------------------------------------------------------------------
@@ -1217,4 +1236,44 @@
     if (irq !== 1'b1) fail("after rst_n and abort: irq low with FRAME_DONE set and enabled");
     clear_frame_done("frame_done");
     expect_status(4'h0, "frame_done");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Head stall in mid-frame, for the workload
+  // --------------------------------------------------------------------------
+  localparam int STALL_READY_LOW = 1000;
+  localparam int STALL_SETTLE    = 100;
+  localparam int STALL_CYCLES    = 4000;
+
+  bit stall_window = 1'b0;
+
+  // No more line starts until back pressure has stopped the host in
+  // mid-frame, then host_clk stops and the pipeline settles
+  task automatic head_stall(input int first_word, output realtime start, output realtime stop);
+    int low = 0;
+    int count = 0;
+    int words;
+    int started;
+
+    while (low < STALL_READY_LOW && count < 40000) begin
+      @(posedge core_clk);
+      low = host_ready === 1'b0 ? low + 1 : 0;
+      count++;
+    end
+    if (low < STALL_READY_LOW) fail($sformatf("head stall: host_ready not low for %0d cycles", STALL_READY_LOW));
+    if (host_ptr >= host_end) fail("head stall: the host sent the whole frame");
+    $display("workload: host stopped at word %0d of %0d", host_ptr - first_word, host_end - first_word);
+
+    stop_host_clock();
+    cycles(STALL_SETTLE);
+    words = host_ptr;
+    started = lines_started;
+    stall_window = 1'b1;
+    start = $realtime;
+    cycles(STALL_CYCLES);
+    stop = $realtime;
+    stall_window = 1'b0;
+    if (host_ptr != words || lines_started != started) fail("head stall: traffic in the stall window");
+    if (host_ready !== 1'b0) fail("head stall: host_ready rose in the stall window");
+    host_on = 1'b1;
   endtask
