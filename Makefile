@@ -11,7 +11,7 @@ export FLOW_HOME  ?= /opt/orfs/flow
 export PDK_ROOT   ?= /opt/pdk
 export PYTHON_EXE ?= /opt/eda/bin/python3
 
-.PHONY: all ci flow-ci function-ci check-chains scan-shift density-map final-checks lint cases check-cases model-test function early reset-x tm2-spacing signoff clean picture power-windows scan-shift-final check-chains-final
+.PHONY: all ci flow-ci function-ci check-chains scan-shift density-map final-checks lint cases check-cases model-test function early reset-x clock-stall tm2-spacing signoff clean picture power-windows scan-shift-final check-chains-final
 
 all: place
 
@@ -48,6 +48,9 @@ early: build/flow/scan/sitiawan_rip.odb
 reset-x:
 	bash scripts/reset_x.sh
 
+clock-stall:
+	bash scripts/clock_stall.sh
+
 tm2-spacing: build/flow/place/sitiawan_rip.odb
 	openroad -python -exit scripts/check_tm2_spacing.py build/flow/place/sitiawan_rip.odb
 
@@ -77,7 +80,7 @@ flow-ci: place check-floorplan tm2-spacing scan check-chains early scan-shift ne
 function-ci:
 	$(MAKE) --no-print-directory function
 
-ci: model-test check-cases reset-x
+ci: model-test check-cases reset-x clock-stall
 	$(MAKE) --no-print-directory -j2 --output-sync=target function-ci flow-ci
 
 # ----------------------------------------------------------------------------
