@@ -46,6 +46,11 @@ done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 [ -f "$netlist" ]       || fail "netlist $netlist not found"
 [ -f "$database" ]      || fail "database $database not found"
+
+# Activity is read for the cells right below the chip, so the netlist must be
+# flat, as write_verilog gives it from a database.
+modules=$(grep -c '^module ' "$netlist" || true)
+[ "$modules" -eq 1 ] || fail "$netlist holds $modules modules, not one flat module"
 case "$parasitics" in
   extract|placement) ;;
   views)
@@ -203,17 +208,12 @@ done
 
 # Idle, as the requirements define it: host clock stopped, head stalled.
 # The drained window must be as quiet as the stall.
-transitions() {
-  local value
-  value=$(awk -v pin="$2" '$1 == pin {print $2; exit}' "$run_dir/$1.activity")
-  [ -n "$value" ] || fail "pin $2 missing from $run_dir/$1.activity"
-  echo "$value"
-}
 idle_faults=()
 for window in stall drained; do
   for pin in u_pad_host_clk/u_cell/pad u_pad_host_valid/u_cell/pad u_pad_head_line_start/u_cell/pad; do
-    density=$(transitions "$window" "$pin")
-    [[ "$density" =~ ^[0-9.eE+-]+$ ]] || fail "activity of $pin in $run_dir/$window.activity not understood"
+    density=$(awk -v pin="$pin" '$1 == pin {print $2; exit}' "$run_dir/$window.activity")
+    [[ "$density" =~ ^[0-9.eE+-]+$ ]] \
+      || fail "pin $pin missing or not understood in $run_dir/$window.activity (is the netlist flat?)"
     if ! awk -v d="$density" 'BEGIN {exit !(d == 0)}'; then
       idle_faults+=("${pin%%/*} has $density transitions/s in the $window window")
     fi
@@ -259,7 +259,8 @@ for corner in "${corners[@]}"; do
   for window in "${windows[@]}"; do
     counts=$(awk -v w="$window" '$1 == w && $2 == "pins" {print $3, $7, $9, $11}' "$results")
     read -r matched missing unannotated needed <<< "$counts" || true
-    [[ "${needed:-}" =~ ^[0-9]+$ ]] || fail "$corner $window annotation counts missing from $results"
+    [[ "${matched:-}" =~ ^[0-9]+$ && "${missing:-}" =~ ^[0-9]+$ && "${unannotated:-}" =~ ^[0-9]+$ && "${needed:-}" =~ ^[0-9]+$ ]] \
+      || fail "$corner $window annotation counts missing from $results"
     [ "$needed" -gt 0 ]             || fail "$corner $window: no standard-cell pins need activity"
     [ "$missing" -eq 0 ]            || fail "$corner $window: $missing activity rows name no instance of $database"
     [ "$unannotated" -eq 0 ]        || fail "$corner $window: $unannotated of $needed standard-cell pins have no activity"
@@ -278,7 +279,8 @@ for corner in "${corners[@]}"; do
     # Spare cells: every one in the figures, every spare flop clocked under load
     counts=$(awk -v w="$window" '$1 == w && $2 == "spares" {print $3, $5, $7}' "$results")
     read -r spare_cells spare_flops spare_toggling <<< "$counts" || true
-    [[ "${spare_toggling:-}" =~ ^[0-9]+$ ]] || fail "$corner $window spare counts missing from $results"
+    [[ "${spare_cells:-}" =~ ^[0-9]+$ && "${spare_flops:-}" =~ ^[0-9]+$ && "${spare_toggling:-}" =~ ^[0-9]+$ ]] \
+      || fail "$corner $window spare counts missing from $results"
     read -r spare_found spare_power <<< "$(awk -F'\t' '$1 == "unit" && $2 == "spares" {cells += $4; power += $8}
       END {printf "%d %.6e\n", cells, power}' "$out/$corner/${window}_breakdown.tsv")"
     [ "$spare_found" -eq "$spare_cells" ] \

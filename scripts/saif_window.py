@@ -71,8 +71,10 @@ def read_saif(path, scope):
                 # scope carry pins; deeper scopes are inside the models.
                 path_names = [name for _, name in instances]
                 if len(path_names) == len(scope_path) + 1 and path_names[:-1] == scope_path:
+                    if "T1" not in states or "TC" not in states:
+                        fail(f"{path}: net {name} has no T1 or TC")
                     pin = f"{path_names[-1]}/{name}"
-                    nets[pin] = (states.get("T1", 0), states.get("TC", 0))
+                    nets[pin] = (states["T1"], states["TC"])
                 index += 1
                 continue
             depth += 1
