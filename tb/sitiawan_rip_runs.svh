@@ -1245,6 +1245,7 @@
   localparam int STALL_SETTLE    = 100;
   localparam int STALL_CYCLES    = 4000;
 
+  // High over the stall window, for the clock stall check's wrapper
   bit stall_window = 1'b0;
 
   // No more line starts until back pressure has stopped the host in
