@@ -77,6 +77,15 @@ name   = ["u_pad_host_ready/u_cell/pad", "u_pad_irq/u_cell/pad", "u_pad_spi_miso
 reason = "the board load of 8 pF is over the pad's max_capacitance; the pad's delay tables cover it"
 
 # ----------------------------------------------------------------------------
+# Power: the workload run's sustained-load window
+# ----------------------------------------------------------------------------
+# The workload run also holds a head stall and a drained stretch, which the
+# project's idle-power script measures; power and IR drop are judged at load.
+[power]
+from_ns = "load_start_ns"
+to_ns   = "load_end_ns"
+
+# ----------------------------------------------------------------------------
 # Clock domain crossings and asynchronous inputs
 # ----------------------------------------------------------------------------
 # Shift mode bypasses the reset synchronisers, so rst_n reaches the flops
