@@ -398,16 +398,16 @@ an output with a bound, not against a clock.
 The reset inputs are listed below. Their outcomes, alone and with a clock
 stopped, are given in the Sitiawan-RIP Interface Specification, section 12.
 
-==============  ============  ====================================  ====================================  ===============
+==============  ============  ====================================  ====================================  ============================
 Input           Level         Clears                                Release                               Minimum length
-==============  ============  ====================================  ====================================  ===============
+==============  ============  ====================================  ====================================  ============================
 ``rst_n``       active low    Every register of every domain,       ``sync_2ff`` into core_clk and        50 ns
                               asynchronously                        host_clk, direct in spi_sck
-``abort``       active high   Raster pipeline and FIFO, through     Ends when the flush is acknowledged   30 ns
+``abort``       active high   Raster pipeline and FIFO, through     Ends when the flush is acknowledged   30 ns and 3 core_clk periods
                               ``abort_clear`` and a flush           and ``abort`` is low
 ``spi_cs_n``    active high   SPI bit counter and arming            Asynchronous                          40 ns
                               synchroniser
-==============  ============  ====================================  ====================================  ===============
+==============  ============  ====================================  ====================================  ============================
 
 ``rst_n`` dominates ``abort``. After an abort the core asks host_clk for a
 flush, which clears both FIFO pointers, the capture register and the pack
@@ -697,9 +697,12 @@ Idle standard-cell power must be at most 15% of the figure for the sustained
 workload at the slow corner (1.08 V, 125 C), where the targets of the chip are
 stated, and it is also reported at the typical corner. Both figures are taken
 in the functional mode from the same activity, that of the workload run of the
-testbench on the final netlist with extracted parasitics.
-The idle figure uses a stretch of that run in which the chip is idle as
-defined above and the pipeline has settled.
+testbench on the final netlist with extracted parasitics. The idle figure is
+taken in the run's head stall: after four lines the head issues no more line
+starts, back pressure stops the host in mid-frame with the pipeline full,
+host_clk is stopped, and 4,000 core cycles are measured once the chip has
+settled. The workload figure is taken after the stall, while the head takes
+one line every 512 cycles to the end of the frame.
 
 
 12. Sign-off figures
