@@ -131,7 +131,11 @@ foreach inst [$block getInsts] {
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
 
-# Standard-cell area, cell centres and area by unit, for each bin.
+# Standard-cell area, cell centres and area by unit, for each bin. The
+# revision straps are left out: the global placer puts them anywhere, and
+# they move beside the SPI read multiplexer below. Counted where the placer
+# left them, one strap tie at the die's corner (run 019) gave a bin of
+# host_clk logic a module whose flop took the ungated root.
 set bin_area {}
 set bin_sum_x {}
 set bin_sum_y {}
@@ -140,6 +144,7 @@ set bin_units {}
 set logic_centres {}
 foreach inst [$block getInsts] {
     if {![is_logic $inst]} continue
+    if {[string match u_core/u_spi_regs/u_revision_straps/* [$inst getName]]} continue
     lassign [center $inst] x y
     if {![string match sg13g2_tie* [[$inst getMaster] getName]]} { lappend logic_centres [list $x $y] }
     set key [bin_of $x $y]
