@@ -11,6 +11,7 @@ export FLOW_HOME  ?= /opt/orfs/flow
 export PDK_ROOT   ?= /opt/pdk
 export PYTHON_EXE ?= /opt/eda/bin/python3
 
+.PHONY: own-checks own-checks-beside
 .PHONY: all ci flow-ci function-ci check-chains scan-shift density-map final-checks lint cases check-cases model-test function early reset-x arm-race clock-stall tm2-spacing signoff clean picture power-windows scan-shift-final check-chains-final
 
 all: place
@@ -132,19 +133,30 @@ pad-list: build/flow/final/sitiawan_rip.odb
 	PAD_DB=build/flow/final/sitiawan_rip.odb PAD_RUN=$(PAD_RUN) PAD_LIST=doc/pad_list.rst \
 	    openroad -no_init -exit scripts/pad_list.tcl
 
-# The sign-off of the design: the flow to the GDS and views, the command,
-# then every own script. The command runs first, since the current density
-# check reads its IR results; every own script runs even if one fails.
-.PHONY: own-checks stage-sums
+# The sign-off of the design: the flow to the GDS and views, then the
+# command in the background (its output in build/signoff.log, printed at its
+# end) with the own scripts beside it. The current-density and TM2 spacing
+# checks (final-checks) wait for its end, since the first reads its IR
+# results. Every own script runs even if one fails; the exit is 1 if any
+# failed or the command did not pass.
+.PHONY: stage-sums
 signoff: gds views
-	status=0; $(SIGNOFF) -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	status=0; \
+	$(SIGNOFF) -j $(THREADS) > build/signoff.log 2>&1 & signoff_pid=$$!; \
+	$(MAKE) --no-print-directory -k own-checks-beside || status=1; \
+	wait $$signoff_pid || status=1; \
+	cat build/signoff.log; \
+	$(MAKE) --no-print-directory -k final-checks || status=1; \
 	$(MAKE) --no-print-directory stage-sums || status=1; \
 	exit $$status
 
-own-checks:
-	$(MAKE) --no-print-directory -k reset-x check-floorplan scan-shift-final check-chains-final \
-	    check-spares check-spares-final check-clocks check-views final-checks power-windows netlist-id netlist-id-final
+own-checks: own-checks-beside
+	$(MAKE) --no-print-directory final-checks
+
+own-checks-beside:
+	$(MAKE) --no-print-directory -k reset-x arm-race clock-stall check-floorplan scan-shift-final \
+	    check-chains-final check-spares check-spares-final check-clocks check-views power-windows \
+	    netlist-id netlist-id-final
 
 # MD5 sums of every stage database, for the run record
 stage-sums:
