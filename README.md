@@ -283,7 +283,7 @@ specification and for no other reason:
 | `tests/` | generated vectors (`cases/`) and the benches of the own checks |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | synthesis settings and the project's own Tcl stages, the spare stage among them, and the procedures that the ECO and fix stages share |
-| `scripts/` | own checks: floorplan, spares, clocks, power, pad list, views, TopMetal2 spacing, current density, four-state reset, scan shift, netlist ID read, strict antenna deck, wire RC |
+| `scripts/` | own checks: floorplan, spares, clocks, power, pad list, views, TopMetal2 spacing, current density, four-state reset, SPI arming race, gated clocks in a stall, scan shift, netlist ID read, strict antenna deck, wire RC |
 | `signoff/` | sign-off configuration of the chip (`sitiawan_rip`), its locked limits, the locked limits of release 1.1's ECO configuration (`sitiawan_rip_eco`, kept for the metal-only releases) and the pending list |
 | `runs/` | run table and run records |
 
@@ -300,7 +300,7 @@ model with its standard library alone.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, vectors against the model, four-state reset simulation, `signoff` lock, design, bench, coverage and mutants, the flow through placement with its checks, scan stitching, `signoff --early` on the stitched placed database, the floorplan, chain and TopMetal2 checks, the scan shift simulation and the ID read on the synthesised netlist |
+| `make ci` | the test command: model tests, vectors against the model, four-state reset simulation, the SPI arming race on a gate netlist with random delays, the gated clocks' edges in the workload's head stall, `signoff` lock, design, bench, coverage and mutants, the flow through placement with its checks, scan stitching, `signoff --early` on the stitched placed database, the floorplan, chain and TopMetal2 checks, the scan shift simulation and the ID read on the synthesised netlist |
 | `make function` | `signoff` lock, design, bench, coverage and mutants |
 | `make synth`, `make floorplan`, `make place` | the flow's stages, each rerun when its inputs' content changes |
 | `make early` | `signoff --early` on the stitched placed database |
@@ -311,12 +311,13 @@ model with its standard library alone.
 | `make cts`, `make route`, `make eco`, `make fix`, `make gds` | clock tree, routing, the routed-database ECO on extracted parasitics (clock leaves, registers on branch nets, the trees' spread and SRAM leads; repair in both modes; antenna nets; a last pass on slew, capacitance and fanout), the fix stage (core_clk skew within its target on the ECO's parasitics, then a strong buffer for each weak driver of a long wire on the last setup paths), fill, seal ring and GDS |
 | `make views`, `make check-views` | hand-off LEF, netlists, SPEF and Liberty of each corner and the mode SDCs; the views read back and timed against flat timing |
 | `make check-clocks`, `make power-windows`, `make final-checks` | clock insertion, skew, SRAM leads, spare flops and hold buffers with the clock plan; idle against full-load power at typical and slow; TopMetal2 spacing and current density |
+| `make arm-race`, `make clock-stall` | an SPI write racing the arming after `rst_n`, swept on a Yosys gate netlist of `spi_regs` with seeded random gate delays (each write must be ignored or applied whole); rising edges of the five gated clocks over the workload's head stall in RTL simulation (at most 2 each) |
 | `make netlist-id`, `make netlist-id-final` | the testbench's ID read on the synthesised and on the final netlist |
 | `make pad-list` | the pad list of the final database (`doc/pad_list.rst`), checked against the board order |
 | `make antenna-strict` | the stricter copy of the kit's antenna deck on the final GDS (about two hours) |
 | `make picture` | the routed picture of this README |
 | `METAL_BITS=0 openroad -no_init -exit flow/metal.tcl` | draft of the metal-only stage of release 2.1: moves the named revision bits to the other tie cell of their pair on the final database (or `METAL_DB`), reroutes them and writes `build/flow/metal/`; tried on run 015's routed database only |
-| `make signoff` | release 2.0 from a clean checkout: the flow to GDS and views, `signoff run` on `sitiawan_rip`, every own script (`make own-checks`), then the MD5 sums of every stage database (`build/stage_sums.txt`) |
+| `make signoff` | release 2.0 from a clean checkout: the flow to GDS and views, `signoff run` on `sitiawan_rip` in the background (its output in `build/signoff.log`, printed at its end) with the own scripts beside it, the TopMetal2 and current-density checks after it, then the MD5 sums of every stage database (`build/stage_sums.txt`) |
 
 `.ci/run` calls `make ci`, which runs the function checks beside the flow
 through placement.
