@@ -25,7 +25,7 @@ check's reach (pending ``spare_reach``), so make ended with status 2.
 
 All times UTC on 28 December 2026, from the stage databases' times and the
 run's start and end stamps. A clean clone's continuous integration and the
-strict antenna deck ran beside parts of the run (sections 20.6 and 20.7).
+strict antenna deck ran beside parts of the run (sections 20.7 and 20.8).
 
 =====================================  ========  =========
 Stage                                  End       Duration
@@ -52,7 +52,7 @@ The flow took 1 h 51 min from synthesis to the views and the whole run
 ---------------------
 
 The synthesis, floorplan, placement and scan databases equal run 019's
-(section 20.8); the spares database differs by the module that run 019 put
+(section 20.9); the spares database differs by the module that run 019 put
 in the south-west bin (75 modules, 1,650 cells with their ties; 67 by fill
 and 8 for reach). From the route and ECO summaries (the flow's own
 extraction):
@@ -183,26 +183,49 @@ simulation of the same stall the gated clocks give no edge
 the ungated root, read 15.03%. The margin is too thin to hold against a
 layout change without a new measurement.
 
-20.5 Generated documents
+20.5 Skew by stage
+-------------------
+
+``scripts/check_clocks.tcl`` with ``CHECK_DB`` on the tree, routed and ECO
+databases of this run, after it (placement parasitics on the tree's
+database, the flow's extraction on the others):
+
+=================================  ============================  =======================
+Database                           Skew slow / typ / fast (ns)   Span at slow (ns)
+=================================  ============================  =======================
+Tree (placement parasitics)        0.647 / 0.501 / 0.472         2.621 to 3.268
+Routed, before the ECO             0.719 / 0.537 / 0.418         2.368 to 3.087
+After the ECO                      0.522 / 0.423 / 0.343         2.568 to 3.090
+Final (own check)                  0.522 / 0.423 / 0.343         2.568 to 3.090
+=================================  ============================  =======================
+
+The tree and the routed database miss the cap of 0.6 ns at slow (the routed
+one also misses ``u_aper_ram``'s SRAM lead, 0.340 ns); the ECO's clock step
+brings both inside. Run 018's tree, from the same tree stage on the RTL
+before the mend, gave 0.476 ns; the cause of the difference was not traced.
+
+20.6 Generated documents
 ------------------------
 
 From this run's final database: ``doc/clock_plan.rst`` (the clock check's
 plan), ``doc/pad_list.rst`` (``scripts/pad_list.tcl``, 72 pads in the board
 order) and the README's picture (``scripts/layout_picture.tcl``).
 
-20.6 Continuous integration beside it
+20.7 Continuous integration beside it
 -------------------------------------
 
 ``.ci/run`` in a fresh clone of commit 134dc73 with an empty ``HOME``, beside
 the run's first stages: exit 0 in 756 s.
 
-20.7 Strict antenna deck
+20.8 Strict antenna deck
 ------------------------
 
 ``scripts/antenna_strict.sh`` on a copy of this run's GDS (MD5
-04d56316...), 4 threads, started at 16:49 beside the sign-off: STRICT_RESULT
+04d56316...), 4 threads, started at 16:49 beside the sign-off, ran 4,748 s: 12 markers
+(Ant.b on Metal2 to TopMetal2, two each), worst ratio 201.8, none over 220
+(metal) or 22 (via), PASS. Run 019's GDS gave the same count and ratio.
 
-20.8 Stage databases
+20.9 Stage databases
 --------------------
 
 ``md5sum build/flow/*/sitiawan_rip.odb`` (``build/stage_sums.txt``)::
@@ -223,12 +246,16 @@ the run's first stages: exit 0 in 756 s.
 
 The GDS's MD5 sum is 04d56316623ee4ecc74c7641b779365f.
 
-20.9 Open
----------
+20.10 Open
+----------
 
 * ``spare_reach`` (pending): 381.7 um on the spares database and 381.8 um
   on the final one, against 150 um, at the ``u_host_if`` host_clk logic by
   the west pads, whose bin the plan's clock rule gives no module.
 * The idle margin is 3 uW (section 20.4).
+* core_clk skew misses its cap at the tree and after routing and is brought
+  inside by the ECO (section 20.5).
+* Setup after detailed routing reads -0.188 ns on the flow's extraction
+  against +0.112 ns at global route (section 20.2); the ECO wins it back.
 * Mutant survivor 10 rests on a reading of the RTL, not on a proof (run 019
   record, section 19.4).
