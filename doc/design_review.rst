@@ -367,16 +367,16 @@ given below.
 +------+------------------------------------+----------+----------------------------------------------+--------------------------+
 
 
-Status after release 2.0's first release run (run 016), whose sign-off
-failed on the fanout of four clock nets (see the run 016 record):
+Status after release 2.0's release run (run 020), whose sign-off passed
+(see the run 020 record):
 
 * S1: closed. Every spare flop is on its bin unit's clock net (the spare
-  check), and idle standard-cell power is 12.88% of full load at slow with
-  the spares, which take 0.14% of the idle figure.
-* S2: open in part. The setup lost between global and detailed routing is
-  fixed at its cause (0.086 ns against 1.404 ns in run 014), but the ECO
-  still runs all its steps, and the flow took 3 h 22 min from synthesis to the views against the plan's
-  about 2 hours.
+  check), and idle standard-cell power in the head stall is 14.99% of full
+  load at slow with the spares, which take 0.14% of the idle figure.
+* S2: open in part. The flow took 1 h 21 min from synthesis to the views in
+  run 019, within the plan's about 2 hours, but the setup lost between
+  global and detailed routing is 0.300 ns in run 020 (0.086 ns in run 016),
+  and the ECO wins it back.
 * S3: closed. Each module holds two ``dlygate4sd3_1`` and one
   ``antennanp`` (the spare check's module contents).
 * S4: closed. The interface specification gives the fields from

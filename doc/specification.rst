@@ -916,18 +916,20 @@ provided it holds cells of a unit with a core_clk net for the flop (section
 figures below.
 
 ===============================  ============  ==================================
-Figure                           Plan          Spares stage (run 016)
+Figure                           Plan          Spares stage (run 020)
 ===============================  ============  ==================================
-Modules                          about 70      75 (68 by fill, 7 for reach)
+Modules                          about 70      75 (67 by fill, 8 for reach)
 Cells with their ties            about 1,600   1,650
-Largest distance to a module     about 150 um  339 um (351 um on the final
+Largest distance to a module     about 150 um  382 um (382 um on the final
                                                database)
 ===============================  ============  ==================================
 
 The largest distance is held by ``u_host_if`` logic in the core's
 south-west bin, beside the west pads, whose registers are on host_clk or on
 the ungated core_clk net. Such a bin may not take a spare flop of its own
-(section 14.4), so it has no module, and the nearest module is 339 um away.
+(section 14.4), so it has no module, and the nearest module is 382 um away.
+The revision straps are left out of the bin figures, since the stage moves
+them beside the SPI registers.
 A change there routes its nets that far or uses the host side's own
 registers.
 
@@ -954,8 +956,8 @@ registers of their unit, and the tree builder hung them 0.1 to 0.2 ns behind
 their branch on long wires, so the tree stage holds them off the builder and
 hangs each back on its unit's tree with a branch buffer of its own, at the
 tree's mean arrival. They are core_clk sinks like any register and count in
-its skew, insertion and idle power (in run 016 they arrived from 2.455 to
-2.916 ns at slow, inside the span of the registers, 2.448 to 3.030 ns).
+its skew, insertion and idle power (in run 020 they arrived from 2.595 to
+3.068 ns at slow, inside the span of the registers, 2.568 to 3.090 ns).
 
 14.5 What a metal-only change may do
 ------------------------------------
