@@ -367,8 +367,10 @@ given below.
 +------+------------------------------------+----------+----------------------------------------------+--------------------------+
 
 
-Status after release 2.0's release run (run 020), whose sign-off passed
-(see the run 020 record):
+Status after release 2.0's release run (run 020), which gave SIGNOFF PASS
+and passed every project script but the spare check's reach (381.7 um
+against the plan's 150 um), so that release 2.0 is not signed off (see the
+run 020 record):
 
 * S1: closed. Every spare flop is on its bin unit's clock net (the spare
   check), and idle standard-cell power in the head stall is 14.99% of full

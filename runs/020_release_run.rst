@@ -18,7 +18,13 @@ sign-off configuration's power window on the load after the stall, and
    SIGNOFF PASS sitiawan_rip: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Every own script passed on the final database and views but the spare
-check's reach (pending ``spare_reach``), so make ended with status 2.
+check's reach (pending ``spare_reach``), so make ended with status 2. Sign-off
+needs SIGNOFF PASS at every level and every own script passing, so release
+2.0 is not signed off by this run: the largest distance from a logic cell to its nearest spare module is
+381.7 um on the spares database and 381.8 um on the final one, against the
+plan's 150 um, at ``u_host_if`` logic in the core's south-west bin, which
+the plan's clock rule for spare flops leaves without a module. Release 2.0
+is still the release handed over for integration.
 
 20.1 Timeline
 -------------

@@ -17,25 +17,22 @@ picture`), with Metal2 to Metal5 and without the supply grid: the pad ring,
 the bucket banks, aperture table and FIFO on the west side, the active tables
 and band bitmaps on the east side, and the standard cells between them.
 
-**Release 2.0 is signed off** at commit 134dc73 by run 020, its release run:
-one uninterrupted `make signoff THREADS=12` from a clean clone with `build/`
-and `HOME` empty, which gave `SIGNOFF PASS sitiawan_rip: 30 passed; not
-applicable: frozen, rebuilt, levels, faults` (`runs/020_release_run.rst`).
-Every own script passed on its final database and views but the spare
-check's reach, which `signoff/pending` holds as `spare_reach`, so make ends
-with a failing status. Release 2.0 implements release 1.1's function afresh
-as a base for metal-only changes: 75 spare modules of 17 gates and flops
-with their ties, placed with the logic, and a metal revision field in the ID
-register from eight tie-cell pairs (Sitiawan-RIP Specification, section 14;
-ID 0x51A70200). It mends six defects of its first layout: the head port's
-line start at word 511 and its start readiness as a band completes, BUSY
-and FRAME_DONE by frame, a line-start level held across `rst_n`, the
-parser's clock request in a head stall, and the SPI arming race after
-`rst_n`. It is the release for integration.
-
-**Releases 1.0 and 1.1 stay signed off** at their commits, e41e368 (run 012)
-and 44ccb14 (run 014), and are rebuilt from them as the Releases section
-gives.
+**Release 2.0 is not signed off**, because the spare check
+(`scripts/check_spares.tcl`) misses the plan's reach: the largest distance
+from a logic cell to its nearest spare module is 381.7 um on the spares
+database and 381.8 um on the final one, against 150 um (Sitiawan-RIP
+Specification, section 14.3). The farthest cells are `u_host_if` logic in
+the core's south-west bin beside the west pads, whose registers are on
+host_clk or on the ungated core_clk net; the plan's clock rule for spare
+flops gives the ungated net only to the bins of `u_spi_regs` and
+`u_clk_rst`, so that bin has no module (section 14.4). The miss stands in
+`signoff/pending` as `spare_reach`. Release 2.0's release run, run 020 of
+commit 134dc73 (`runs/020_release_run.rst`), gave `SIGNOFF PASS
+sitiawan_rip: 30 passed; not applicable: frozen, rebuilt, levels, faults`
+and passed every own script but the spare check, so `make signoff` ends
+with a failing status. Release 2.0 is the release handed over for
+integration, from run 020's final database. Releases 1.0 and 1.1 are
+signed off (Releases, below).
 
 ## Targets and results
 
@@ -77,68 +74,26 @@ of commit 134dc73, unless the row names another.
 | Layout DRC and LVS | clean, no waiver | DRC passes (3 of 3 items, 863 rules and density, 3,708 s); LVS passes (28 of 28) | `signoff` drc, lvs, 020 |
 | Strict antenna deck | no gate over the kit's ratios (up to 220 may stand) | 12 markers, worst ratio 201.8, none over 220 (metal) or 22 (via) (4,748 s) | scripts/antenna_strict.sh, 020 |
 | Scan | four chains, host_data[3:0] to head_data[3:0] | 1,517 / 1,518 / 1,517 / 1,517 flops, the 75 spare flops outside them; the shift simulation passes on every chain of the final netlist | scripts/check_floorplan.tcl, scan_shift.sh, 020 |
-| Spare modules | about 70, about 1,600 cells, within about 150 um of every logic cell | 75 modules, 1,650 cells with their ties; every input tied, gates dont_touch, flops on their bin unit's clock; largest distance **381.7 um** on the spares database and 381.8 um on the final one (pending `spare_reach`) | scripts/check_spares.tcl, 020 |
+| Spare modules | about 70, about 1,600 cells, within about 150 um of every logic cell | 75 modules, 1,650 cells with their ties; every input tied, gates dont_touch, flops on their bin unit's clock; largest distance **missed**: 381.7 um on the spares database and 381.8 um on the final one (pending `spare_reach`) | scripts/check_spares.tcl, 020 |
 | Revision straps | eight tie pairs side by side beside `u_spi_regs` | eight abutted pairs in one row, dont_touch, supplies joined; ID 0x51A70200 on the final netlist | spare report, scripts/check_spares.tcl, scripts/netlist_id.sh, 020 |
 | Setup, global against detailed route | no loss that an ECO must win back | **missed**: +0.112 ns at global route after repair, -0.188 ns after detailed route on the flow's extraction; the ECO brings it to +0.111 ns | route summary, ECO judge step, 020 |
 | Flow time | about 2 hours for the flow, under about 5 hours for a 2.x release run | 1 h 21 min from synthesis to the views in run 019, 1 h 51 min in run 020 with CI and the antenna deck beside it; the whole release run 2 h 54 min; a 2.x release run (adding a metal stage, finishing and a second sign-off) is estimated at about 4.5 hours from these stage times and has not been made | runs 019 and 020 timelines |
 | Pads | 72 in the board order | every edge in order | scripts/pad_list.tcl, 020 |
 | Hand-off views | LEF, netlists, SPEF, SDC and Liberty read back; models within 0.05 ns of flat timing | every view reads back; models within 0.026 ns on every judged port group at every corner | scripts/check_views.tcl, 020 |
 
-## Closed and open
+## Open items
 
-Closed for release 2.0 by run 020, each by the check named in the table
-above:
-
-* Release 1.1's function afresh, with the ID register's fields
-  (0x51A70200) and the revision straps, read by the testbench on the RTL and
-  on the synthesised and final netlists.
-* 75 spare modules placed with the logic, every input tied, the gates
-  dont_touch, each spare flop on its bin unit's clock net and outside the
-  chains; the chain check, the shift simulation, the clock check and the
-  power check count them. The spares stage leaves the revision straps out of
-  its bin statistics, since they move later in the same step; counted where
-  the placer had left them, one strap had given a bin of host_clk logic a
-  module whose flop took the ungated root (run 019).
-* Six defects of release 2.0's first layout, each with a bench test that
-  fails on the old RTL (Sitiawan-RIP Interface Specification, sections 9.3
-  and 10.3): a line start seen while word 511 is on the lanes gives the next
-  line straight after it; a start as a band completes is served within 4
-  cycles of the pad edge or reported as an underrun; BUSY covers the whole
-  frame and FRAME_DONE is set only at its end, never by a command outside a
-  frame; a line-start level held across `rst_n` sends no line and sets no
-  bit; the parser drops its clock request in a head stall, so the five unit
-  clocks stop (`make clock-stall`); an SPI write racing the arming after
-  `rst_n` is ignored or applied whole (`make arm-race`).
-* Idle power taken in a head stall in mid-frame with the pipeline full
-  (Sitiawan-RIP Specification, section 11), within the limit.
-* The fanout of clock nets: the tree stage hangs a branch only on a net with
-  room, and the route stage, the ECO and the fix stage remove an antenna
-  diode that fills a net beyond the limit where the route does not need it.
-* Flow time: the flow now takes 1 h 21 min to the views (run 019).
-
-Open, and what the hand-off should know:
-
-* `spare_reach` in `signoff/pending`: the largest distance from a logic cell
-  to a spare module is 382 um on the spares and final databases, against
-  the plan's 150 um, at host-side logic by the west pads whose bin may not
-  take a spare flop by the plan's own clock rule (Sitiawan-RIP
-  Specification, section 14.3). The check fails on it, so `make own-checks`
-  and `make signoff` end with a failing status even where every other own
-  script passes.
-* Idle power meets its limit by 3 uW at slow (14.99%); run 019, with one
-  more spare flop on the ungated root, read 15.03%. A change that adds a
+* `spare_reach` in `signoff/pending`, which keeps release 2.0 from
+  sign-off (its figure and cause at the top of this file).
+* Idle power meets its limit by 3 uW at slow (14.99%). A change that adds a
   sink to the ungated core_clk net needs the power check again.
-* Setup after detailed routing reads 0.300 ns below the global route's
-  (-0.188 ns on the flow's extraction in run 020, -0.055 ns in run 019);
-  the ECO wins it back, but the row of the table above is missed.
-* core_clk skew at slow is over its cap at the tree (0.647 ns) and after
-  routing (0.719 ns, with `u_aper_ram`'s lead at 0.340 ns), and only the
-  ECO's clock step brings it to 0.522 ns; run 018's tree gave 0.476 ns with
-  the same tree stage. The cause (the mended RTL's placement) was not traced.
+* The rows "Skew by stage" and "Setup, global against detailed route" of
+  the table are missed; the ECO wins back both (skew 0.522 ns, setup
+  +0.111 ns). Why the tree's skew at slow is 0.647 ns is not traced.
 * Mutant survivor 10 (`rtl/head_out.sv:106`) is read against the RTL as
   implied by the term beside it, not proved (run 019 record, section 19.4).
-* A 2.x release run (metal stage, finishing, second sign-off) has not been
-  made; its time is estimated only.
+* No 2.x release run has been made, so its time in the row "Flow time" is
+  an estimate.
 * The plan gives a spare module 18 cells; its list has 17, which the flow
   uses.
 * The limits listed in the integration notes, section 11 (SRAM fast views
@@ -147,16 +102,11 @@ Open, and what the hand-off should know:
 
 ## Releases
 
-| Release | Commit | Change | Verdict | How to build |
+| Release | Commit | Change | Verdict | Release run |
 |---|---|---|---|---|
-| 1.0 | e41e368 | first release | signed off: run 012, `SIGNOFF PASS sitiawan_rip: 30 passed`, every own script passes | `make signoff` at e41e368 |
-| 1.1 | 44ccb14 | FRAME_DONE by ECO on 1.0's database | signed off: run 014, `SIGNOFF PASS sitiawan_rip_eco: 31 passed`, every own script passes | `make signoff` at 44ccb14 |
-| 2.0 | 134dc73 | 1.1's function implemented afresh with spare cells and revision straps, six defects of its first layout mended | signed off: run 020, `SIGNOFF PASS sitiawan_rip: 30 passed`, every own script passes but the spare reach (pending) | `make signoff` at 134dc73 |
-
-Release 1.1's ECO stage stays in `eco/` (change and repair scripts, the
-patches of the RTL, testbench and model, and its make rules). It runs at
-44ccb14 only: the Makefile does not include `eco/eco.mk`, and neither the
-build nor CI uses the folder.
+| 1.0 | e41e368 | first release | signed off | run 012: `SIGNOFF PASS sitiawan_rip: 30 passed`, every own script passes |
+| 1.1 | 44ccb14 | FRAME_DONE by ECO on 1.0's database | signed off | run 014: `SIGNOFF PASS sitiawan_rip_eco: 31 passed`, every own script passes |
+| 2.0 | 134dc73 | 1.1's function implemented afresh with 75 spare modules and a metal revision field (ID 0x51A70200; Sitiawan-RIP Specification, section 14), and six defects of its first layout mended (Sitiawan-RIP Interface Specification, sections 9.3 and 10.3) | not signed off: the spare check's reach misses (`spare_reach`); the release for integration | run 020: `SIGNOFF PASS sitiawan_rip: 30 passed`, every own script passes but the spare check |
 
 Each release is rebuilt from its own commit in a fresh clone, with `build/`
 and `HOME` empty:
@@ -168,85 +118,38 @@ and `HOME` empty:
 At e41e368 the command builds release 1.0 and runs its sign-off and own
 scripts (about 5 hours). At 44ccb14 it builds release 1.0's database, the
 ECO of release 1.1 on it, and release 1.1's sign-off and own scripts (about
-5.5 hours). Both were tried in fresh clones of the current repository on 27
-December 2026 up to their first stage: `make synth` at e41e368 and `make
-synth eco-synth` at 44ccb14 gave synthesis databases whose MD5 sums equal
-those of runs 012 and 014 (release 1.0's d9584911..., release 1.1's patched
-synthesis 2fd28ab0...). The netlists differ only in the source paths that
-Yosys writes into them.
+5.5 hours). At 134dc73 it builds release 2.0 (about 3 hours). Each release
+run's record gives its figures and timeline.
 
-Release 1.0 is commit e41e368. Run 012, one uninterrupted `make signoff
-THREADS=12` from a fresh clone of that commit with `build/` and `HOME` empty,
-ran from 08:56 to 13:47 UTC on 26 December 2026 (4 h 50 min) and gave
-`SIGNOFF PASS sitiawan_rip: 30 passed; not applicable: frozen, rebuilt, levels, faults` (`runs/012_release_run.rst`);
-every own script of the project passed on its final database and views.
-Its figures:
-
-* setup func +0.1202 / +0.9170 / +0.8053 ns and shift +7.1087 / +8.2587 / +8.8827 ns, hold func +0.2067 / +0.1142 / +0.0628 ns and shift +0.2066 / +0.1141 / +0.0628 ns
-  (slow / typical / fast);
-* cell area 865,226 um2, clock-pin slew 80.306 ps at typical, core_clk skew
-  0.589 / 0.405 / 0.303 ns (func) and insertion 3.057 ns at most;
-* IR drop VDD 4.23 mV (0.35%), VSS 4.68 mV (0.39%), idle power 13.05% at slow (3.229 of 24.739 mW), 13.01% at typical;
-* DRC 3 of 3 (6,845 s), LVS 28 of 28, record 22 of 22; strict antenna deck
-  0 markers, none over 220 (metal) or 22 (via) (8,401 s).
-
-Release 1.1 is commit 44ccb14. Run 014, one uninterrupted `make signoff
-THREADS=12` from a fresh clone of that commit with `build/` and `HOME` empty,
-ran from 22:16 UTC on 26 December to 03:42 on 27 December 2026 (5 h 26 min).
-It rebuilt release 1.0's database (every stage's MD5 sum equal to run 012's)
-and release 1.0's clock check passed on it with run 012's figures; it then
-made the ECO (114 cells added, 45 removed, 301 nets rerouted, no release 1.0
-cell resized or moved, three registers added on leaves of `u_spi_regs`'s
-ungated core_clk branch and joined to scan chain 3) and gave
-`SIGNOFF PASS sitiawan_rip_eco: 31 passed; not applicable: rebuilt, levels, faults`
-(`runs/014_release_run.rst`); every own script passed on the ECO's final
-database and views. Its ECO databases are byte for byte those of run 013,
-the development run at commit e0d8a23. Its figures:
-
-* setup func +0.1202 / +0.9170 / +0.8053 ns and shift +7.1074 / +8.2578 / +8.8821 ns, hold func +0.2067 / +0.1142 / +0.0628 ns and shift +0.2066 / +0.1141 / +0.0628 ns
-  (slow / typical / fast);
-* cell area 865,913 um2, clock-pin slew 80.306 ps at typical, core_clk skew
-  0.589 / 0.405 / 0.303 ns (func) and insertion 3.057 ns at most, as release 1.0;
-* IR drop VDD 4.21 mV (0.35%), VSS 4.66 mV (0.39%), idle power 13.10% at slow (3.243 of 24.753 mW), 13.06% at typical;
-* DRC 3 of 3 (6,776 s), LVS 28 of 28, record 22 of 22; strict antenna deck
-  0 markers, none over 220 (metal) or 22 (via) (8,166 s).
-
-Release 2.0 is commit 134dc73. Run 020, one uninterrupted `make signoff
-THREADS=12` from a fresh clone of that commit with `build/` and `HOME`
-empty, ran from 15:00 to 17:55 UTC on 28 December 2026 (2 h 54 min) and
-gave `SIGNOFF PASS sitiawan_rip: 30 passed; not applicable: frozen, rebuilt,
-levels, faults` (`runs/020_release_run.rst`); every own script passed but
-the spare check's reach. Its figures are those of the table above. Run 016,
-release 2.0's first release run, had failed on the fanout of four clock
-nets, and run 018, its second, stopped in the ECO (their records say how).
+Release 1.1's ECO stage stays in `eco/` (change and repair scripts, the
+patches of the RTL, testbench and model, and its make rules). It runs at
+44ccb14 only: the Makefile does not include `eco/eco.mk`, and neither the
+build nor CI uses the folder.
 
 `runs/signoff.csv` holds release 2.0's figures under `sitiawan_rip`,
 recorded with `signoff run --record --only` on run 019's layout with the
 testbench and power window of 134dc73 (run 019 record, section 19.5), and
-release 1.1's under `sitiawan_rip_eco`, written in run 013 and renewed
-unchanged on run 014's build.
+release 1.1's under `sitiawan_rip_eco`, from run 013.
 
 ## RTL freeze
 
-The RTL was frozen at commit a61e70a, the RTL of every layout run from run
-003 to run 012 (recorded in `runs/runs.rst`). After the freeze an RTL change
-needs a reason from a report, a review or a failing test. None of the misses
-of runs 007 to 012 called for one: each was mended in the flow.
-
-The RTL has changed three times since: twice for a change of the
-specification, and once for six defects, each shown by a failing test:
+The RTL was frozen at commit a61e70a. After the freeze an RTL change needs
+a reason from a report, a review or a failing test. The RTL differs from
+the frozen one by three changes:
 
 * FRAME_DONE (release 1.1): STATUS[4], its enable IRQ_ENABLE[4] and the ID
-  0x51A70002 (Sitiawan-RIP Interface Specification, sections 10.2 to 10.4).
-  Release 1.1 held it as a patch applied to a copy, made by ECO on release
-  1.0's database; release 2.0 takes the patched RTL as its source.
+  0x51A70002 (Sitiawan-RIP Interface Specification, sections 10.2 to 10.4),
+  a change of the specification.
 * The revision field (release 2.0): the ID's part number, base revision and
   metal revision, the last from the tie-cell pairs of `revision_straps`
-  (Sitiawan-RIP Specification, sections 14.1 and 14.2).
-* Six defects of release 2.0's first layout (commit ce4a20f): the head
-  port's late start and start readiness, BUSY by frame, a line start across
-  reset, the parser's clock request and the SPI arming race (Closed and
-  open, above). The layout was made anew from synthesis (runs 019 and 020).
+  (Sitiawan-RIP Specification, sections 14.1 and 14.2), a change of the
+  specification.
+* Six defects, each shown by a bench test or own check that fails on the
+  earlier RTL (commit ce4a20f): the head port's line start at word 511 and
+  its start readiness as a band completes, BUSY and FRAME_DONE by frame, a
+  line-start level held across `rst_n`, the parser's clock request in a
+  head stall, and an SPI write racing the arming after `rst_n`
+  (Sitiawan-RIP Interface Specification, sections 9.3 and 10.3).
 
 ## Layout of the repository
 
