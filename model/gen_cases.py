@@ -320,6 +320,34 @@ def case_lines():
     follow.contour(0, [(400, 2), (400, 6), (450, 6), (450, 2)])
     emit(follow)
 
+    # Edges that stay active for more than 256 lines, so that the
+    # lines-less-one count passes 256, where only its ninth bit is set: a
+    # bar of 270 lines, a slanted bar of 265 lines and a bar of exactly 257
+    # lines that starts in band 1 with the count at 256.
+    tall = Frame("tall", 34)
+    tall.contour(0, [(1000, 0), (1064, 0), (1064, 270), (1000, 270)])
+    tall.contour(0, [(3000, 1), (3400, 1), (4400, 266), (4000, 266)])
+    tall.contour(0, [(6000, 12), (6100, 12), (6100, 269), (6000, 269)])
+
+    def expect_tall(chip, frame, entries, markers):
+        counts = []
+        for item in frame.items:
+            points = [transform_point(frame.settings, *p) for p in item[2]]
+            edges = [setup_edge(points[i], points[i + 1], 0) for i in range(len(points) - 1)]
+            counts += [edge.lines for edge in edges if edge is not None]
+        assert sorted(counts) == [257, 257, 265, 265, 270, 270]
+        assert len(chip.lines) == 272 and chip.flags == 0
+
+        def run(line, low, high):
+            return (chip.lines[line] >> low) & ((1 << (high - low)) - 1) == (1 << (high - low)) - 1
+
+        assert all(run(line, 1000, 1064) for line in range(270))
+        assert all(run(line, 6000, 6100) for line in range(12, 269))
+        assert not (chip.lines[11] >> 6000) & 1 and not (chip.lines[269] >> 6000) & 1
+        assert not (chip.lines[270] >> 1000) & 1
+
+    emit(tall, expect=expect_tall)
+
 
 # ----------------------------------------------------------------------------
 # Commands outside bands, empty runs and clipped indexes

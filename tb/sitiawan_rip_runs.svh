@@ -89,12 +89,13 @@
   endtask
 
   // --------------------------------------------------------------------------
-  // Lines with one and two edges, band boundary and frame end
+  // Lines with one and two edges, band boundary, frame end and tall edges
   // --------------------------------------------------------------------------
   task automatic run_lines();
     int frame;
     int next;
     int stream;
+    int tall;
 
     load_frame("lines", frame);
     load_frame("lines_next", next);
@@ -121,6 +122,15 @@
     request_lines(frame_lines(stream), "commands");
     expect_status(frame_flags(stream), "commands");
     expect_register(REG_STATUS, 32'h1 << STATUS_BUSY, 32'h0, "commands sent");
+
+    // Edges active for more than 256 lines, one of them filed with 256 lines
+    // left, across 34 bands
+    load_frame("tall", tall);
+    play_frame(tall, "tall");
+    settle();
+    request_lines(frame_lines(tall), "tall");
+    expect_status(frame_flags(tall), "tall");
+    expect_register(REG_STATUS, 32'h1 << STATUS_BUSY, 32'h0, "tall sent");
   endtask
 
   // --------------------------------------------------------------------------
