@@ -52,9 +52,9 @@ of commit 134dc73, unless the row names another.
 | Die outline | 7.03 to 7.12 mm2 (locked at RTL freeze) | 2,660 um square, 7.076 mm2 | `signoff` goals, 020 |
 | Starting utilization | 52% | 52.00% at the floorplan | scripts/check_floorplan.tcl, 020 |
 | Cell count | synthesised size within the specification's ceiling | 42,939 logic cells, 46,581 cells, 6,070 registers; `signoff` size passes | 020 |
-| Testbench, RTL and netlists | every run passes | all twelve runs on RTL, synthesised and final netlists; the ID read gives 0x51A70200 on the synthesised and final netlists | `signoff` bench, gatesim, scripts/netlist_id.sh, 020 |
-| Coverage | 90% of lines and branches | 99.78% of lines, 99.60% of branches | `signoff` coverage, 020 |
-| Mutants | 85% of 30, 70% of 20 | 27 of 30 and 16 of 20 caught (90% and 80%); survivors those of runs 003 and 008 and survivor 10, read against the RTL as implied by its other term (run 019 record, section 19.4) | `signoff` mutants, 020 |
+| Testbench, RTL and netlists | every run passes | all twelve runs on RTL, synthesised and final netlists, the lines run with its frame of edges active for up to 270 lines (added in 072eb13); the ID read gives 0x51A70200 on the synthesised and final netlists | `signoff` bench, gatesim: run 021 (072eb13's bench, on netlists rebuilt with a final database equal to run 020's); scripts/netlist_id.sh, 020 |
+| Coverage | 90% of lines and branches | 99.78% of lines, 99.60% of branches | `signoff` coverage, 020 and 021 |
+| Mutants | 85% of 30, 70% of 20 | 27 of 30 and 16 of 20 caught (90% and 80%); survivors those of runs 003 and 008 and survivor 10, read against the RTL as implied by its other term (run 019 record, section 19.4) | `signoff` mutants, 020 and 021 |
 | Equivalence | final netlist equal to the synthesis | proved, register by register (equiv and rtl pass, with scan_en and test_mode at 0) | `signoff` equiv, rtl, 020 |
 | Slew, capacitance, fanout | within the Liberty limits at every corner | 0 pins over at every corner and mode; worst fanout 8 | `signoff` electrical, 020 |
 | Clock insertion | at most 3.5 ns at every flop and SRAM pin | core_clk 3.090 ns at slow in both modes; host_clk 1.533 ns and spi_sck 1.487 ns from their pads; host_clk registers 2.950 ns through the test multiplexer in the shift mode | scripts/check_clocks.tcl, 020 |
@@ -92,6 +92,10 @@ of commit 134dc73, unless the row names another.
   +0.111 ns). Why the tree's skew at slow is 0.647 ns is not traced.
 * Mutant survivor 10 (`rtl/head_out.sv:106`) is read against the RTL as
   implied by the term beside it, not proved (run 019 record, section 19.4).
+* No frame of the testbench files an edge longer than 512 lines, so the
+  clamp of an edge's line count to 512 (Sitiawan-RIP Interface
+  Specification, section 5) shows at no port: a fault in it would pass
+  every test (run 021 record, section 21.4).
 * No 2.x release run has been made, so its time in the row "Flow time" is
   an estimate.
 * The plan gives a spare module 18 cells; its list has 17, which the flow
